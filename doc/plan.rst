@@ -276,6 +276,12 @@ active     write the shadow set (section 3.7) with active, and a code load if re
 stopping   write ``control`` with active clear and go to idle
 =========  ============================================================================
 
+A start on a channel that is armed or active arms it again. Until the new
+start takes effect the slice writes nothing for the channel, which keeps
+running on its last rates. A stop on an armed channel returns it to idle in
+the next processing. When start and stop are written together, stop wins.
+Each command bit is cleared when the slice acts on it.
+
 The code load registers and the seed are forwarded to the partition's shadow
 registers as they are written. They take effect only with a start or a load
 code command.
@@ -325,8 +331,13 @@ record's model phase Mp if t_old is uncovered. Phases are 16.16 cycles modulo
 
 The slice writes the entry {sat_16(SI_1 >> 5), sat_16(SQ_1 >> 5), U} to
 history address {channel[2:0], t_old[4:0]}, sets Mp = Mr, and sends the
-record. The slice's newest millisecond is then t_old. Idle channels write no
-history.
+record. After all eight channels the slice's newest millisecond becomes
+t_old.
+
+A record is active when the active bit of the channel's dump is set, whatever
+the slice's channel state. An inactive record writes no history and leaves
+Mp unchanged. The first-record flag is set by a start and cleared by the
+first active record after it.
 
 4 Memories
 ==========
