@@ -246,8 +246,9 @@ Offset  Name              Acc   Content
 5       ``CODE_COUNT``    RW    [20:0] chip count to load
 6       ``CODE_STATE``    RW    [26:0] code register state to load
 7       ``COMMAND``       WO    [0] start, [1] stop, [2] load code phase
-8       ``STATE``         RO    [1:0] 0 idle, 1 armed, 2 active. [7:4] committed slots.
-                                [8] last record underrun. [9] last aim underrun
+8       ``STATE``         RO    [1:0] 0 idle, 1 armed, 2 active, 3 stopping.
+                                [7:4] committed slots. [8] and [9] the ``underrun``
+                                and ``aim_underrun`` flags of the last record
 9       ``SEG_COMMIT``    WO    [31:30] slot, [23:0] segment start millisecond
 ======  ================  ====  ============================================================
 
@@ -272,7 +273,8 @@ Both windows reach 64-bit SRAM words through a 32-bit port, as follows.
 - A write of half 0 stores the data in a write buffer.
 - A write of half 1 writes {data, write buffer} to the SRAM word.
 
-There is one read latch and one write buffer for both windows. The processor
+There is one read latch and one write buffer for both windows. Their contents
+are undefined after a core reset until the next half-0 access. The processor
 reads half 0 before half 1 of the same word, and writes half 0 before half 1.
 A read that latches a history entry gets the whole entry as it stood in one
 cycle, so an entry is never mixed from two milliseconds.

@@ -159,7 +159,8 @@ and a code register whose output gives h0, the value of slot c+1.
 
 - L1 C/A. The code register holds G1 in bits [9:0] and G2 in bits [19:10]
   (bit 0 is G1 stage 1). With taps t1 = seed[3:0] + 1 and t2 = seed[7:4] + 1,
-  the chip is G1[10] xor G2[t1] xor G2[t2]. A step shifts stage i into stage
+  the chip is G1[10] xor G2[t1] xor G2[t2], where a tap beyond stage 10
+  reads 0. A step shifts stage i into stage
   i+1 and feeds stage 1 with G1[3] xor G1[10], and G2[2] xor G2[3] xor G2[6]
   xor G2[8] xor G2[9] xor G2[10]. Both start at all ones.
 - L2C. The code register s holds 27 bits and its output is s[0]. A step is
@@ -205,9 +206,10 @@ cycle the channel does the following, in this order.
    seed is taken if a code load is requested, P = phase_load x 2^16 if a
    carrier load is requested, and a code load is done if requested. The
    ready bit is cleared. If the set is not ready, nothing changes.
-3. The dump buffer takes P[47:16], F[39:8] and R as they now stand, and the
-   active bit from before the commit. If the channel was not active, these
-   words are zero too.
+3. The dump buffer takes P[47:16], F[39:8] and R as they now stand, or zero
+   if the channel is not active after the commit, and the active bit from
+   before the commit. A channel that has just been started therefore returns
+   its loaded phase and its first rates.
 4. If the channel is active after the commit, the strobe sample is wiped off
    and correlated with the committed state, the sums restart with its
    contribution and S = 1. P, F, f, c and h then step as for any sample.
@@ -245,7 +247,8 @@ the carrier phase, committed frequency and committed rate from the dump.
    rate = sat_16((D2 x K2) >> 32).
 4. Frequency: DF = sat_47(((M2 - M1) x 2^16 - T x rate + E) >> 8),
    freq = sat_32((DF x K1) >> 32).
-5. Code rate: DS = floor(cycles / 4) - S_dump, or 0 for a starting channel,
+5. Code rate: DS = floor(cycles / 4) - S_dump, or 0 for a starting channel
+   and when the dump's active bit is clear,
    KB = KB_L1 or KB_L2 by band,
    code_rate = (C0 + ((freq x KB) >> 32) + ((DS x C0K1) >> 32)) mod 2^32.
 
@@ -276,11 +279,13 @@ active     write the shadow set (section 3.7) with active, and a code load if re
 stopping   write ``control`` with active clear and go to idle
 =========  ============================================================================
 
-A start on a channel that is armed or active arms it again. Until the new
-start takes effect the slice writes nothing for the channel, which keeps
-running on its last rates. A stop on an armed channel returns it to idle in
-the next processing. When start and stop are written together, stop wins.
-Each command bit is cleared when the slice acts on it.
+A start is ignored unless the channel is idle. A stop acts in every state,
+and wins when start and stop are written together. A stop on an armed
+channel returns it to idle in the next processing. A load-code command acts
+only on an active channel. It is kept through an aim underrun and dropped by
+a stop. An armed channel whose start is due but whose points are not covered
+stays armed. The band used for the records, for KB and for the L1 C/A fold is
+the one in ``CFG`` at the time of the processing.
 
 The code load registers and the seed are forwarded to the partition's shadow
 registers as they are written. They take effect only with a start or a load
@@ -290,7 +295,8 @@ code command.
 -------------
 
 The time base t is a 32-bit count of milliseconds. ``cycles`` counts core
-cycles between two strobes at the west port register. At a strobe the time
+cycles between two strobes at the west port register and saturates at
+2^20 - 1, so one strobe advances the time base by at most 8. At a strobe the time
 base becomes the value written to ``TIME`` if a write is pending, and
 otherwise advances by max(1, (cycles + 66,500) div 133,000). A missing strobe
 therefore advances it by two, and an early strobe by one.
@@ -373,3 +379,44 @@ releases all four slots.
 A segment is on time when it is committed before the strobe of millisecond
 S - 2, because the processing of that strobe first needs M(S). The processor
 loads coefficients only into released slots.
+
+5 Resets and modes
+==================
+
+5.1 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a synchronizer of its own domain. The partitions take the
+synchronized core reset. The effects of each reset are listed below.
+
+==============  ========================================================================
+Reset           Effect
+==============  ========================================================================
+``rst_n``       Clears the partitions, slices, time base, record output and the core
+                side of the register port. Samples are ignored, no record is sent and
+                no request is acknowledged. SRAM contents are kept. A burst in flight
+                is cut.
+``reg_rst_n``   Clears the register side. ``reg_ack`` is low and no request is taken.
+                On release, no transfer starts before the core's busy level is low.
+==============  ========================================================================
+
+A transfer cut by either reset may or may not take effect. The register side's
+payload registers and the core's read-data register have no reset, so a
+transfer that the core has taken completes with its own address and data.
+
+5.2 Modes
+---------
+
+The two modes differ in the test inputs and clock periods, as listed below.
+
+=========  ============  ===============  ===================  =============================
+Mode       ``scan_en``   ``test_mode``    Clocks               Resets
+=========  ============  ===============  ===================  =============================
+``func``   0             0                7.518 ns and 20 ns   functional
+``shift``  1             1                40 ns both           held high, paths released
+=========  ============  ===============  ===================  =============================
+
+In ``shift`` every clock gate passes the clock and every reset path is held
+released by ``test_mode``. Scan is full scan, with four chains in each
+partition and four at the top (interface document, section 6).

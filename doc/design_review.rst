@@ -1,0 +1,163 @@
+..
+   ==========================================================================
+   design_review.rst : findings against the plan and their coverage
+   ==========================================================================
+
+=========================
+Chenab-OLT design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, by working concrete cases through it. A
+second set of cases came from a later reading of the plan, and a few faults
+were found while the specification was written. Every finding that held is
+listed below with its fix and the test or run that covers it. The bench runs
+are those of the top-level testbench (verification document), and the
+checks are those of the sign-off configuration of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write waiting behind the slice is finished with the next request's
+       address after a register-domain reset, and its late acknowledge answers
+       the next read. A core reset after the acknowledge lets reset read data
+       be captured.
+     - serious
+     - The core captures the payload when it takes a request and returns a
+       busy level. The register side waits for busy low after its reset.
+       Payload and read-data registers have no reset.
+     - runs ``reset_reg`` and ``reset_core``
+   * - R2
+     - A core reset in mid-record cuts a burst with no framing, so a
+       recorder counting beats stays one beat off.
+     - serious
+     - Beats go in consecutive cycles with an idle cycle between records, and
+       beat 0 carries a sync code.
+     - run ``reset_core``
+   * - R3
+     - The slice's copy of the oscillator phase drifts after a missing or
+       early strobe, a sample gap or a disable in mid-millisecond.
+     - serious
+     - The dump returns the phase, frequency, rate and sample count at the
+       strobe, and the slice steers from them. Counts other than 33,250 are
+       flagged. Commands act only at a strobe.
+     - run ``strobes``
+   * - R4
+     - The per-channel clock gate drops writes to an idle channel and
+       shadow writes outside the channel's cycle.
+     - serious
+     - Configuration, shadow and dump registers sit outside the gated banks.
+       The first record after a start unwraps from the start phase.
+     - run ``handover``
+   * - R5
+     - L1 C/A data-bit changes make the unwrapped phase random-walk by about
+       2.5 cycles per second.
+     - serious
+     - L1 C/A prompts are folded into the half-plane of the prediction and
+       unwrapped modulo half a cycle, with the data-bit estimate recorded.
+     - run ``databits``
+   * - R6
+     - Segment boundaries, underruns and code wraps lie far beyond the bench's
+       cycle budget, so they would never run.
+     - serious
+     - The time base and the code phase are writable, and such runs start
+       about 2 ms before the event.
+     - runs ``segments``, ``codewrap``, ``history``
+   * - R7
+     - A segment committed in its last millisecond before start is missed
+       without a flag, a released slot is rewritten while still in use, and a
+       late segment waits a second.
+     - moderate
+     - On time means committed before the strobe of S - 2. Slots are
+       released at S + 1,002. Each point uses the covering segment, and
+       uncovered points are flagged and hold the rates.
+     - run ``segments``
+   * - R8
+     - A history entry read in two halves across the slice's write mixes two
+       milliseconds.
+     - moderate
+     - Reading half 0 latches the whole entry. ``HIST_NEWEST`` gives the
+       newest millisecond.
+     - run ``history``
+   * - R9
+     - Non-prompt lags and most SRAM cells cannot be observed.
+     - moderate
+     - Records carry every lag. Both memories can be read and written
+       through the register port.
+     - runs ``workload`` and ``memories``
+   * - R10
+     - A boundary register on the partition reset would clear the partition
+       during shift, and the reset levels in shift were undefined.
+     - minor
+     - ``rst_n``, ``scan_en`` and ``test_mode`` are not registered at the
+       boundary, ``test_mode`` holds resets released, and both resets are
+       held high in shift.
+     - scan shift simulation of every chain
+   * - R11
+     - Port delays read against the clock pin leave too little for a tree
+       deeper than about 3.1 ns.
+     - moderate
+     - Port delays count from the mean clock arrival at the port registers.
+     - sign-off checks ``sdc`` and ``clocks`` at the top, flat timing
+   * - R12
+     - SRAM input hold (0.85 ns slow, 0.35 ns fast) needs one or two delay
+       cells on up to 860 inputs, close to the hold-buffer share.
+     - moderate
+     - SRAM clock pins get their own early leaf within the skew target, and
+       read data is registered beside the macro.
+     - hold-buffer share report, flat timing at both corners
+   * - R13
+     - The outline drifts to 2.30:1 when sized from SRAM rows and partitions.
+     - moderate
+     - The outline is held at 2:1 and the spine takes the difference.
+     - floorplan check script
+   * - R14
+     - A 40 um slot with 20 um halos keeps no rows for the H-tree buffers.
+     - moderate
+     - The slot is 60 um with 10 um side halos.
+     - floorplan check script, global route of the top
+   * - S1
+     - A sample gap leaves the code replica behind by the lost samples, and
+       only the carrier is steered back, so later records are noise.
+     - serious
+     - The code rate carries a term for the sample deficit of the last
+       millisecond, computed from the cycle count and the dumped sample count.
+     - run ``strobes``
+   * - S2
+     - Queued segments cannot be cancelled, so a channel restarted on another
+       satellite follows the old model, and overlapping segments are
+       ambiguous.
+     - serious
+     - A stop releases all slots of the channel. A commit that overlaps a
+       committed segment releases it.
+     - run ``segments``
+   * - S3
+     - An acknowledged request still held high is served again after a short
+       core reset, and its late acknowledge answers the next write.
+     - serious
+     - ``reg_ack`` is held until ``reg_req`` falls. Before each transfer the
+       request to the core stays low for 8 cycles and busy and acknowledge
+       must read low. Repeated commands are idempotent.
+     - run ``reset_core``
+   * - S4
+     - A missed strobe leaves the time base one millisecond behind for good.
+     - serious
+     - At each strobe the time base advances by the cycles since the last
+       strobe, rounded to whole milliseconds.
+     - run ``strobes``
+   * - S5
+     - Chains 4m to 4m+3 for partition m collide with the top's chains 0 to 3
+       when m = 0.
+     - minor
+     - Partition m uses chains 4m+4 to 4m+7.
+     - scan shift simulation, floorplan check script
