@@ -103,8 +103,8 @@ While the core is in reset, samples are ignored.
 -----------
 
 Every channel emits one record in every millisecond, whatever its state, so
-32 records leave per millisecond. A record is ``4 + 2*LAGS`` beats (12 for
-``LAGS`` = 4), sent in consecutive cycles with ``rec_valid`` high. At least
+32 records leave per millisecond. A record is ``4 + 2*LAGS`` beats (10 for
+``LAGS`` = 3), sent in consecutive cycles with ``rec_valid`` high. At least
 one cycle with ``rec_valid`` low separates two records. The science data
 recorder takes every beat, so there is no ready signal.
 

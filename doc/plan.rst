@@ -29,7 +29,8 @@ output. Partition m and slice m serve channels 8m to 8m+7.
 The clocks are ``clk`` (core, 7.518 ns) and ``reg_clk`` (register port, 20 ns,
 asynchronous). The modes are ``func`` and ``shift``. The ports, registers and
 record format are given in the interface document. The sizing parameter
-``LAGS`` (lags per channel, 3 to 6) is set in ``olt_pkg`` and is 4.
+``LAGS`` (lags per channel, 3 to 6) is set in ``olt_pkg`` and is 3, the value
+that brings the partition nearest its planned size (section 9).
 
 2 Data flow and timing
 ======================
@@ -185,8 +186,9 @@ h1, h2 and h3 to 0.
 ---------------
 
 Lag l (0 to LAGS-1) is delayed by (l - 1)/2 chip, so lag 1 is the prompt. Its
-replica is h[1 - o] with o = (b + 1 - l) >> 1. For LAGS = 4 the lags use, for
-b = 0 and b = 1 in turn, h1 or h0, h1, h2 or h1, and h2.
+replica is h[1 - o] with o = (b + 1 - l) >> 1. For LAGS = 3 the lags use h1
+or h0, h1, and h2 or h1, for b = 0 and b = 1 in turn. A fourth lag would
+use h2.
 
 The channel accumulates, for every lag, SI_l += v_l Iw and SQ_l += v_l Qw,
 where v_l is the lag's replica value. The sums are 22-bit two's complement

@@ -8,13 +8,11 @@ package olt_pkg;
   // Sizing
   // ----------------------------------------------------------------------------
 
-  localparam int LAGS         = 4;
+  localparam int LAGS         = 3;
   localparam int PROMPT_LAG   = 1;
   localparam int DUMP_WORDS   = 4 + 2 * LAGS;
   localparam int RECORD_BEATS = 4 + 2 * LAGS;
-  localparam int CHANNELS     = 32;
   localparam int PARTITIONS   = 4;
-  localparam int PART_CHANNELS = 8;
 
   // ----------------------------------------------------------------------------
   // Widths
