@@ -58,21 +58,21 @@ checks are those of the sign-off configuration of each level.
      - serious
      - Configuration, shadow and dump registers sit outside the gated banks.
        The first record after a start unwraps from the start phase.
-     - run ``handover``
+     - run ``strobes`` (channels started by epoch and by command)
    * - R5
      - L1 C/A data-bit changes make the unwrapped phase random-walk by about
        2.5 cycles per second.
      - serious
      - L1 C/A prompts are folded into the half-plane of the prediction and
        unwrapped modulo half a cycle, with the data-bit estimate recorded.
-     - run ``databits``
+     - run ``workload`` (data-bit edge on the L1 C/A channels)
    * - R6
      - Segment boundaries, underruns and code wraps lie far beyond the bench's
        cycle budget, so they would never run.
      - serious
      - The time base and the code phase are writable, and such runs start
        about 2 ms before the event.
-     - runs ``segments``, ``codewrap``, ``history``
+     - runs ``segments`` (code wraps included) and ``history``
    * - R7
      - A segment committed in its last millisecond before start is missed
        without a flag, a released slot is rewritten while still in use, and a

@@ -146,7 +146,7 @@ Bit   Name                 Set when
 4     ``aim_underrun``     a segment was missing for the rates written in this millisecond
 5     ``data_bit``         L1 C/A data-bit estimate (1 when the prompt was folded)
 6     ``band``             0 for L1 C/A, 1 for L2C
-7     ``gap``              the strobe came more or less than one millisecond after the last
+7     ``gap``              the strobe came other than exactly 133,000 cycles after the last
 8-14  reserved             always 0
 ====  ===================  ==========================================================
 
@@ -232,19 +232,20 @@ Addr     Name             Acc   Content
 
 Channel c has its registers at 0x100 + 16c + offset. Writes to the code
 registers reach the partition's shadow registers through the slice, and every
-value takes effect at a strobe as the plan states (section 3.8).
+value takes effect at a strobe as the plan states (section 3.8). Write-only
+registers read 0.
 
 ======  ================  ====  ============================================================
 Offset  Name              Acc   Content
 ======  ================  ====  ============================================================
 0       ``CFG``           RW    [0] band: 0 L1 C/A, 1 L2C
-1       ``CODE_SEED``     RW    L1 C/A: [3:0] first G2 tap minus 1, [7:4] second G2 tap
+1       ``CODE_SEED``     WO    L1 C/A: [3:0] first G2 tap minus 1, [7:4] second G2 tap
                                 minus 1. L2C: [26:0] CL register initial state
 2       ``START_PHASE``   RW    unwrapped phase of the first millisecond, 16.16 cycles
 3       ``START_EPOCH``   RW    [23:0] millisecond at which the channel starts
-4       ``CODE_FRAC``     RW    code phase fraction to load, 2^-32 chip
-5       ``CODE_COUNT``    RW    [20:0] chip count to load
-6       ``CODE_STATE``    RW    [26:0] code register state to load
+4       ``CODE_FRAC``     WO    code phase fraction to load, 2^-32 chip
+5       ``CODE_COUNT``    WO    [20:0] chip count to load
+6       ``CODE_STATE``    WO    [26:0] code register state to load
 7       ``COMMAND``       WO    [0] start, [1] stop, [2] load code phase
 8       ``STATE``         RO    [1:0] 0 idle, 1 armed, 2 active, 3 stopping.
                                 [7:4] committed slots. [8] and [9] the ``underrun``
@@ -346,7 +347,11 @@ Word           Content
 2L+3           [16:0] sample count (saturating)
 =============  ===================================================================
 
-A dump buffer is written at a strobe and holds until the next strobe.
+A dump buffer is written at a strobe and holds until the next strobe. The
+answer starts three cycles after the request at the partition's pins, and a
+request that arrives during an answer is dropped. A shadow write that reaches
+the partition within 8 cycles after a strobe may or may not be seen by that
+strobe's commit, so the slice sends none then.
 
 6 Test port
 ===========

@@ -174,8 +174,8 @@ Sample n uses f_n, c_n and h. Its half-chip bit is b = f_n[31]. Afterwards
 f_{n+1} = (f_n + C) mod 2^32, and when the sum carries the code advances:
 
 1. h3 = h2, h2 = h1, h1 = h0,
-2. the code register changes if c is not a CM slot: on L1 C/A in every
-   advance, on L2C only when c is even. When c = L - 2 it is reloaded with its
+2. the code register changes if slot c+1 is not a CM slot: on L1 C/A in
+   every advance, on L2C only when c is even. When c = L - 2 it is reloaded with its
    start value (all ones, or the seed), otherwise it steps,
 3. c = (c + 1) mod L.
 

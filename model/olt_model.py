@@ -85,6 +85,9 @@ CHANNEL_MASKS = {
     CH_CODE_STATE:  0x7FFFFFF,
 }
 
+# code registers go straight to the partition and read as 0
+READ_BACK = (CH_CFG, CH_START_PHASE, CH_START_EPOCH)
+
 # shadow register codes on the cmd_ bus
 SH_FREQ         = 0
 SH_RATE         = 1
@@ -789,7 +792,7 @@ class Tracker:
 
     def _read_channel(self, index, offset):
         control = self.controls[index]
-        if offset in CHANNEL_MASKS:
+        if offset in READ_BACK:
             return control.registers[offset]
         if offset == CH_STATE:
             return control.state_word()

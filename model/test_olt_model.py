@@ -337,6 +337,7 @@ def test_register_readback():
     widths = {olt.CH_CFG: 1, olt.CH_CODE_SEED: 27, olt.CH_START_PHASE: 32, olt.CH_START_EPOCH: 24,
               olt.CH_CODE_FRAC: 32, olt.CH_CODE_COUNT: 21, olt.CH_CODE_STATE: 27}
     written = {}
+    sent = {}
     for channel in range(32):
         for offset, width in widths.items():
             mask = (1 << width) - 1
@@ -344,7 +345,8 @@ def test_register_readback():
                 continue
             value = rng.getrandbits(32)
             tracker.write(channel_base(channel) + offset, value)
-            written[channel, offset] = value & mask
+            sent[channel, offset] = value & mask
+            written[channel, offset] = value & mask if offset in olt.READ_BACK else 0
     for (channel, offset), value in written.items():
         assert tracker.read(channel_base(channel) + offset) == value, (channel, offset)
     for channel in range(32):
@@ -359,10 +361,10 @@ def test_register_readback():
 
     # forwarding of the code registers to the shadow set
     shadow = tracker.channels[5].shadow
-    assert shadow[olt.SH_SEED] == written[5, olt.CH_CODE_SEED]
-    assert shadow[olt.SH_FRAC_LOAD] == written[5, olt.CH_CODE_FRAC]
-    assert shadow[olt.SH_COUNT_LOAD] == written[5, olt.CH_CODE_COUNT]
-    assert shadow[olt.SH_STATE_LOAD] == written[5, olt.CH_CODE_STATE]
+    assert shadow[olt.SH_SEED] == sent[5, olt.CH_CODE_SEED]
+    assert shadow[olt.SH_FRAC_LOAD] == sent[5, olt.CH_CODE_FRAC]
+    assert shadow[olt.SH_COUNT_LOAD] == sent[5, olt.CH_CODE_COUNT]
+    assert shadow[olt.SH_STATE_LOAD] == sent[5, olt.CH_CODE_STATE]
 
     # STATE: command, slots and stop
     base = channel_base(0)
