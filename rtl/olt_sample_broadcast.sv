@@ -74,6 +74,19 @@ module olt_sample_broadcast
     assign part_data[m]  = copy_data;
     assign part_valid[m] = copy_valid;
     assign part_epoch[m] = copy_epoch;
+
+    // One stage from the west port register, so every partition's input
+    // register is edge 2 and its last accumulator update edge 8.
+    /* verilator lint_off SYNCASYNCNET */
+    broadcast_depth : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !$past(rst_n) || (
+        copy_valid == $past(west_valid) &&
+        copy_epoch == $past(west_epoch) &&
+        (!copy_valid || copy_data == $past(west_data))
+      )
+    );
+    /* verilator lint_on SYNCASYNCNET */
   end
 
 endmodule

@@ -34,10 +34,7 @@ module olt_top
   // Resets
   // ==========================================================================
 
-  // The latency assertion samples the core reset on the clock.
-  // verilator lint_off SYNCASYNCNET
   logic core_rst_n;
-  // verilator lint_on SYNCASYNCNET
   logic register_rst_n;
 
   olt_reset_sync u_core_reset (
@@ -74,19 +71,6 @@ module olt_top
     .part_valid  (part_valid),
     .part_epoch  (part_epoch)
   );
-
-  // Exactly two registers from the port to every partition's inputs. Yosys
-  // rejects the implication operator here, so a plain expression is used.
-  for (genvar m = 0; m < PARTITIONS; m++) begin : g_latency
-    assert property (
-      @(posedge clk) disable iff (!core_rst_n)
-      !$past(core_rst_n, 1) || !$past(core_rst_n, 2) || (
-        part_valid[m] == $past(smp_valid, 2) &&
-        part_epoch[m] == $past(smp_valid && smp_epoch, 2) &&
-        (!part_valid[m] || part_data[m] == $past(smp_data, 2))
-      )
-    );
-  end
 
   // ==========================================================================
   // Time base
