@@ -571,7 +571,7 @@ class Tracker:
         self._run_samples()
 
         # time base
-        cycles = self.cycles
+        cycles = min(self.cycles, (1 << 20) - 1)
         first = not self.seen_strobe
         time_old = self.time
         if self.time_pending:

@@ -1,0 +1,73 @@
+# ============================================================================
+# Makefile : Chenab-OLT build, test and sign-off
+# ============================================================================
+
+PYTHON    ?= python3
+NUM_CORES ?= 8
+SIGNOFF   ?= signoff
+FLOW      := $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES)
+CHECKS    := build/signoff
+
+.PHONY: all test model-test cases cases-check bench bench-corr bench-top \
+        mutants coverage flow-ci place views floorplan-check signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Reference model and bench cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) model/test_olt_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# The committed cases must be the ones that the model and generator write now
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench: bench-top bench-corr
+
+bench-top:
+	$(SIGNOFF) run signoff/olt_top.toml --only lock,design,bench,mutants \
+	  -j $(NUM_CORES) --out $(CHECKS)/olt_top.bench
+
+bench-corr:
+	$(SIGNOFF) run signoff/olt_corr.toml --only lock,design,bench \
+	  -j $(NUM_CORES) --out $(CHECKS)/olt_corr.bench
+
+coverage:
+	$(SIGNOFF) run signoff/olt_top.toml --only coverage \
+	  -j $(NUM_CORES) --out $(CHECKS)/olt_top.coverage
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+# Partition through global placement with its checks, and the early sign-off
+# of both levels
+flow-ci:
+	$(FLOW) ci
+
+# Both levels placed on their floorplans
+place:
+	$(FLOW) corr-place
+	$(FLOW) corr-views
+	$(FLOW) top-place
+
+floorplan-check:
+	$(FLOW) floorplan-check
+
+# ----------------------------------------------------------------------------
+# Test entry point
+# ----------------------------------------------------------------------------
+
+test: model-test cases-check bench flow-ci
+
+clean:
+	rm -rf build/flow build/signoff
