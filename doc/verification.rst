@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   README : top-level testbench cases
+   verification.rst : top-level testbench, runs and case files
    ==========================================================================
 
 ==============================
-Chenab-OLT testbench cases
+Chenab-OLT verification
 ==============================
 
 1 Cases
@@ -35,34 +35,33 @@ every millisecond, plus Gaussian noise, quantized to 4 bits between -7 and 7.
 
 The bench is selected with ``+test=<run>`` and takes the core clock period
 from ``+period_ns``. The register clock runs at 20.0 ns, asynchronous to the
-core clock. The runs are listed below, with their length in core cycles and
-their Verilator time on the full design with ``LAGS`` = 3, run one after
-another on a shared machine (34 s in all).
+core clock. The runs are listed below with their length in core cycles.
+Together they take about 30 s of Verilator time on the full design.
 
-=============  ======================================================================  =======  ======
-Run            Content                                                                 Cycles   Time
-=============  ======================================================================  =======  ======
-``workload``   32 channels (L1 C/A and L2C) tracking at one sample every four cycles,  316,827  8.3 s
-               two nominal milliseconds, an L1 C/A data-bit edge. Prints
-               ``records_per_ms``, ``samples_lost`` and ``cycles``
-``reset_core`` held request across a short core reset, core reset in mid-record,       100,871  3.3 s
-               core reset during a read waiting for a slice, requests during a long
-               core reset, an access in the first cycle after each reset
-``reset_reg``  register reset cutting a model-memory write that waits for a busy       70,268   2.5 s
-               slice, cuts of a read and of a global write, reset at rest, an
-               access in the first cycle after each reset
-``strobes``    sample gaps, a missing strobe, an early strobe at the minimum          276,101  8.6 s
-               spacing, channels started later by epoch and by command, sample
-               phase shifted by 1, 2, 3 and 0 cycles after the strobes
-``segments``   on-time, late, missing, overlapping and twice-committed segments       129,831  5.2 s
-               across a boundary, a stop, the release of expired slots, command
-               precedence, L2C and L1 C/A code wraps, code loads at L-2 and L-1
-``history``    history wrap, an entry latched across the slice's write,                121,911  3.6 s
-               ``HIST_NEWEST``, a time-base jump
-``memories``   walking-one and walking-zero addresses and data in all eight SRAMs     96,481   2.9 s
-               through both windows, every channel register with a pattern and its
-               complement, unmapped and read-only addresses
-=============  ======================================================================  =======  ======
+=============== ======================================================================  =======
+Run             Content                                                                 Cycles
+=============== ======================================================================  =======
+``workload``    32 channels (L1 C/A and L2C) tracking at one sample every four cycles,  316,827
+                two nominal milliseconds, an L1 C/A data-bit edge. Prints
+                ``records_per_ms``, ``samples_lost`` and ``cycles``
+``reset_core``  held request across a short core reset, core reset in mid-record,       100,871
+                core reset during a read waiting for a slice, requests during a long
+                core reset, an access in the first cycle after each reset
+``reset_reg``   register reset cutting a model-memory write that waits for a busy       70,268
+                slice, cuts of a read and of a global write, reset at rest, an
+                access in the first cycle after each reset
+``strobes``     sample gaps, a missing strobe, an early strobe at the minimum           276,101
+                spacing, channels started later by epoch and by command, sample
+                phase shifted by 1, 2, 3 and 0 cycles after the strobes
+``segments``    on-time, late, missing, overlapping and twice-committed segments        129,831
+                across a boundary, a stop, the release of expired slots, command
+                precedence, L2C and L1 C/A code wraps, code loads at L-2 and L-1
+``history``     history wrap, an entry latched across the slice's write,                121,911
+                ``HIST_NEWEST``, a time-base jump
+``memories``    walking-one and walking-zero addresses and data in all eight SRAMs      96,481
+                through both windows, every channel register with a pattern and its
+                complement, unmapped and read-only addresses
+=============== ======================================================================  =======
 
 Every run compares every record and every register read with the model, has
 a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
