@@ -5,6 +5,7 @@
 module olt_multiplier (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               start,
   input  logic               short_run,
   input  logic signed [63:0] wide,
@@ -16,44 +17,61 @@ module olt_multiplier (
 
   // A full run takes ten digits and leaves the product in {high, low}.
   // A short run takes six digits for a narrow operand below 2^11 and leaves
-  // the product in {high, low[19:8]}.
+  // the product in {high, low[19:8]}. The wide operand is taken in the cycle
+  // after the start, and every digit takes two cycles, low half then high
+  // half.
 
   logic [20:0] digits;
   logic [3:0]  remaining;
   logic        running;
+  logic        loading;
+  logic        upper;
+  logic        carry;
+  logic [63:0] operand;
+
+  olt_gated_register #(
+    .WIDTH (64)
+  ) u_operand (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (loading),
+    .data      (wide),
+    .value     (operand)
+  );
 
   // --------------------------------------------------------------------------
-  // Booth digit and partial sum
+  // Booth digit and partial sums
   // --------------------------------------------------------------------------
 
   logic [65:0] multiple;
   logic        negate;
-  logic [65:0] sum;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [66:0] sum_carry;
+  logic [34:0] low_total;
+  logic [33:0] high_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     negate = 1'b0;
     unique case (digits[2:0])
       3'b001,
-      3'b010: multiple = {{2{wide[63]}}, wide};
-      3'b011: multiple = {wide[63], wide, 1'b0};
+      3'b010: multiple = {{2{operand[63]}}, operand};
+      3'b011: multiple = {operand[63], operand, 1'b0};
       3'b100: begin
-        multiple = {wide[63], wide, 1'b0};
+        multiple = ~{operand[63], operand, 1'b0};
         negate   = 1'b1;
       end
       3'b101,
       3'b110: begin
-        multiple = {{2{wide[63]}}, wide};
+        multiple = ~{{2{operand[63]}}, operand};
         negate   = 1'b1;
       end
       default: multiple = '0;
     endcase
 
-    // The carry enters as the lowest bit so that one prefix adder is built.
-    sum_carry = {high, 1'b1} + {negate ? ~multiple : multiple, negate};
-    sum       = sum_carry[66:1];
+    // The carry enters as the lowest bit so that each half is one adder.
+    low_total  = {1'b0, high[32:0], 1'b1} + {1'b0, multiple[32:0], negate};
+    high_total = {high[65:33], 1'b1} + {multiple[65:33], carry};
   end
 
   // --------------------------------------------------------------------------
@@ -65,6 +83,9 @@ module olt_multiplier (
       digits    <= '0;
       remaining <= '0;
       running   <= 1'b0;
+      loading   <= 1'b0;
+      upper     <= 1'b0;
+      carry     <= 1'b0;
       done      <= 1'b0;
       high      <= '0;
       low       <= '0;
@@ -72,16 +93,25 @@ module olt_multiplier (
       digits    <= {narrow, 1'b0};
       remaining <= short_run ? 4'd6 : 4'd10;
       running   <= 1'b1;
+      loading   <= 1'b1;
+      upper     <= 1'b0;
       done      <= 1'b0;
       high      <= '0;
       low       <= '0;
+    end else if (loading) begin
+      loading <= 1'b0;
+    end else if (running && !upper) begin
+      high[32:0] <= low_total[33:1];
+      carry      <= low_total[34];
+      upper      <= 1'b1;
     end else if (running) begin
       digits    <= {{2{digits[20]}}, digits[20:2]};
       remaining <= remaining - 4'd1;
       running   <= remaining != 4'd1;
       done      <= remaining == 4'd1;
-      high      <= {{2{sum[65]}}, sum[65:2]};
-      low       <= {sum[1:0], low[19:2]};
+      upper     <= 1'b0;
+      high      <= {{2{high_total[33]}}, high_total[33:1], high[32:2]};
+      low       <= {high[1:0], low[19:2]};
     end else begin
       done <= 1'b0;
     end

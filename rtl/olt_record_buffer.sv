@@ -7,6 +7,7 @@ module olt_record_buffer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               capture,
   input  logic [3:0]         capture_word,
@@ -36,16 +37,17 @@ module olt_record_buffer
   // Lag sums from the dump
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sums <= '0;
-    end else if (capture) begin
-      for (int word = 0; word < SUMS; word++) begin
-        if (capture_word == 4'(word)) begin
-          sums[word] <= capture_data;
-        end
-      end
-    end
+  for (genvar word = 0; word < SUMS; word++) begin : g_sum
+    olt_gated_register #(
+      .WIDTH (SUM_W)
+    ) u_sum (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .load      (capture && capture_word == 4'(word)),
+      .data      (capture_data),
+      .value     (sums[word])
+    );
   end
 
   assign prompt_in_phase   = sums[2 * PROMPT_LAG];

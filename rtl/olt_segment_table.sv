@@ -5,12 +5,15 @@
 module olt_segment_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [2:0]  channel,
   input  logic [23:0] reference,
+  input  logic        lookup,
   input  logic        commit,
   input  logic [1:0]  commit_slot,
   input  logic        release_expired,
   input  logic        release_all,
+  output logic        done,
   output logic        hit,
   output logic [1:0]  hit_slot,
   output logic [9:0]  tau,
@@ -22,64 +25,158 @@ module olt_segment_table (
   localparam logic [23:0] RELEASE_AGE  = 24'd1002;
   localparam logic [23:0] RELEASE_LAST = 24'd8389609;
 
-  logic [7:0][3:0]       valid;
-  logic [7:0][3:0][23:0] start;
+  localparam logic [1:0] SCAN_LOOKUP  = 2'd0;
+  localparam logic [1:0] SCAN_COMMIT  = 2'd1;
+  localparam logic [1:0] SCAN_EXPIRED = 2'd2;
+  localparam logic [1:0] SCAN_ALL     = 2'd3;
 
   // --------------------------------------------------------------------------
-  // Distance from the reference to each slot of the channel
+  // Operation control
+  // --------------------------------------------------------------------------
+
+  // The eight channels' slot groups form a ring that turns one group per
+  // cycle until the requested channel is at the head. Only the head group
+  // is read and written, so no wide read multiplexer is built.
+
+  logic        operating;
+  logic [1:0]  operation;
+  logic [1:0]  slot;
+  logic [1:0]  kept_slot;
+  logic [2:0]  head;
+  logic        rotate;
+  logic        scanning;
+
+  assign rotate   = operating && head != channel;
+  assign scanning = operating && head == channel;
+
+  // --------------------------------------------------------------------------
+  // Ring of start registers
+  // --------------------------------------------------------------------------
+
+  logic [3:0][23:0]      head_start;
+  logic [3:0]            head_valid;
+  logic [7:1][3:0][23:0] ring_start;
+  logic [7:1][3:0]       ring_valid;
+  logic [3:0]            slot_write;
+
+  for (genvar index = 0; index < 4; index++) begin : g_head
+    assign slot_write[index] = scanning && operation == SCAN_COMMIT && slot == 2'(index)
+                               && kept_slot == 2'(index);
+
+    olt_gated_register #(
+      .WIDTH (24)
+    ) u_start (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .load      (rotate || slot_write[index]),
+      .data      (rotate ? ring_start[1][index] : reference),
+      .value     (head_start[index])
+    );
+  end
+
+  for (genvar group = 1; group < 7; group++) begin : g_ring
+    olt_gated_register #(
+      .WIDTH (100)
+    ) u_group (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .load      (rotate),
+      .data      ({ring_valid[group + 1], ring_start[group + 1]}),
+      .value     ({ring_valid[group], ring_start[group]})
+    );
+  end
+
+  olt_gated_register #(
+    .WIDTH (100)
+  ) u_tail (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (rotate),
+    .data      ({head_valid, head_start}),
+    .value     ({ring_valid[7], ring_start[7]})
+  );
+
+  // --------------------------------------------------------------------------
+  // Head slot check
   // --------------------------------------------------------------------------
 
   // A slot expires from S + 1002 to S + 1002 + 2^23 - 1, modulo 2^24.
 
-  logic [3:0][23:0] distance;
-  logic [3:0]       covers;
-  logic [3:0]       expired;
-  logic [3:0]       overlaps;
+  logic        slot_valid;
+  logic [23:0] distance;
+  logic        covers;
+  logic        expired;
+  logic        overlaps;
+  logic        clear;
+
+  assign slot_valid = head_valid[slot];
+  assign distance   = reference - head_start[slot];
+  assign covers     = slot_valid && distance < SPAN;
+  assign expired    = slot_valid && distance >= RELEASE_AGE && distance <= RELEASE_LAST;
+  assign overlaps   = distance < SPAN || distance > SPAN_BEHIND;
+  assign committed  = head_valid;
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      distance[slot] = reference - start[channel][slot];
-      covers[slot]   = valid[channel][slot] && distance[slot] < SPAN;
-      expired[slot]  = valid[channel][slot] && distance[slot] >= RELEASE_AGE
-                       && distance[slot] <= RELEASE_LAST;
-      overlaps[slot] = distance[slot] < SPAN || distance[slot] > SPAN_BEHIND;
-    end
+    unique case (operation)
+      SCAN_COMMIT:  clear = overlaps;
+      SCAN_EXPIRED: clear = expired;
+      SCAN_ALL:     clear = 1'b1;
+      default:      clear = 1'b0;
+    endcase
   end
-
-  // Lowest covering slot
-  always_comb begin
-    hit      = 1'b0;
-    hit_slot = 2'd0;
-    for (int slot = 3; slot >= 0; slot--) begin
-      if (covers[slot]) begin
-        hit      = 1'b1;
-        hit_slot = 2'(slot);
-      end
-    end
-  end
-
-  assign tau       = distance[hit_slot][9:0];
-  assign committed = valid[channel];
 
   // --------------------------------------------------------------------------
-  // Commit and release
+  // Sequence
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
-      start <= '0;
+      head_valid <= '0;
+      operating <= 1'b0;
+      operation <= SCAN_LOOKUP;
+      slot      <= '0;
+      kept_slot <= '0;
+      head      <= '0;
+      done      <= 1'b0;
+      hit       <= 1'b0;
+      hit_slot  <= '0;
+      tau       <= '0;
     end else begin
-      for (int slot = 0; slot < 4; slot++) begin
+      done <= 1'b0;
+
+      if (lookup || commit || release_expired || release_all) begin
+        operating <= 1'b1;
+        slot      <= '0;
+        kept_slot <= commit_slot;
+        hit       <= 1'b0;
         if (commit) begin
-          if (2'(slot) == commit_slot) begin
-            valid[channel][slot] <= 1'b1;
-            start[channel][slot] <= reference;
-          end else if (overlaps[slot]) begin
-            valid[channel][slot] <= 1'b0;
-          end
-        end else if (release_all || (release_expired && expired[slot])) begin
-          valid[channel][slot] <= 1'b0;
+          operation <= SCAN_COMMIT;
+        end else if (release_all) begin
+          operation <= SCAN_ALL;
+        end else if (release_expired) begin
+          operation <= SCAN_EXPIRED;
+        end else begin
+          operation <= SCAN_LOOKUP;
+        end
+      end else if (rotate) begin
+        head     <= head + 3'd1;
+        head_valid <= ring_valid[1];
+      end else if (scanning) begin
+        slot      <= slot + 2'd1;
+        operating <= slot != 2'd3;
+        done      <= slot == 2'd3;
+        if (|slot_write) begin
+          head_valid[slot] <= 1'b1;
+        end else if (clear) begin
+          head_valid[slot] <= 1'b0;
+        end
+        if (operation == SCAN_LOOKUP && covers && !hit) begin
+          hit      <= 1'b1;
+          hit_slot <= slot;
+          tau      <= distance[9:0];
         end
       end
     end

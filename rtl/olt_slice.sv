@@ -9,7 +9,9 @@ module olt_slice
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
+  input  logic        tb_strobe,
   input  logic        tb_start,
   input  logic        tb_first,
   input  logic [31:0] tb_old,
@@ -45,6 +47,8 @@ module olt_slice
   // Interconnect
   // ==========================================================================
 
+  logic               segment_lookup;
+  logic               segment_done;
   logic               segment_commit;
   logic [1:0]         segment_commit_slot;
   logic               segment_release_expired;
@@ -99,6 +103,8 @@ module olt_slice
   ) u_sequencer (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .test_mode               (test_mode),
+    .tb_strobe               (tb_strobe),
     .tb_start                (tb_start),
     .tb_first                (tb_first),
     .tb_old                  (tb_old),
@@ -123,10 +129,12 @@ module olt_slice
     .rs_rdata                (rs_rdata),
     .segment_channel         (segment_channel),
     .segment_reference       (segment_reference),
+    .segment_lookup          (segment_lookup),
     .segment_commit          (segment_commit),
     .segment_commit_slot     (segment_commit_slot),
     .segment_release_expired (segment_release_expired),
     .segment_release_all     (segment_release_all),
+    .segment_done            (segment_done),
     .segment_hit             (segment_hit),
     .segment_hit_slot        (segment_hit_slot),
     .segment_tau             (segment_tau),
@@ -170,12 +178,15 @@ module olt_slice
   olt_segment_table u_segments (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .channel         (segment_channel),
     .reference       (segment_reference),
+    .lookup          (segment_lookup),
     .commit          (segment_commit),
     .commit_slot     (segment_commit_slot),
     .release_expired (segment_release_expired),
     .release_all     (segment_release_all),
+    .done            (segment_done),
     .hit             (segment_hit),
     .hit_slot        (segment_hit_slot),
     .tau             (segment_tau),
@@ -185,6 +196,7 @@ module olt_slice
   olt_multiplier u_multiplier (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .start     (multiply_start),
     .short_run (multiply_short),
     .wide      (multiply_wide),
@@ -207,6 +219,7 @@ module olt_slice
   olt_record_buffer u_record (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .capture           (record_capture),
     .capture_word      (dmp_word),
     .capture_data      (dmp_data[SUM_W-1:0]),

@@ -9,8 +9,10 @@ module olt_slice_sequencer
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // Time base
+  input  logic               tb_strobe,
   input  logic               tb_start,
   input  logic               tb_first,
   input  logic [31:0]        tb_old,
@@ -44,10 +46,12 @@ module olt_slice_sequencer
   // Segment table
   output logic [2:0]         segment_channel,
   output logic [23:0]        segment_reference,
+  output logic               segment_lookup,
   output logic               segment_commit,
   output logic [1:0]         segment_commit_slot,
   output logic               segment_release_expired,
   output logic               segment_release_all,
+  input  logic               segment_done,
   input  logic               segment_hit,
   input  logic [1:0]         segment_hit_slot,
   input  logic [9:0]         segment_tau,
@@ -134,28 +138,26 @@ module olt_slice_sequencer
   localparam logic [2:0] WIDE_STEER_T     = 3'd5;
   localparam logic [2:0] WIDE_CODE_C0K1   = 3'd6;
 
-  localparam logic [3:0] A_ZERO        = 4'd0;
-  localparam logic [3:0] A_MODEL       = 4'd1;
-  localparam logic [3:0] A_DUMP_PHASE  = 4'd2;
-  localparam logic [3:0] A_HELD_PHASE  = 4'd3;
-  localparam logic [3:0] A_ACCUMULATOR = 4'd4;
-  localparam logic [3:0] A_HELD_STEP   = 4'd5;
-  localparam logic [3:0] A_SAVED       = 4'd6;
-  localparam logic [3:0] A_HISTORY     = 4'd7;
-  localparam logic [3:0] A_CODE_BASE   = 4'd8;
+  localparam int A_MODEL       = 0;
+  localparam int A_DUMP_PHASE  = 1;
+  localparam int A_HELD_PHASE  = 2;
+  localparam int A_ACCUMULATOR = 3;
+  localparam int A_HELD_STEP   = 4;
+  localparam int A_SAVED       = 5;
+  localparam int A_HISTORY     = 6;
+  localparam int A_CODE_BASE   = 7;
 
-  localparam logic [3:0] B_ZERO          = 4'd0;
-  localparam logic [3:0] B_HORNER        = 4'd1;
-  localparam logic [3:0] B_PHASE_PRODUCT = 4'd2;
-  localparam logic [3:0] B_PRODUCT       = 4'd3;
-  localparam logic [3:0] B_HELD          = 4'd4;
-  localparam logic [3:0] B_HELD_DOUBLE   = 4'd5;
-  localparam logic [3:0] B_SECOND        = 4'd6;
-  localparam logic [3:0] B_ERROR         = 4'd7;
-  localparam logic [3:0] B_SAVED         = 4'd8;
-  localparam logic [3:0] B_DIFFERENCE    = 4'd9;
-  localparam logic [3:0] B_SHIFTED       = 4'd10;
-  localparam logic [3:0] B_ACCUMULATOR   = 4'd11;
+  localparam int B_HORNER        = 0;
+  localparam int B_PHASE_PRODUCT = 1;
+  localparam int B_PRODUCT       = 2;
+  localparam int B_HELD          = 3;
+  localparam int B_HELD_DOUBLE   = 4;
+  localparam int B_SECOND        = 5;
+  localparam int B_ERROR         = 6;
+  localparam int B_SAVED         = 7;
+  localparam int B_DIFFERENCE    = 8;
+  localparam int B_SHIFTED       = 9;
+  localparam int B_ACCUMULATOR   = 10;
 
   localparam logic [19:0] NARROW_SAMPLES = 20'(SAMPLES_MS);
   localparam logic [19:0] NARROW_K1      = 20'(STEER_K1);
@@ -173,12 +175,14 @@ module olt_slice_sequencer
   typedef enum logic [5:0] {
     IDLE,
     REQUEST,
+    REQUEST_SEGMENT,
     REQUEST_WAIT,
     REQUEST_DONE,
     REQUEST_GAP,
     CHANNEL_BEGIN,
     DUMP_WAIT,
     COVER,
+    COVER_WAIT,
     DECIDE,
     RECORD_IDLE,
     RECORD_EVALUATE,
@@ -200,7 +204,6 @@ module olt_slice_sequencer
     STEER_RATE,
     STEER_STEP_PRODUCT,
     STEER_STEP_ERROR,
-    STEER_STEP,
     STEER_FREQ,
     STEER_CODE,
     STEER_CODE_DEFICIT,
@@ -208,14 +211,17 @@ module olt_slice_sequencer
     STEER_CONTROL,
     RELEASE_TIME,
     RELEASE,
+    RELEASE_WAIT,
     CHANNEL_END,
     FINISH,
     HORNER_MATCH,
+    HORNER_SCAN,
     HORNER_READ,
     HORNER_WAIT,
     HORNER_LOAD,
     HORNER_MULTIPLY,
     HORNER_ACCUMULATE,
+    HORNER_ADD,
     MULTIPLY_WAIT
   } sequence_t;
 
@@ -242,14 +248,18 @@ module olt_slice_sequencer
   logic        start_pending;
   logic        first_pending;
   logic        first_strobe;
+  logic        strobe_hold;
   logic [2:0]  channel;
   logic [3:0]  dump_count;
-  logic [2:0]  cover_step;
+  logic [1:0]  cover_step;
   logic [3:0]  covered;
   logic        due;
   logic [1:0]  mode;
   logic        aim_underrun;
   logic [7:0]  record_flags;
+  logic        adding;
+  logic [1:0]  add_step;
+  logic        adder_wait;
 
   // Dump
   logic [31:0] dump_phase;
@@ -274,28 +284,69 @@ module olt_slice_sequencer
   logic        data_bit;
 
   // ==========================================================================
-  // Selected channel
+  // Channel being served
   // ==========================================================================
 
-  logic        serving;
+  // A request loads its channel into the channel register, so requests and
+  // processing share every per-channel read.
   logic [2:0]  request_channel;
   logic [3:0]  request_offset;
   logic        request_mapped;
-  logic [2:0]  selected;
+  logic        channel_write;
 
-  assign serving         = state == REQUEST || state == REQUEST_WAIT || state == REQUEST_DONE;
   assign request_channel = rq_index[6:4];
   assign request_offset  = rq_index[3:0];
   assign request_mapped  = !rq_index[7];
-  assign selected        = serving ? request_channel : channel;
+  assign channel_write   = state == REQUEST && rq_space == SPACE_CHANNEL && rq_write && request_mapped;
 
   logic        channel_band;
   logic [1:0]  channel_now;
   logic [31:0] channel_previous;
 
-  assign channel_band     = band[selected];
-  assign channel_now      = channel_state[selected];
-  assign channel_previous = model_previous[selected];
+  assign channel_band     = band[channel];
+  assign channel_now      = channel_state[channel];
+  assign channel_previous = model_previous[channel];
+
+  // ==========================================================================
+  // Gated channel banks
+  // ==========================================================================
+
+  logic previous_load;
+
+  for (genvar index = 0; index < 8; index++) begin : g_bank
+    olt_gated_register #(
+      .WIDTH (32)
+    ) u_start_phase (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .load      (channel_write && request_offset == OFFSET_START_PHASE && channel == 3'(index)),
+      .data      (rq_wdata[31:0]),
+      .value     (start_phase[index])
+    );
+
+    olt_gated_register #(
+      .WIDTH (24)
+    ) u_start_epoch (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .load      (channel_write && request_offset == OFFSET_START_EPOCH && channel == 3'(index)),
+      .data      (rq_wdata[23:0]),
+      .value     (start_epoch[index])
+    );
+
+    olt_gated_register #(
+      .WIDTH (32)
+    ) u_model_previous (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .load      (previous_load && channel == 3'(index)),
+      .data      (second[31:0]),
+      .value     (model_previous[index])
+    );
+  end
 
   // ==========================================================================
   // Evaluation times
@@ -414,7 +465,7 @@ module olt_slice_sequencer
       end
       STEER_FREQ: begin
         multiply_start  = 1'b1;
-        multiply_narrow = band[channel] ? NARROW_KB_L2 : NARROW_KB_L1;
+        multiply_narrow = channel_band ? NARROW_KB_L2 : NARROW_KB_L1;
       end
       STEER_CODE: begin
         multiply_start  = mode == MODE_TRACK && dump_active;
@@ -422,6 +473,9 @@ module olt_slice_sequencer
       end
       default: ;
     endcase
+    if (adder_wait) begin
+      multiply_start = 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -448,126 +502,154 @@ module olt_slice_sequencer
   // Shared adder
   // ==========================================================================
 
-  logic [3:0]  a_select;
-  logic [3:0]  b_select;
+  // An addition takes three cycles of its state: the operand selects are
+  // registered, then the low half is added, then the high half with the
+  // registered carry. The operands must hold still over the three cycles.
+
+  logic [7:0]  a_select;
+  logic [10:0] b_select;
   logic        subtract;
-  logic [81:0] a_operand;
-  logic [81:0] b_operand;
-  logic [81:0] sum;
-  logic [81:0] sum_wrapped;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [82:0] sum_carry;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  a_hot;
+  logic [10:0] b_hot;
+  logic        subtract_held;
+
+  assign adder_wait = adding && add_step != 2'd2;
 
   always_comb begin
-    a_select = A_ZERO;
-    b_select = B_ZERO;
+    adding   = 1'b1;
+    a_select = '0;
+    b_select = '0;
     subtract = 1'b0;
     unique case (state)
-      HORNER_LOAD: begin
-        a_select = A_MODEL;
-      end
-      HORNER_ACCUMULATE: begin
-        a_select = A_MODEL;
-        b_select = B_HORNER;
+      HORNER_ADD: begin
+        a_select[A_MODEL]  = 1'b1;
+        b_select[B_HORNER] = 1'b1;
       end
       RECORD_PREDICT: begin
         if (first_record[channel]) begin
-          a_select = A_SAVED;
+          a_select[A_SAVED] = 1'b1;
         end else begin
-          a_select = A_HISTORY;
-          b_select = B_SECOND;
+          a_select[A_HISTORY] = 1'b1;
+          b_select[B_SECOND]  = 1'b1;
         end
       end
       RECORD_PREVIOUS: begin
-        a_select = A_ACCUMULATOR;
-        b_select = first_record[channel] ? B_ZERO : B_SAVED;
-        subtract = 1'b1;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_SAVED]       = !first_record[channel];
+        subtract                = 1'b1;
       end
       RECORD_UNWRAP: begin
-        a_select = A_ACCUMULATOR;
-        b_select = B_DIFFERENCE;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_DIFFERENCE]  = 1'b1;
       end
       STEER_PHASE: begin
-        a_select = A_DUMP_PHASE;
-        b_select = B_PHASE_PRODUCT;
+        a_select[A_DUMP_PHASE]    = 1'b1;
+        b_select[B_PHASE_PRODUCT] = 1'b1;
       end
       STEER_PHASE_RATE: begin
-        a_select = A_ACCUMULATOR;
-        b_select = B_PRODUCT;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_PRODUCT]     = 1'b1;
       end
       STEER_ERROR: begin
-        a_select = A_HELD_PHASE;
-        b_select = B_ACCUMULATOR;
-        subtract = 1'b1;
+        a_select[A_HELD_PHASE]  = 1'b1;
+        b_select[B_ACCUMULATOR] = 1'b1;
+        subtract                = 1'b1;
       end
       STEER_M0: begin
-        a_select = A_ACCUMULATOR;
-        b_select = B_HELD_DOUBLE;
-        subtract = 1'b1;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_HELD_DOUBLE] = 1'b1;
+        subtract                = 1'b1;
       end
       STEER_M2: begin
-        a_select = A_ACCUMULATOR;
-        b_select = B_HELD;
-        subtract = 1'b1;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_HELD]        = 1'b1;
+        subtract                = 1'b1;
       end
       STEER_SECOND: begin
-        a_select = A_ACCUMULATOR;
-        b_select = B_SECOND;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_SECOND]      = 1'b1;
       end
       STEER_STEP_PRODUCT: begin
-        a_select = A_HELD_STEP;
-        b_select = B_PRODUCT;
-        subtract = 1'b1;
+        a_select[A_HELD_STEP] = 1'b1;
+        b_select[B_PRODUCT]   = 1'b1;
+        subtract              = 1'b1;
       end
       STEER_STEP_ERROR: begin
-        a_select = A_ACCUMULATOR;
-        b_select = B_ERROR;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_ERROR]       = 1'b1;
       end
       STEER_CODE: begin
-        a_select = A_CODE_BASE;
-        b_select = B_SHIFTED;
+        a_select[A_CODE_BASE] = 1'b1;
+        b_select[B_SHIFTED]   = 1'b1;
       end
       STEER_CODE_DEFICIT: begin
-        a_select = A_ACCUMULATOR;
-        b_select = B_SHIFTED;
+        a_select[A_ACCUMULATOR] = 1'b1;
+        b_select[B_SHIFTED]     = 1'b1;
       end
-      default: ;
+      default: begin
+        adding = 1'b0;
+      end
     endcase
   end
 
+  logic [81:0] a_operand;
+  logic [81:0] b_operand;
+  logic [81:0] b_inverted;
+  logic [40:0] low_sum;
+  logic        low_carry;
+  logic [81:0] sum;
+  logic [81:0] sum_wrapped;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [42:0] low_total;
+  logic [41:0] high_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
-    unique case (a_select)
-      A_MODEL:       a_operand = {{18{model_read_data[63]}}, model_read_data};
-      A_DUMP_PHASE:  a_operand = {34'd0, dump_phase, 16'd0};
-      A_HELD_PHASE:  a_operand = {34'd0, held[31:0], 16'd0};
-      A_ACCUMULATOR: a_operand = accumulator;
-      A_HELD_STEP:   a_operand = {held[64], held, 16'd0};
-      A_SAVED:       a_operand = {50'd0, error[31:0]};
-      A_HISTORY:     a_operand = {50'd0, history_read_data[31:0]};
-      A_CODE_BASE:   a_operand = {50'd0, CODE_BASE};
-      default:       a_operand = '0;
-    endcase
+    a_operand = ({82{a_hot[A_MODEL]}} & {{18{model_read_data[63]}}, model_read_data})
+              | ({82{a_hot[A_DUMP_PHASE]}} & {34'd0, dump_phase, 16'd0})
+              | ({82{a_hot[A_HELD_PHASE]}} & {34'd0, held[31:0], 16'd0})
+              | ({82{a_hot[A_ACCUMULATOR]}} & accumulator)
+              | ({82{a_hot[A_HELD_STEP]}} & {held[64], held, 16'd0})
+              | ({82{a_hot[A_SAVED]}} & {50'd0, error[31:0]})
+              | ({82{a_hot[A_HISTORY]}} & {50'd0, history_read_data[31:0]})
+              | ({82{a_hot[A_CODE_BASE]}} & {50'd0, CODE_BASE});
 
-    unique case (b_select)
-      B_HORNER:        b_operand = {{18{product_horner[63]}}, product_horner};
-      B_PHASE_PRODUCT: b_operand = {34'd0, product_full[39:0], 8'd0};
-      B_PRODUCT:       b_operand = product_full;
-      B_HELD:          b_operand = {{17{held[64]}}, held};
-      B_HELD_DOUBLE:   b_operand = {{17{held[63]}}, held[63:0], 1'b0};
-      B_SECOND:        b_operand = {{18{second[63]}}, second};
-      B_ERROR:         b_operand = {{34{error[47]}}, error};
-      B_SAVED:         b_operand = {50'd0, error[31:0]};
-      B_DIFFERENCE:    b_operand = {{66{held[15]}}, held[15:0]};
-      B_SHIFTED:       b_operand = {50'd0, product_shifted[31:0]};
-      B_ACCUMULATOR:   b_operand = accumulator;
-      default:         b_operand = '0;
-    endcase
+    b_operand = ({82{b_hot[B_HORNER]}} & {{18{product_horner[63]}}, product_horner})
+              | ({82{b_hot[B_PHASE_PRODUCT]}} & {34'd0, product_full[39:0], 8'd0})
+              | ({82{b_hot[B_PRODUCT]}} & product_full)
+              | ({82{b_hot[B_HELD]}} & {{17{held[64]}}, held})
+              | ({82{b_hot[B_HELD_DOUBLE]}} & {{17{held[63]}}, held[63:0], 1'b0})
+              | ({82{b_hot[B_SECOND]}} & {{18{second[63]}}, second})
+              | ({82{b_hot[B_ERROR]}} & {{34{error[47]}}, error})
+              | ({82{b_hot[B_SAVED]}} & {50'd0, error[31:0]})
+              | ({82{b_hot[B_DIFFERENCE]}} & {{66{held[15]}}, held[15:0]})
+              | ({82{b_hot[B_SHIFTED]}} & {50'd0, product_shifted[31:0]})
+              | ({82{b_hot[B_ACCUMULATOR]}} & accumulator);
 
-    // The carry enters as the lowest bit so that one prefix adder is built.
-    sum_carry   = {a_operand, 1'b1} + {subtract ? ~b_operand : b_operand, subtract};
-    sum         = sum_carry[82:1];
+    // The carry enters as the lowest bit so that each half is one adder.
+    b_inverted  = b_operand ^ {82{subtract_held}};
+    low_total   = {1'b0, a_operand[40:0], 1'b1} + {1'b0, b_inverted[40:0], subtract_held};
+    high_total  = {a_operand[81:41], 1'b1} + {b_inverted[81:41], low_carry};
+    sum         = {high_total[41:1], low_sum};
     sum_wrapped = {{18{sum[63]}}, sum[63:0]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_step      <= '0;
+      a_hot         <= '0;
+      b_hot         <= '0;
+      subtract_held <= 1'b0;
+      low_sum       <= '0;
+      low_carry     <= 1'b0;
+    end else begin
+      add_step      <= adder_wait ? add_step + 2'd1 : 2'd0;
+      a_hot         <= a_select;
+      b_hot         <= b_select;
+      subtract_held <= subtract;
+      low_sum       <= low_total[41:1];
+      low_carry     <= low_total[42];
+    end
   end
 
   // ==========================================================================
@@ -579,8 +661,9 @@ module olt_slice_sequencer
   logic record_channel;
 
   assign processing_take = state == IDLE && (start_pending || tb_start);
-  assign request_take    = state == IDLE && !processing_take && rq_valid;
+  assign request_take    = state == IDLE && !processing_take && rq_valid && !strobe_hold && !tb_strobe;
   assign record_channel  = dump_active;
+  assign previous_load   = state == RECORD_UNWRAP && !adder_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -592,6 +675,7 @@ module olt_slice_sequencer
       start_pending   <= 1'b0;
       first_pending   <= 1'b0;
       first_strobe    <= 1'b0;
+      strobe_hold     <= 1'b0;
       channel         <= '0;
       dump_count      <= '0;
       cover_step      <= '0;
@@ -618,12 +702,9 @@ module olt_slice_sequencer
       unwrapped       <= '0;
       data_bit        <= 1'b0;
       band            <= '0;
-      start_phase     <= '0;
-      start_epoch     <= '0;
       channel_state   <= '0;
       first_record    <= '0;
       load_request    <= '0;
-      model_previous  <= '0;
       last_underrun   <= '0;
       last_aim        <= '0;
       cmd_valid       <= 1'b0;
@@ -634,7 +715,7 @@ module olt_slice_sequencer
       cmd_valid <= 1'b0;
 
       // ----------------------------------------------------------------------
-      // Start latch
+      // Start latch and strobe hold
       // ----------------------------------------------------------------------
 
       if (tb_start) begin
@@ -649,37 +730,42 @@ module olt_slice_sequencer
         first_pending <= tb_first;
       end
 
-      unique case (state)
+      // No request is taken from the strobe on, so a forwarded code register
+      // write never meets the partition's commit.
+      if (tb_strobe) begin
+        strobe_hold <= 1'b1;
+      end else if (state == FINISH) begin
+        strobe_hold <= 1'b0;
+      end
 
-        // --------------------------------------------------------------------
-        // Register requests
-        // --------------------------------------------------------------------
+      if (!adder_wait) begin
+        unique case (state)
 
-        IDLE: begin
-          if (processing_take) begin
-            busy          <= 1'b1;
-            channel       <= '0;
-            state         <= CHANNEL_BEGIN;
-          end else if (request_take) begin
-            state <= REQUEST;
+          // ------------------------------------------------------------------
+          // Register requests
+          // ------------------------------------------------------------------
+
+          IDLE: begin
+            if (processing_take) begin
+              busy    <= 1'b1;
+              channel <= '0;
+              state   <= CHANNEL_BEGIN;
+            end else if (request_take) begin
+              channel   <= request_channel;
+              eval_time <= rq_wdata[23:0];
+              state     <= REQUEST;
+            end
           end
-        end
 
-        REQUEST: begin
-          state <= REQUEST_DONE;
-          unique case (rq_space)
-            SPACE_CHANNEL: begin
-              if (request_mapped) begin
-                if (rq_write) begin
+          REQUEST: begin
+            state <= REQUEST_DONE;
+            unique case (rq_space)
+              SPACE_CHANNEL: begin
+                state <= REQUEST_SEGMENT;
+                if (request_mapped && rq_write) begin
                   unique case (request_offset)
                     OFFSET_CFG: begin
-                      band[request_channel] <= rq_wdata[0];
-                    end
-                    OFFSET_START_PHASE: begin
-                      start_phase[request_channel] <= rq_wdata[31:0];
-                    end
-                    OFFSET_START_EPOCH: begin
-                      start_epoch[request_channel] <= rq_wdata[23:0];
+                      band[channel] <= rq_wdata[0];
                     end
                     OFFSET_CODE_SEED: begin
                       cmd_valid <= 1'b1;
@@ -703,422 +789,449 @@ module olt_slice_sequencer
                     end
                     OFFSET_COMMAND: begin
                       if (rq_wdata[1]) begin
-                        channel_state[request_channel] <= STATE_STOPPING;
+                        channel_state[channel] <= STATE_STOPPING;
                       end else if (rq_wdata[0]) begin
                         if (channel_now == STATE_IDLE) begin
-                          channel_state[request_channel] <= STATE_ARMED;
+                          channel_state[channel] <= STATE_ARMED;
                         end
                       end else if (rq_wdata[2]) begin
                         if (channel_now == STATE_ACTIVE) begin
-                          load_request[request_channel] <= 1'b1;
+                          load_request[channel] <= 1'b1;
                         end
                       end
                     end
                     default: ;
                   endcase
-                  cmd_channel <= request_channel;
+                  cmd_channel <= channel;
                 end
               end
-            end
-            SPACE_MODEL,
-            SPACE_HISTORY: begin
-              if (!rq_write) begin
-                state <= REQUEST_WAIT;
+              SPACE_MODEL,
+              SPACE_HISTORY: begin
+                if (!rq_write) begin
+                  state <= REQUEST_WAIT;
+                end
               end
-            end
-            default: ;
-          endcase
-        end
-
-        REQUEST_WAIT: begin
-          state <= REQUEST_DONE;
-        end
-
-        REQUEST_DONE: begin
-          state <= REQUEST_GAP;
-        end
-
-        REQUEST_GAP: begin
-          state <= IDLE;
-        end
-
-        // --------------------------------------------------------------------
-        // Dump
-        // --------------------------------------------------------------------
-
-        CHANNEL_BEGIN: begin
-          cmd_valid   <= 1'b1;
-          cmd_channel <= channel;
-          cmd_addr    <= CMD_DUMP;
-          cmd_data    <= '0;
-          dump_count  <= '0;
-          state       <= DUMP_WAIT;
-        end
-
-        DUMP_WAIT: begin
-          if (dmp_valid && dmp_channel == channel) begin
-            unique case (dmp_word)
-              4'(2 * LAGS):     dump_phase <= dmp_data;
-              4'(2 * LAGS + 1): dump_freq <= dmp_data;
-              4'(2 * LAGS + 2): begin
-                dump_rate   <= dmp_data[31:16];
-                dump_active <= dmp_data[0];
-              end
-              4'(2 * LAGS + 3): dump_samples <= dmp_data[16:0];
               default: ;
             endcase
-            dump_count <= dump_count + 4'd1;
-            if (dump_count == 4'(DUMP_WORDS - 1)) begin
-              cover_step <= '0;
-              state      <= COVER;
+          end
+
+          REQUEST_SEGMENT: begin
+            if (segment_done) begin
+              state <= REQUEST_DONE;
             end
           end
-        end
 
-        // --------------------------------------------------------------------
-        // Segment coverage of t_old, k, k+1 and k+2
-        // --------------------------------------------------------------------
+          REQUEST_WAIT: begin
+            state <= REQUEST_DONE;
+          end
 
-        COVER: begin
-          cover_step <= cover_step + 3'd1;
-          eval_time  <= time_of(cover_step[1:0], tb_old[23:0], tb_new[23:0]);
-          if (cover_step != 3'd0) begin
-            covered[cover_step[1:0] - 2'd1] <= segment_hit;
+          REQUEST_DONE: begin
+            state <= REQUEST_GAP;
           end
-          if (cover_step == 3'd3) begin
-            due <= epoch_distance >= 0;
-          end
-          if (cover_step == 3'd4) begin
-            state <= DECIDE;
-          end
-        end
 
-        DECIDE: begin
-          aim_underrun  <= 1'b0;
-          mode          <= MODE_NONE;
-          record_active <= record_channel && !first_strobe;
-          unique case (channel_now)
-            STATE_STOPPING: begin
-              mode                  <= MODE_STOP;
-              first_record[channel] <= 1'b0;
-              load_request[channel] <= 1'b0;
+          REQUEST_GAP: begin
+            state <= IDLE;
+          end
+
+          // ------------------------------------------------------------------
+          // Dump
+          // ------------------------------------------------------------------
+
+          CHANNEL_BEGIN: begin
+            cmd_valid   <= 1'b1;
+            cmd_channel <= channel;
+            cmd_addr    <= CMD_DUMP;
+            cmd_data    <= '0;
+            dump_count  <= '0;
+            state       <= DUMP_WAIT;
+          end
+
+          DUMP_WAIT: begin
+            if (dmp_valid && dmp_channel == channel) begin
+              unique case (dmp_word)
+                4'(2 * LAGS):     dump_phase <= dmp_data;
+                4'(2 * LAGS + 1): dump_freq <= dmp_data;
+                4'(2 * LAGS + 2): begin
+                  dump_rate   <= dmp_data[31:16];
+                  dump_active <= dmp_data[0];
+                end
+                4'(2 * LAGS + 3): dump_samples <= dmp_data[16:0];
+                default: ;
+              endcase
+              dump_count <= dump_count + 4'd1;
+              if (dump_count == 4'(DUMP_WORDS - 1)) begin
+                cover_step <= '0;
+                state      <= COVER;
+              end
             end
-            STATE_ACTIVE: begin
-              if (covered[3:1] == 3'b111) begin
-                mode <= MODE_TRACK;
+          end
+
+          // ------------------------------------------------------------------
+          // Segment coverage of t_old, k, k+1 and k+2
+          // ------------------------------------------------------------------
+
+          COVER: begin
+            eval_time <= time_of(cover_step, tb_old[23:0], tb_new[23:0]);
+            state     <= COVER_WAIT;
+          end
+
+          COVER_WAIT: begin
+            if (segment_done) begin
+              covered[cover_step] <= segment_hit;
+              cover_step          <= cover_step + 2'd1;
+              if (cover_step == TIME_NEXT) begin
+                due <= epoch_distance >= 0;
+              end
+              if (cover_step == TIME_LAST) begin
+                state <= DECIDE;
               end else begin
-                aim_underrun <= 1'b1;
+                state <= COVER;
               end
             end
-            STATE_ARMED: begin
-              if (due && covered[3:1] == 3'b111) begin
-                mode <= MODE_START;
+          end
+
+          DECIDE: begin
+            aim_underrun  <= 1'b0;
+            mode          <= MODE_NONE;
+            record_active <= record_channel && !first_strobe;
+            unique case (channel_now)
+              STATE_STOPPING: begin
+                mode                  <= MODE_STOP;
+                first_record[channel] <= 1'b0;
+                load_request[channel] <= 1'b0;
               end
+              STATE_ACTIVE: begin
+                if (covered[3:1] == 3'b111) begin
+                  mode <= MODE_TRACK;
+                end else begin
+                  aim_underrun <= 1'b1;
+                end
+              end
+              STATE_ARMED: begin
+                if (due && covered[3:1] == 3'b111) begin
+                  mode <= MODE_START;
+                end
+              end
+              default: ;
+            endcase
+            if (first_strobe) begin
+              state <= STEER_BEGIN;
+            end else if (record_channel) begin
+              state <= RECORD_EVALUATE;
+            end else begin
+              state <= RECORD_IDLE;
             end
-            default: ;
-          endcase
-          if (first_strobe) begin
-            state <= STEER_BEGIN;
-          end else if (record_channel) begin
-            state <= RECORD_EVALUATE;
-          end else begin
-            state <= RECORD_IDLE;
           end
-        end
 
-        // --------------------------------------------------------------------
-        // Record
-        // --------------------------------------------------------------------
+          // ------------------------------------------------------------------
+          // Record
+          // ------------------------------------------------------------------
 
-        RECORD_IDLE: begin
-          record_flags           <= {1'b0, channel_band, 6'd0};
-          last_underrun[channel] <= 1'b0;
-          last_aim[channel]      <= 1'b0;
-          state                  <= STEER_BEGIN;
-        end
-
-        RECORD_EVALUATE: begin
-          if (covered[0]) begin
-            eval_time     <= time_of(TIME_OLD, tb_old[23:0], tb_new[23:0]);
-            horner_return <= RECORD_CORDIC;
-            state         <= HORNER_MATCH;
-          end else begin
-            state <= RECORD_CORDIC;
+          RECORD_IDLE: begin
+            record_flags           <= {1'b0, channel_band, 6'd0};
+            last_underrun[channel] <= 1'b0;
+            last_aim[channel]      <= 1'b0;
+            state                  <= STEER_BEGIN;
           end
-        end
 
-        // Model phase Mr kept in the second register, START_PHASE or Mp in
-        // the error register
-        RECORD_CORDIC: begin
-          second <= {32'd0, covered[0] ? accumulator[47:16] : channel_previous};
-          if (first_record[channel]) begin
-            error[31:0] <= start_phase[channel];
-          end else begin
-            error[31:0] <= channel_previous;
-          end
-          state <= RECORD_CORDIC_WAIT;
-        end
-
-        RECORD_CORDIC_WAIT: begin
-          if (cordic_done) begin
-            state <= RECORD_PREDICT;
-          end
-        end
-
-        RECORD_PREDICT: begin
-          accumulator <= sum;
-          state       <= RECORD_PREVIOUS;
-        end
-
-        RECORD_PREVIOUS: begin
-          accumulator <= sum;
-          state       <= RECORD_DIFFERENCE;
-        end
-
-        RECORD_DIFFERENCE: begin
-          held[15:0] <= difference_folded;
-          data_bit   <= fold;
-          state      <= RECORD_UNWRAP;
-        end
-
-        RECORD_UNWRAP: begin
-          accumulator             <= sum;
-          model_previous[channel] <= second[31:0];
-          state                   <= RECORD_WRITE;
-        end
-
-        RECORD_WRITE: begin
-          unwrapped    <= accumulator[31:0];
-          record_flags <= {tb_cycles != NOMINAL_CYCLES, channel_band, data_bit, aim_underrun,
-                           !covered[0], dump_samples != FULL_COUNT, first_record[channel], 1'b1};
-          first_record[channel]  <= 1'b0;
-          last_underrun[channel] <= !covered[0];
-          last_aim[channel]      <= aim_underrun;
-          state                  <= STEER_BEGIN;
-        end
-
-        // --------------------------------------------------------------------
-        // Steering
-        // --------------------------------------------------------------------
-
-        STEER_BEGIN: begin
-          unique case (mode)
-            MODE_STOP: begin
-              cmd_valid              <= 1'b1;
-              cmd_channel            <= channel;
-              cmd_addr               <= CMD_CONTROL;
-              cmd_data               <= {30'd0, channel_band, 1'b0};
-              channel_state[channel] <= STATE_IDLE;
-              state                  <= RELEASE_TIME;
+          RECORD_EVALUATE: begin
+            if (covered[0]) begin
+              eval_time     <= time_of(TIME_OLD, tb_old[23:0], tb_new[23:0]);
+              horner_return <= RECORD_CORDIC;
+              state         <= HORNER_MATCH;
+            end else begin
+              state <= RECORD_CORDIC;
             end
-            MODE_START,
-            MODE_TRACK: begin
-              eval_time     <= time_of(TIME_NEXT, tb_old[23:0], tb_new[23:0]);
-              horner_return <= STEER_M1;
+          end
+
+          // Model phase Mr kept in the second register, START_PHASE or Mp in
+          // the error register
+          RECORD_CORDIC: begin
+            second <= {32'd0, covered[0] ? accumulator[47:16] : channel_previous};
+            if (first_record[channel]) begin
+              error[31:0] <= start_phase[channel];
+            end else begin
+              error[31:0] <= channel_previous;
+            end
+            state <= RECORD_CORDIC_WAIT;
+          end
+
+          RECORD_CORDIC_WAIT: begin
+            if (cordic_done) begin
+              state <= RECORD_PREDICT;
+            end
+          end
+
+          RECORD_PREDICT: begin
+            accumulator <= sum;
+            state       <= RECORD_PREVIOUS;
+          end
+
+          RECORD_PREVIOUS: begin
+            accumulator <= sum;
+            state       <= RECORD_DIFFERENCE;
+          end
+
+          RECORD_DIFFERENCE: begin
+            held[15:0] <= difference_folded;
+            data_bit   <= fold;
+            state      <= RECORD_UNWRAP;
+          end
+
+          RECORD_UNWRAP: begin
+            accumulator <= sum;
+            state       <= RECORD_WRITE;
+          end
+
+          RECORD_WRITE: begin
+            unwrapped    <= accumulator[31:0];
+            record_flags <= {tb_cycles != NOMINAL_CYCLES, channel_band, data_bit, aim_underrun,
+                             !covered[0], dump_samples != FULL_COUNT, first_record[channel], 1'b1};
+            first_record[channel]  <= 1'b0;
+            last_underrun[channel] <= !covered[0];
+            last_aim[channel]      <= aim_underrun;
+            state                  <= STEER_BEGIN;
+          end
+
+          // ------------------------------------------------------------------
+          // Steering
+          // ------------------------------------------------------------------
+
+          STEER_BEGIN: begin
+            unique case (mode)
+              MODE_STOP: begin
+                cmd_valid              <= 1'b1;
+                cmd_channel            <= channel;
+                cmd_addr               <= CMD_CONTROL;
+                cmd_data               <= {30'd0, channel_band, 1'b0};
+                channel_state[channel] <= STATE_IDLE;
+                state                  <= RELEASE_TIME;
+              end
+              MODE_START,
+              MODE_TRACK: begin
+                eval_time     <= time_of(TIME_NEXT, tb_old[23:0], tb_new[23:0]);
+                horner_return <= STEER_M1;
+                state         <= HORNER_MATCH;
+              end
+              default: begin
+                state <= RELEASE_TIME;
+              end
+            endcase
+          end
+
+          // M1 is held until M2 arrives
+          STEER_M1: begin
+            held <= accumulator[64:0];
+            if (mode == MODE_TRACK) begin
+              wide_select     <= WIDE_DUMP_FREQ;
+              multiply_return <= STEER_PHASE;
+              state           <= MULTIPLY_WAIT;
+            end else begin
+              cmd_valid     <= 1'b1;
+              cmd_channel   <= channel;
+              cmd_addr      <= CMD_PHASE_LOAD;
+              cmd_data      <= accumulator[31:0];
+              error         <= '0;
+              eval_time     <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
+              horner_return <= STEER_M0;
               state         <= HORNER_MATCH;
             end
-            default: begin
-              state <= RELEASE_TIME;
-            end
-          endcase
-        end
+          end
 
-        // M1 is held until M2 arrives
-        STEER_M1: begin
-          held <= accumulator[64:0];
-          if (mode == MODE_TRACK) begin
-            wide_select     <= WIDE_DUMP_FREQ;
-            multiply_return <= STEER_PHASE;
+          // Predicted phase at the next strobe, then the phase error
+          STEER_PHASE: begin
+            accumulator     <= sum;
+            wide_select     <= WIDE_STEER_T;
+            multiply_return <= STEER_PHASE_RATE;
             state           <= MULTIPLY_WAIT;
-          end else begin
-            cmd_valid     <= 1'b1;
-            cmd_channel   <= channel;
-            cmd_addr      <= CMD_PHASE_LOAD;
-            cmd_data      <= accumulator[31:0];
-            error         <= '0;
+          end
+
+          STEER_PHASE_RATE: begin
+            accumulator <= sum;
+            state       <= STEER_ERROR;
+          end
+
+          STEER_ERROR: begin
+            error         <= sum[47:0];
             eval_time     <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
             horner_return <= STEER_M0;
             state         <= HORNER_MATCH;
           end
-        end
 
-        // Predicted phase at the next strobe, then the phase error
-        STEER_PHASE: begin
-          accumulator     <= sum;
-          wide_select     <= WIDE_STEER_T;
-          multiply_return <= STEER_PHASE_RATE;
-          state           <= MULTIPLY_WAIT;
-        end
+          // M0 - 2 M1, then M2 - M1 and the second difference
+          STEER_M0: begin
+            second        <= sum[63:0];
+            eval_time     <= time_of(TIME_LAST, tb_old[23:0], tb_new[23:0]);
+            horner_return <= STEER_M2;
+            state         <= HORNER_MATCH;
+          end
 
-        STEER_PHASE_RATE: begin
-          accumulator <= sum;
-          state       <= STEER_ERROR;
-        end
+          STEER_M2: begin
+            held  <= sum[64:0];
+            state <= STEER_SECOND;
+          end
 
-        STEER_ERROR: begin
-          error         <= sum[47:0];
-          eval_time     <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
-          horner_return <= STEER_M0;
-          state         <= HORNER_MATCH;
-        end
-
-        // M0 - 2 M1, then M2 - M1 and the second difference
-        STEER_M0: begin
-          second        <= sum[63:0];
-          eval_time     <= time_of(TIME_LAST, tb_old[23:0], tb_new[23:0]);
-          horner_return <= STEER_M2;
-          state         <= HORNER_MATCH;
-        end
-
-        STEER_M2: begin
-          held  <= sum[64:0];
-          state <= STEER_SECOND;
-        end
-
-        STEER_SECOND: begin
-          accumulator     <= sum_wrapped;
-          wide_select     <= WIDE_SECOND;
-          multiply_return <= STEER_RATE;
-          state           <= MULTIPLY_WAIT;
-        end
-
-        STEER_RATE: begin
-          cmd_valid       <= 1'b1;
-          cmd_channel     <= channel;
-          cmd_addr        <= CMD_RATE;
-          cmd_data        <= {16'd0, rate_saturated};
-          wide_select     <= WIDE_STEER_T;
-          multiply_return <= STEER_STEP_PRODUCT;
-          state           <= MULTIPLY_WAIT;
-        end
-
-        // Frequency step over the millisecond
-        STEER_STEP_PRODUCT: begin
-          accumulator <= sum;
-          state       <= STEER_STEP_ERROR;
-        end
-
-        STEER_STEP_ERROR: begin
-          accumulator     <= sum;
-          wide_select     <= WIDE_STEP;
-          multiply_return <= STEER_FREQ;
-          state           <= MULTIPLY_WAIT;
-        end
-
-        STEER_FREQ: begin
-          second          <= {{32{freq_saturated[31]}}, freq_saturated};
-          cmd_valid       <= 1'b1;
-          cmd_channel     <= channel;
-          cmd_addr        <= CMD_FREQ;
-          cmd_data        <= freq_saturated;
-          wide_select     <= WIDE_FREQ;
-          multiply_return <= STEER_CODE;
-          state           <= MULTIPLY_WAIT;
-        end
-
-        // Code rate
-        STEER_CODE: begin
-          accumulator <= sum;
-          if (mode == MODE_TRACK && dump_active) begin
-            wide_select     <= WIDE_CODE_C0K1;
-            multiply_return <= STEER_CODE_DEFICIT;
+          STEER_SECOND: begin
+            accumulator     <= sum_wrapped;
+            wide_select     <= WIDE_SECOND;
+            multiply_return <= STEER_RATE;
             state           <= MULTIPLY_WAIT;
-          end else begin
-            state <= STEER_CODE_RATE;
           end
-        end
 
-        STEER_CODE_DEFICIT: begin
-          accumulator <= sum;
-          state       <= STEER_CODE_RATE;
-        end
-
-        STEER_CODE_RATE: begin
-          cmd_valid   <= 1'b1;
-          cmd_channel <= channel;
-          cmd_addr    <= CMD_CODE_RATE;
-          cmd_data    <= accumulator[31:0];
-          state       <= STEER_CONTROL;
-        end
-
-        STEER_CONTROL: begin
-          cmd_valid   <= 1'b1;
-          cmd_channel <= channel;
-          cmd_addr    <= CMD_CONTROL;
-          if (mode == MODE_START) begin
-            cmd_data               <= {28'd0, 2'b11, channel_band, 1'b1};
-            channel_state[channel] <= STATE_ACTIVE;
-            first_record[channel]  <= 1'b1;
-          end else begin
-            cmd_data <= {28'd0, load_request[channel], 1'b0, channel_band, 1'b1};
+          STEER_RATE: begin
+            cmd_valid       <= 1'b1;
+            cmd_channel     <= channel;
+            cmd_addr        <= CMD_RATE;
+            cmd_data        <= {16'd0, rate_saturated};
+            wide_select     <= WIDE_STEER_T;
+            multiply_return <= STEER_STEP_PRODUCT;
+            state           <= MULTIPLY_WAIT;
           end
-          load_request[channel] <= 1'b0;
-          state                 <= RELEASE_TIME;
-        end
 
-        // --------------------------------------------------------------------
-        // Segment release and next channel
-        // --------------------------------------------------------------------
+          // Frequency step over the millisecond
+          STEER_STEP_PRODUCT: begin
+            accumulator <= sum;
+            state       <= STEER_STEP_ERROR;
+          end
 
-        RELEASE_TIME: begin
-          eval_time <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
-          state     <= RELEASE;
-        end
+          STEER_STEP_ERROR: begin
+            accumulator     <= sum;
+            wide_select     <= WIDE_STEP;
+            multiply_return <= STEER_FREQ;
+            state           <= MULTIPLY_WAIT;
+          end
 
-        RELEASE: begin
-          state <= CHANNEL_END;
-        end
+          STEER_FREQ: begin
+            second          <= {{32{freq_saturated[31]}}, freq_saturated};
+            cmd_valid       <= 1'b1;
+            cmd_channel     <= channel;
+            cmd_addr        <= CMD_FREQ;
+            cmd_data        <= freq_saturated;
+            wide_select     <= WIDE_FREQ;
+            multiply_return <= STEER_CODE;
+            state           <= MULTIPLY_WAIT;
+          end
 
-        CHANNEL_END: begin
-          if (!record_pending) begin
-            channel <= channel + 3'd1;
-            if (channel == 3'd7) begin
-              state <= FINISH;
+          // Code rate
+          STEER_CODE: begin
+            accumulator <= sum;
+            if (mode == MODE_TRACK && dump_active) begin
+              wide_select     <= WIDE_CODE_C0K1;
+              multiply_return <= STEER_CODE_DEFICIT;
+              state           <= MULTIPLY_WAIT;
             end else begin
-              state <= CHANNEL_BEGIN;
+              state <= STEER_CODE_RATE;
             end
           end
-        end
 
-        FINISH: begin
-          if (!first_strobe) begin
-            hist_newest <= tb_old;
+          STEER_CODE_DEFICIT: begin
+            accumulator <= sum;
+            state       <= STEER_CODE_RATE;
           end
-          busy  <= tb_start || start_pending;
-          state <= IDLE;
-        end
 
-        // --------------------------------------------------------------------
-        // Horner evaluation at eval_time
-        // --------------------------------------------------------------------
+          STEER_CODE_RATE: begin
+            cmd_valid   <= 1'b1;
+            cmd_channel <= channel;
+            cmd_addr    <= CMD_CODE_RATE;
+            cmd_data    <= accumulator[31:0];
+            state       <= STEER_CONTROL;
+          end
 
-        HORNER_MATCH: begin
-          eval_slot <= segment_hit_slot;
-          eval_tau  <= segment_tau;
-          state     <= HORNER_READ;
-        end
+          STEER_CONTROL: begin
+            cmd_valid   <= 1'b1;
+            cmd_channel <= channel;
+            cmd_addr    <= CMD_CONTROL;
+            if (mode == MODE_START) begin
+              cmd_data               <= {28'd0, 2'b11, channel_band, 1'b1};
+              channel_state[channel] <= STATE_ACTIVE;
+              first_record[channel]  <= 1'b1;
+            end else begin
+              cmd_data <= {28'd0, load_request[channel], 1'b0, channel_band, 1'b1};
+            end
+            load_request[channel] <= 1'b0;
+            state                 <= RELEASE_TIME;
+          end
 
-        HORNER_READ: begin
-          state <= HORNER_WAIT;
-        end
+          // ------------------------------------------------------------------
+          // Segment release and next channel
+          // ------------------------------------------------------------------
 
-        HORNER_WAIT: begin
-          state <= HORNER_LOAD;
-        end
+          RELEASE_TIME: begin
+            eval_time <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
+            state     <= RELEASE;
+          end
 
-        HORNER_LOAD: begin
-          accumulator <= sum;
-          coefficient <= 3'd6;
-          wide_select <= WIDE_ACCUMULATOR;
-          state       <= HORNER_MULTIPLY;
-        end
+          RELEASE: begin
+            state <= RELEASE_WAIT;
+          end
 
-        HORNER_MULTIPLY: begin
-          state <= HORNER_ACCUMULATE;
-        end
+          RELEASE_WAIT: begin
+            if (segment_done) begin
+              state <= CHANNEL_END;
+            end
+          end
 
-        HORNER_ACCUMULATE: begin
-          if (multiply_done) begin
+          CHANNEL_END: begin
+            if (!record_pending) begin
+              channel <= channel + 3'd1;
+              if (channel == 3'd7) begin
+                state <= FINISH;
+              end else begin
+                state <= CHANNEL_BEGIN;
+              end
+            end
+          end
+
+          FINISH: begin
+            if (!first_strobe) begin
+              hist_newest <= tb_old;
+            end
+            busy  <= tb_start || start_pending;
+            state <= IDLE;
+          end
+
+          // ------------------------------------------------------------------
+          // Horner evaluation at eval_time
+          // ------------------------------------------------------------------
+
+          HORNER_MATCH: begin
+            state <= HORNER_SCAN;
+          end
+
+          HORNER_SCAN: begin
+            if (segment_done) begin
+              eval_slot <= segment_hit_slot;
+              eval_tau  <= segment_tau;
+              state     <= HORNER_READ;
+            end
+          end
+
+          HORNER_READ: begin
+            state <= HORNER_WAIT;
+          end
+
+          HORNER_WAIT: begin
+            state <= HORNER_LOAD;
+          end
+
+          HORNER_LOAD: begin
+            accumulator <= {{18{model_read_data[63]}}, model_read_data};
+            coefficient <= 3'd6;
+            wide_select <= WIDE_ACCUMULATOR;
+            state       <= HORNER_MULTIPLY;
+          end
+
+          HORNER_MULTIPLY: begin
+            state <= HORNER_ACCUMULATE;
+          end
+
+          HORNER_ACCUMULATE: begin
+            if (multiply_done) begin
+              state <= HORNER_ADD;
+            end
+          end
+
+          HORNER_ADD: begin
             accumulator <= sum_wrapped;
             coefficient <= coefficient - 3'd1;
             if (coefficient == 3'd0) begin
@@ -1127,18 +1240,18 @@ module olt_slice_sequencer
               state <= HORNER_MULTIPLY;
             end
           end
-        end
 
-        MULTIPLY_WAIT: begin
-          if (multiply_done) begin
-            state <= multiply_return;
+          MULTIPLY_WAIT: begin
+            if (multiply_done) begin
+              state <= multiply_return;
+            end
           end
-        end
 
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
     end
   end
 
@@ -1146,10 +1259,11 @@ module olt_slice_sequencer
   // Segment table control
   // ==========================================================================
 
-  assign segment_channel         = selected;
-  assign segment_reference       = serving ? rq_wdata[23:0] : eval_time;
-  assign segment_commit          = state == REQUEST && rq_space == SPACE_CHANNEL && rq_write
-                                   && request_mapped && request_offset == OFFSET_SEG_COMMIT;
+  assign segment_channel         = channel;
+  assign segment_reference       = eval_time;
+  assign segment_lookup          = state == COVER || state == HORNER_MATCH
+                                   || (state == REQUEST && rq_space == SPACE_CHANNEL && !segment_commit);
+  assign segment_commit          = channel_write && request_offset == OFFSET_SEG_COMMIT;
   assign segment_commit_slot     = rq_wdata[31:30];
   assign segment_release_expired = state == RELEASE && mode != MODE_STOP;
   assign segment_release_all     = state == RELEASE && mode == MODE_STOP;
@@ -1165,7 +1279,7 @@ module olt_slice_sequencer
   assign model_request   = state == REQUEST && rq_space == SPACE_MODEL;
   assign history_request = state == REQUEST && rq_space == SPACE_HISTORY;
   assign horner_read     = state == HORNER_READ || state == HORNER_LOAD
-                           || (state == HORNER_ACCUMULATE && multiply_done && coefficient != 3'd0);
+                           || (state == HORNER_ADD && !adder_wait && coefficient != 3'd0);
 
   always_comb begin
     model_enable     = model_request || horner_read;
@@ -1208,12 +1322,12 @@ module olt_slice_sequencer
 
   assign record_header      = {RECORD_SYNC, 3'd0, 2'(SLICE), channel, tb_old[15:0]};
   assign record_status      = {7'd0, record_flags, record_active ? dump_samples : 17'd0};
-  assign record_model_phase = record_active ? model_previous[channel] : 32'd0;
+  assign record_model_phase = record_active ? channel_previous : 32'd0;
   assign record_unwrapped   = record_active ? unwrapped : 32'd0;
 
   assign rs_done = state == REQUEST_DONE;
 
-  // Channel registers are read straight from the held request
+  // Channel register reads
   logic [31:0] register_value;
 
   always_comb begin
@@ -1221,10 +1335,10 @@ module olt_slice_sequencer
     if (request_mapped) begin
       unique case (request_offset)
         OFFSET_CFG:         register_value = {31'd0, channel_band};
-        OFFSET_START_PHASE: register_value = start_phase[request_channel];
-        OFFSET_START_EPOCH: register_value = {8'd0, start_epoch[request_channel]};
+        OFFSET_START_PHASE: register_value = start_phase[channel];
+        OFFSET_START_EPOCH: register_value = {8'd0, start_epoch[channel]};
         OFFSET_STATE: begin
-          register_value = {22'd0, last_aim[request_channel], last_underrun[request_channel],
+          register_value = {22'd0, last_aim[channel], last_underrun[channel],
                             segment_committed, 2'd0, channel_now};
         end
         default: ;

@@ -281,6 +281,8 @@ module olt_top
   ) u_slice0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .tb_strobe   (west_strobe),
     .tb_start    (tb_start),
     .tb_first    (tb_first),
     .tb_old      (tb_old),
@@ -314,6 +316,8 @@ module olt_top
   ) u_slice1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .tb_strobe   (west_strobe),
     .tb_start    (tb_start),
     .tb_first    (tb_first),
     .tb_old      (tb_old),
@@ -347,6 +351,8 @@ module olt_top
   ) u_slice2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .tb_strobe   (west_strobe),
     .tb_start    (tb_start),
     .tb_first    (tb_first),
     .tb_old      (tb_old),
@@ -380,6 +386,8 @@ module olt_top
   ) u_slice3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .tb_strobe   (west_strobe),
     .tb_start    (tb_start),
     .tb_first    (tb_first),
     .tb_old      (tb_old),
