@@ -31,15 +31,18 @@ module olt_engine
 
   logic       a_valid;
   logic [1:0] a_slot;
+  logic [3:0] a_select;
   logic       a_strobe;
 
   logic       issue_valid;
   logic [1:0] issue_slot;
+  logic [3:0] issue_select;
   logic       issue_strobe;
 
   // a new sample restarts at slot 0, otherwise the slots follow stage A
   assign issue_valid  = sample_valid | (a_valid & (a_slot != 2'd3));
   assign issue_slot   = sample_valid ? 2'd0 : a_slot + 2'd1;
+  assign issue_select = sample_valid ? 4'b0001 : {a_select[2:0], 1'b0};
   assign issue_strobe = sample_valid ? sample_strobe : a_strobe;
 
   // ----------------------------------------------------------------------------
@@ -131,11 +134,23 @@ module olt_engine
     end
   end
 
+  // Sources of the oscillator operands, one-hot over the four banks in [3:0]
+  // and the four shadow sets in [7:4]. Folding the commit into the select
+  // leaves a single AND-OR between these registers and the adders.
+  logic [7:0]          issue_carrier_select;
+  logic [7:0]          issue_commit_select;
+  logic [7:0]          issue_code_select;
+
+  assign issue_carrier_select = {issue_select & {4{issue_carrier_load}}, issue_select & {4{~issue_carrier_load}}};
+  assign issue_commit_select  = {issue_select & {4{issue_commit}}, issue_select & {4{~issue_commit}}};
+  assign issue_code_select    = {issue_select & {4{issue_code_load}}, issue_select & {4{~issue_code_load}}};
+
   logic                a_commit;
   logic                a_active;
   logic                a_band;
-  logic                a_carrier_load;
-  logic                a_code_load;
+  logic [7:0]          a_carrier_select;
+  logic [7:0]          a_commit_select;
+  logic [7:0]          a_code_select;
   logic [2:0]          a_index;
   logic signed [3:0]   a_i;
   logic signed [3:0]   a_q;
@@ -144,33 +159,37 @@ module olt_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_valid        <= 1'b0;
-      a_slot         <= '0;
-      a_strobe       <= 1'b0;
-      a_commit       <= 1'b0;
-      a_active       <= 1'b0;
-      a_band         <= 1'b0;
-      a_carrier_load <= 1'b0;
-      a_code_load    <= 1'b0;
-      a_index        <= '0;
-      a_i            <= '0;
-      a_q            <= '0;
-      a_replica      <= '0;
-      a_head         <= '0;
+      a_valid          <= 1'b0;
+      a_slot           <= '0;
+      a_select         <= '0;
+      a_strobe         <= 1'b0;
+      a_commit         <= 1'b0;
+      a_active         <= 1'b0;
+      a_band           <= 1'b0;
+      a_carrier_select <= '0;
+      a_commit_select  <= '0;
+      a_code_select    <= '0;
+      a_index          <= '0;
+      a_i              <= '0;
+      a_q              <= '0;
+      a_replica        <= '0;
+      a_head           <= '0;
     end else begin
-      a_valid        <= issue_valid;
-      a_slot         <= issue_slot;
-      a_strobe       <= issue_strobe;
-      a_commit       <= issue_commit;
-      a_active       <= issue_active;
-      a_band         <= issue_band;
-      a_carrier_load <= issue_carrier_load;
-      a_code_load    <= issue_code_load;
-      a_index        <= issue_index;
-      a_i            <= issue_i;
-      a_q            <= issue_q;
-      a_replica      <= issue_replica;
-      a_head         <= issue_head;
+      a_valid          <= issue_valid;
+      a_slot           <= issue_slot;
+      a_select         <= issue_select;
+      a_strobe         <= issue_strobe;
+      a_commit         <= issue_commit;
+      a_active         <= issue_active;
+      a_band           <= issue_band;
+      a_carrier_select <= issue_carrier_select;
+      a_commit_select  <= issue_commit_select;
+      a_code_select    <= issue_code_select;
+      a_index          <= issue_index;
+      a_i              <= issue_i;
+      a_q              <= issue_q;
+      a_replica        <= issue_replica;
+      a_head           <= issue_head;
     end
   end
 
@@ -225,74 +244,121 @@ module olt_engine
     end
   end
 
-  // The code oscillator steps in stage B, so that its carry reaches stage C
-  // from a register and not through a 32-bit add.
-  /* verilator lint_off UNUSEDSIGNAL */
-  bank_t       operand_bank;
-  shadow_t     operand_shadow;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Stage B reads the slot's bank and shadow set for the oscillators, one
+  // stage ahead of their update. The bank of a slot is written only in its own
+  // stage-C cycle, four or more cycles before the next sample reads it, so the
+  // early read sees the same state. The shadow set is read one cycle before
+  // the commit, inside the window after a strobe in which the slice sends no
+  // shadow write.
+  logic [PHASE_W-1:0] phase_committed;
+  logic [FREQ_W-1:0]  freq_committed;
+  logic [RATE_W-1:0]  rate_committed;
+  logic [31:0]        frac_committed;
+  logic [31:0]        code_rate_committed;
 
-  logic [31:0] frac_committed;
-  logic [31:0] code_rate_committed;
-  logic [31:0] frac_step;
-  logic [31:0] frac_next;
-  logic        code_carry;
+  always_comb begin
+    phase_committed     = '0;
+    freq_committed      = '0;
+    rate_committed      = '0;
+    frac_committed      = '0;
+    code_rate_committed = '0;
 
-  assign operand_bank   = bank[a_slot];
-  assign operand_shadow = shadow[a_slot];
+    for (int slot = 0; slot < 4; slot++) begin
+      phase_committed     |= bank[slot].phase & {PHASE_W{a_carrier_select[slot]}};
+      phase_committed     |= {shadow[slot].phase_load, 16'b0} & {PHASE_W{a_carrier_select[4 + slot]}};
+      freq_committed      |= bank[slot].freq & {FREQ_W{a_commit_select[slot]}};
+      freq_committed      |= {shadow[slot].freq, 8'b0} & {FREQ_W{a_commit_select[4 + slot]}};
+      rate_committed      |= bank[slot].rate & {RATE_W{a_commit_select[slot]}};
+      rate_committed      |= shadow[slot].rate & {RATE_W{a_commit_select[4 + slot]}};
+      code_rate_committed |= bank[slot].code_rate & {32{a_commit_select[slot]}};
+      code_rate_committed |= shadow[slot].code_rate & {32{a_commit_select[4 + slot]}};
+      frac_committed      |= bank[slot].code_frac & {32{a_code_select[slot]}};
+      frac_committed      |= shadow[slot].frac_load & {32{a_code_select[4 + slot]}};
+    end
+  end
 
-  assign frac_committed      = a_code_load ? operand_shadow.frac_load : operand_bank.code_frac;
-  assign code_rate_committed = a_commit ? operand_shadow.code_rate : operand_bank.code_rate;
-  assign frac_step           = a_active ? code_rate_committed : '0;
+  // The oscillator adds are split, the carrier ones at bit 24 and the code
+  // one at bit 22. The low halves are added here and their carries finish the
+  // high halves in stage C, so that neither stage holds a long carry chain.
+  localparam int LOW_W  = 24;
+  localparam int FRAC_W = 22;
 
-  assign {code_carry, frac_next} = {1'b0, frac_committed} + {1'b0, frac_step};
+  logic [LOW_W-1:0]  phase_step_low;
+  logic [LOW_W-1:0]  freq_step_low;
+  logic [FRAC_W-1:0] frac_step_low;
+  logic [LOW_W:0]    phase_low;
+  logic [LOW_W:0]    freq_low;
+  logic [FRAC_W:0]   frac_low;
+
+  assign phase_step_low = a_active ? freq_committed[LOW_W-1:0] : '0;
+  assign freq_step_low  = a_active ? LOW_W'(signed'(rate_committed)) : '0;
+  assign frac_step_low  = a_active ? code_rate_committed[FRAC_W-1:0] : '0;
+
+  assign phase_low = {1'b0, phase_committed[LOW_W-1:0]} + {1'b0, phase_step_low};
+  assign freq_low  = {1'b0, freq_committed[LOW_W-1:0]} + {1'b0, freq_step_low};
+  assign frac_low  = {1'b0, frac_committed[FRAC_W-1:0]} + {1'b0, frac_step_low};
 
   logic                        b_valid;
   logic [1:0]                  b_slot;
+  logic [3:0]                  b_select;
   logic                        b_strobe;
   logic                        b_commit;
   logic                        b_active;
   logic                        b_band;
-  logic                        b_carrier_load;
-  logic                        b_code_load;
+  logic [7:0]                  b_code_select;
   replica_t                    b_head;
   logic [LAGS-1:0][5:0]        b_term_i;
   logic [LAGS-1:0][5:0]        b_term_q;
-  logic [31:0]                 b_frac;
+  logic [31:FRAC_W]            b_frac;
+  logic [FRAC_W:0]             b_frac_low;
   logic [31:0]                 b_code_rate;
-  logic                        b_code_carry;
+  logic [PHASE_W-1:16]         b_phase;
+  logic [LOW_W:0]              b_phase_low;
+  logic [FREQ_W-1:8]           b_freq;
+  logic [LOW_W:0]              b_freq_low;
+  logic [RATE_W-1:0]           b_rate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid        <= 1'b0;
       b_slot         <= '0;
+      b_select       <= '0;
       b_strobe       <= 1'b0;
       b_commit       <= 1'b0;
       b_active       <= 1'b0;
       b_band         <= 1'b0;
-      b_carrier_load <= 1'b0;
-      b_code_load    <= 1'b0;
+      b_code_select  <= '0;
       b_head         <= '0;
       b_term_i       <= '0;
       b_term_q       <= '0;
       b_frac         <= '0;
+      b_frac_low     <= '0;
       b_code_rate    <= '0;
-      b_code_carry   <= 1'b0;
+      b_phase        <= '0;
+      b_phase_low    <= '0;
+      b_freq         <= '0;
+      b_freq_low     <= '0;
+      b_rate         <= '0;
     end else begin
       b_valid        <= a_valid;
       b_slot         <= a_slot;
+      b_select       <= a_select;
       b_strobe       <= a_strobe;
       b_commit       <= a_commit;
       b_active       <= a_active;
       b_band         <= a_band;
-      b_carrier_load <= a_carrier_load;
-      b_code_load    <= a_code_load;
+      b_code_select  <= a_code_select;
       b_head         <= a_head;
       b_term_i       <= term_i;
       b_term_q       <= term_q;
-      b_frac         <= frac_next;
+      b_frac         <= frac_committed[31:FRAC_W];
+      b_frac_low     <= frac_low;
       b_code_rate    <= code_rate_committed;
-      b_code_carry   <= code_carry;
+      b_phase        <= phase_committed[PHASE_W-1:16];
+      b_phase_low    <= phase_low;
+      b_freq         <= freq_committed[FREQ_W-1:8];
+      b_freq_low     <= freq_low;
+      b_rate         <= rate_committed;
     end
   end
 
@@ -300,44 +366,78 @@ module olt_engine
   // Stage C: commit and step, written into the slot's bank
   // ----------------------------------------------------------------------------
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  bank_t              update_bank;
-  shadow_t            update_shadow;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // running sums and count
+  logic [LAGS-1:0][SUM_W-1:0] sum_i;
+  logic [LAGS-1:0][SUM_W-1:0] sum_q;
+  logic [COUNT_W-1:0]         count;
+  logic                       active;
 
-  assign update_bank   = bank[b_slot];
-  assign update_shadow = shadow[b_slot];
+  always_comb begin
+    sum_i  = '0;
+    sum_q  = '0;
+    count  = '0;
+    active = 1'b0;
 
-  // committed state
-  logic [CODE_W-1:0]  code_loaded;
-  logic [PHASE_W-1:0] phase_committed;
-  logic [FREQ_W-1:0]  freq_committed;
-  logic [RATE_W-1:0]  rate_committed;
+    for (int slot = 0; slot < 4; slot++) begin
+      sum_i  |= bank[slot].sum_i & {$bits(sum_i){b_select[slot]}};
+      sum_q  |= bank[slot].sum_q & {$bits(sum_q){b_select[slot]}};
+      count  |= bank[slot].count & {COUNT_W{b_select[slot]}};
+      active |= bank[slot].active & b_select[slot];
+    end
+  end
+
+  // committed code state
   logic [CHIP_W-1:0]  chip_committed;
+  logic [CODE_W-1:0]  code_kept;
+  logic [CODE_W-1:0]  code_loaded;
   logic [CODE_W-1:0]  code_committed;
   replica_t [3:1]     history_committed;
   logic [CODE_W-1:0]  seed_committed;
 
+  always_comb begin
+    chip_committed    = '0;
+    code_kept         = '0;
+    code_loaded       = '0;
+    history_committed = '0;
+    seed_committed    = '0;
+
+    for (int slot = 0; slot < 4; slot++) begin
+      chip_committed    |= bank[slot].chip & {CHIP_W{b_code_select[slot]}};
+      chip_committed    |= shadow[slot].count_load & {CHIP_W{b_code_select[4 + slot]}};
+      code_kept         |= bank[slot].code & {CODE_W{b_code_select[slot]}};
+      code_loaded       |= shadow[slot].state_load & {CODE_W{b_code_select[4 + slot]}};
+      history_committed |= bank[slot].history & {$bits(history_committed){b_code_select[slot]}};
+      seed_committed    |= bank[slot].seed & {CODE_W{b_code_select[slot]}};
+      seed_committed    |= shadow[slot].seed & {CODE_W{b_code_select[4 + slot]}};
+    end
+  end
+
   // an L1 C/A code register keeps bits [26:20] clear
-  assign code_loaded = update_shadow.state_load & (b_band ? '1 : CA_START);
+  assign code_committed = code_kept | (code_loaded & (b_band ? '1 : CA_START));
 
-  assign phase_committed     = b_carrier_load ? {update_shadow.phase_load, 16'b0} : update_bank.phase;
-  assign freq_committed      = b_commit ? {update_shadow.freq, 8'b0} : update_bank.freq;
-  assign rate_committed      = b_commit ? update_shadow.rate : update_bank.rate;
-  assign chip_committed      = b_code_load ? update_shadow.count_load : update_bank.chip;
-  assign code_committed      = b_code_load ? code_loaded : update_bank.code;
-  assign history_committed   = b_code_load ? '0 : update_bank.history;
-  assign seed_committed      = b_code_load ? update_shadow.seed : update_bank.seed;
+  // carrier oscillator high halves, held still when the channel is not active
+  logic [PHASE_W-1:LOW_W] phase_step_high;
+  logic [FREQ_W-1:LOW_W]  freq_step_high;
+  logic [PHASE_W-1:LOW_W] phase_high;
+  logic [FREQ_W-1:LOW_W]  freq_high;
 
-  // carrier oscillator, held still when the channel is not active
-  logic [PHASE_W-1:0] phase_step;
-  logic [FREQ_W-1:0]  freq_step;
+  assign phase_step_high = b_active ? (PHASE_W-LOW_W)'(signed'(b_freq[FREQ_W-1:LOW_W])) : '0;
+  assign freq_step_high  = b_active ? {(FREQ_W-LOW_W){b_rate[RATE_W-1]}} : '0;
 
-  assign phase_step = b_active ? PHASE_W'(signed'(freq_committed)) : '0;
-  assign freq_step  = b_active ? FREQ_W'(signed'(rate_committed)) : '0;
+  assign phase_high = b_phase[PHASE_W-1:LOW_W] + phase_step_high + (PHASE_W-LOW_W)'(b_phase_low[LOW_W]);
+  assign freq_high  = b_freq[FREQ_W-1:LOW_W] + freq_step_high + (FREQ_W-LOW_W)'(b_freq_low[LOW_W]);
 
-  assign bank_next.phase = phase_committed + phase_step;
-  assign bank_next.freq  = freq_committed + freq_step;
+  assign bank_next.phase = {phase_high, b_phase_low[LOW_W-1:0]};
+  assign bank_next.freq  = {freq_high, b_freq_low[LOW_W-1:0]};
+
+  // code oscillator high half
+  logic [31:FRAC_W] frac_step_high;
+  logic [31:FRAC_W] frac_high;
+  logic             code_carry;
+
+  assign frac_step_high = b_active ? b_code_rate[31:FRAC_W] : '0;
+
+  assign {code_carry, frac_high} = {1'b0, b_frac} + {1'b0, frac_step_high} + (32-FRAC_W+1)'(b_frac_low[FRAC_W]);
 
   // code generator
   logic [CHIP_W-1:0] chip_last;
@@ -352,7 +452,7 @@ module olt_engine
   assign chip_reload = chip_committed == chip_last - 1'b1;
 
   // the L2C register moves only after a CL chip has been used, when c is even
-  assign code_changes = b_code_carry & (~b_band | ~chip_committed[0]);
+  assign code_changes = code_carry & (~b_band | ~chip_committed[0]);
   assign code_start   = b_band ? seed_committed : CA_START;
 
   olt_code_step u_code_step (
@@ -370,7 +470,7 @@ module olt_engine
     history_next = history_committed;
     code_next    = code_committed;
 
-    if (b_code_carry) begin
+    if (code_carry) begin
       chip_next    = chip_wrap ? '0 : chip_committed + 1'b1;
       history_next = {history_committed[2:1], b_head};
     end
@@ -381,13 +481,8 @@ module olt_engine
   end
 
   // sums restart with the strobe sample
-  logic [LAGS-1:0][SUM_W-1:0] sum_i;
-  logic [LAGS-1:0][SUM_W-1:0] sum_q;
   logic [LAGS-1:0][SUM_W-1:0] sum_i_next;
   logic [LAGS-1:0][SUM_W-1:0] sum_q_next;
-
-  assign sum_i = update_bank.sum_i;
-  assign sum_q = update_bank.sum_q;
 
   always_comb begin
     for (int lag = 0; lag < LAGS; lag++) begin
@@ -401,10 +496,10 @@ module olt_engine
   always_comb begin
     if (b_strobe) begin
       count_next = COUNT_W'(b_active);
-    end else if (&update_bank.count) begin
-      count_next = update_bank.count;
+    end else if (&count) begin
+      count_next = count;
     end else begin
-      count_next = update_bank.count + 1'b1;
+      count_next = count + 1'b1;
     end
   end
 
@@ -416,8 +511,8 @@ module olt_engine
   assign bank_next.count     = count_next;
   assign bank_next.active    = b_active;
   assign bank_next.band      = b_band;
-  assign bank_next.rate      = rate_committed;
-  assign bank_next.code_frac = b_frac;
+  assign bank_next.rate      = b_rate;
+  assign bank_next.code_frac = {frac_high, b_frac_low[FRAC_W-1:0]};
   assign bank_next.code_rate = b_code_rate;
   assign bank_next.seed      = seed_committed;
 
@@ -436,11 +531,11 @@ module olt_engine
   end
 
   // phase, frequency and rate are those of the channel after the commit
-  assign dump_status.phase  = b_active ? phase_committed[PHASE_W-1:PHASE_W-32] : '0;
-  assign dump_status.freq   = b_active ? freq_committed[FREQ_W-1:FREQ_W-32] : '0;
-  assign dump_status.rate   = b_active ? rate_committed : '0;
-  assign dump_status.active = update_bank.active;
-  assign dump_status.count  = update_bank.count;
+  assign dump_status.phase  = b_active ? b_phase : '0;
+  assign dump_status.freq   = b_active ? b_freq : '0;
+  assign dump_status.rate   = b_active ? b_rate : '0;
+  assign dump_status.active = active;
+  assign dump_status.count  = count;
 
   // ----------------------------------------------------------------------------
   // Slot enables
@@ -448,7 +543,7 @@ module olt_engine
 
   logic [3:0] here;
 
-  assign here = b_valid ? 4'b0001 << b_slot : 4'b0000;
+  assign here = b_valid ? b_select : 4'b0000;
 
   assign bank_enable = here & {4{b_strobe | b_active}};
   assign commit      = here & {4{b_commit}};
