@@ -617,6 +617,10 @@ class Tracker:
             dump = Dump(channel.dump_words(), self.lags)
             state = control.state
 
+            # the record comes before the steering, so a start made in this
+            # processing does not mark the record that precedes it
+            first_record = control.first
+
             # steering and state
             aim_underrun = 0
             if state == ARMED:
@@ -657,7 +661,10 @@ class Tracker:
             if first:
                 continue
             if dump.active:
-                record = self._active_record(slice_index, local, dump, time_old, cycles, aim_underrun)
+                started = control.first and not first_record
+                record = self._active_record(slice_index, local, dump, time_old, cycles, aim_underrun,
+                                             first_record)
+                control.first = started
             else:
                 record = self._idle_record(index, time_old)
             self._records.append(record)
@@ -683,7 +690,7 @@ class Tracker:
         record = [(SYNC << 24) | (index << 16) | (time_old & 0xFFFF), flags << 17]
         return record + [0] * (self.record_beats - 2)
 
-    def _active_record(self, slice_index, local, dump, time_old, cycles, aim_underrun):
+    def _active_record(self, slice_index, local, dump, time_old, cycles, aim_underrun, first):
         index = 8 * slice_index + local
         control = self.controls[index]
         band = control.band
@@ -696,7 +703,7 @@ class Tracker:
         model_phase = control.model_previous if underrun else (value >> 16) & MASK32
 
         history = self.history_sram[slice_index]
-        if control.first:
+        if first:
             predicted = control.registers[CH_START_PHASE]
         else:
             previous = history[(local << 5) | (self.newest[slice_index] & 31)] & MASK32
@@ -709,7 +716,7 @@ class Tracker:
         control.model_previous = model_phase
 
         flags = FLAG_ACTIVE
-        if control.first:
+        if first:
             flags |= FLAG_FIRST
         if dump.samples != N:
             flags |= FLAG_COUNT
@@ -723,7 +730,6 @@ class Tracker:
             flags |= FLAG_BAND
         if cycles != CYCLES:
             flags |= FLAG_GAP
-        control.first = False
         control.last_underrun = underrun
         control.last_aim = aim_underrun
 
