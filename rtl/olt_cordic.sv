@@ -19,6 +19,7 @@ module olt_cordic (
   logic [19:0]        z;
   logic [3:0]         iteration;
   logic               running;
+  logic               flipping;
 
   // --------------------------------------------------------------------------
   // Angle table, 2^-20 cycle
@@ -48,17 +49,48 @@ module olt_cordic (
   end
 
   // --------------------------------------------------------------------------
-  // Iteration
+  // One adder for each of x, y and z
   // --------------------------------------------------------------------------
+
+  // A negative prompt is loaded with x and y swapped, and the flip cycle
+  // then negates both through the iteration adders with the shift at zero.
 
   logic signed [24:0] x_shifted;
   logic signed [24:0] y_shifted;
-  logic [19:0]        z_step;
+  logic               x_subtract;
+  logic               y_subtract;
+  logic [24:0]        x_base;
+  logic [24:0]        y_base;
+  logic [24:0]        x_next;
+  logic [24:0]        y_next;
+  logic [19:0]        z_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [25:0]        x_total;
+  logic [25:0]        y_total;
+  logic [20:0]        z_total;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
-  assign z_step    = {2'd0, angle};
+  assign x_shifted  = x >>> iteration;
+  assign y_shifted  = y >>> iteration;
+  assign x_subtract = flipping || y[24];
+  assign y_subtract = flipping || !y[24];
+  assign x_base     = flipping ? '0 : x;
+  assign y_base     = flipping ? '0 : y;
 
+  // The carry enters as the lowest bit so that each update is one adder.
+  assign x_total = {x_base, 1'b1} + {y_shifted ^ {25{x_subtract}}, x_subtract};
+  assign y_total = {y_base, 1'b1} + {x_shifted ^ {25{y_subtract}}, y_subtract};
+  assign z_total = {z, 1'b1} + {{2'd0, angle} ^ {20{y[24]}}, y[24]};
+  assign x_next  = x_total[25:1];
+  assign y_next  = y_total[25:1];
+  assign z_next  = z_total[20:1];
+
+  // --------------------------------------------------------------------------
+  // Iteration
+  // --------------------------------------------------------------------------
+
+  // z starts 8 above its true value so that the top 16 bits come out
+  // rounded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x         <= '0;
@@ -66,30 +98,30 @@ module olt_cordic (
       z         <= '0;
       iteration <= '0;
       running   <= 1'b0;
+      flipping  <= 1'b0;
       done      <= 1'b0;
     end else if (start) begin
       iteration <= '0;
       running   <= 1'b1;
+      flipping  <= in_phase[21];
       done      <= 1'b0;
       if (in_phase[21]) begin
-        x <= -(25'(in_phase));
-        y <= -(25'(quadrature));
-        z <= 20'h80000;
+        x <= 25'(quadrature);
+        y <= 25'(in_phase);
+        z <= 20'h80008;
       end else begin
         x <= 25'(in_phase);
         y <= 25'(quadrature);
-        z <= '0;
+        z <= 20'h00008;
       end
+    end else if (flipping) begin
+      x        <= x_next;
+      y        <= y_next;
+      flipping <= 1'b0;
     end else if (running) begin
-      if (!y[24]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + z_step;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - z_step;
-      end
+      x         <= x_next;
+      y         <= y_next;
+      z         <= z_next;
       iteration <= iteration + 4'd1;
       running   <= iteration != 4'd15;
       done      <= iteration == 4'd15;
@@ -98,16 +130,6 @@ module olt_cordic (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Rounding to 2^-16 cycle
-  // --------------------------------------------------------------------------
-
-  // The four fraction bits below the result are dropped by design.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] z_rounded;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign z_rounded = z + 20'd8;
-  assign residual  = z_rounded[19:4];
+  assign residual = z[19:4];
 
 endmodule

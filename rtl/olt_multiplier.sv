@@ -41,38 +41,48 @@ module olt_multiplier (
   );
 
   // --------------------------------------------------------------------------
-  // Booth digit and partial sums
+  // Booth digit on the current half
   // --------------------------------------------------------------------------
 
-  logic [65:0] multiple;
+  // One adder serves both halves. The window holds the operand bits that
+  // the half needs for a single multiple in [33:1] and a double in [32:0].
+
+  logic [33:0] window;
+  logic [32:0] multiple;
+  logic [32:0] addend;
   logic        negate;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [34:0] low_total;
-  logic [33:0] high_total;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        carry_in;
+
+  assign window = upper ? {{2{operand[63]}}, operand[63:32]} : {operand[32:0], 1'b0};
 
   always_comb begin
     negate = 1'b0;
     unique case (digits[2:0])
       3'b001,
-      3'b010: multiple = {{2{operand[63]}}, operand};
-      3'b011: multiple = {operand[63], operand, 1'b0};
+      3'b010: multiple = window[33:1];
+      3'b011: multiple = window[32:0];
       3'b100: begin
-        multiple = ~{operand[63], operand, 1'b0};
+        multiple = ~window[32:0];
         negate   = 1'b1;
       end
       3'b101,
       3'b110: begin
-        multiple = ~{{2{operand[63]}}, operand};
+        multiple = ~window[33:1];
         negate   = 1'b1;
       end
       default: multiple = '0;
     endcase
-
-    // The carry enters as the lowest bit so that each half is one adder.
-    low_total  = {1'b0, high[32:0], 1'b1} + {1'b0, multiple[32:0], negate};
-    high_total = {high[65:33], 1'b1} + {multiple[65:33], carry};
   end
+
+  assign addend   = upper ? high[65:33] : high[32:0];
+  assign carry_in = upper ? carry : negate;
+
+  // The carry enters as the lowest bit so that the half is one adder.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign total = {1'b0, addend, 1'b1} + {1'b0, multiple, carry_in};
 
   // --------------------------------------------------------------------------
   // Shift and count
@@ -101,8 +111,8 @@ module olt_multiplier (
     end else if (loading) begin
       loading <= 1'b0;
     end else if (running && !upper) begin
-      high[32:0] <= low_total[33:1];
-      carry      <= low_total[34];
+      high[32:0] <= total[33:1];
+      carry      <= total[34];
       upper      <= 1'b1;
     end else if (running) begin
       digits    <= {{2{digits[20]}}, digits[20:2]};
@@ -110,7 +120,7 @@ module olt_multiplier (
       running   <= remaining != 4'd1;
       done      <= remaining == 4'd1;
       upper     <= 1'b0;
-      high      <= {{2{high_total[33]}}, high_total[33:1], high[32:2]};
+      high      <= {{2{total[33]}}, total[33:1], high[32:2]};
       low       <= {high[1:0], low[19:2]};
     end else begin
       done <= 1'b0;

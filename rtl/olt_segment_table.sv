@@ -14,16 +14,18 @@ module olt_segment_table (
   input  logic        release_expired,
   input  logic        release_all,
   output logic        done,
+  output logic        rotate,
   output logic        hit,
   output logic [1:0]  hit_slot,
   output logic [9:0]  tau,
   output logic [3:0]  committed
 );
 
-  localparam logic [23:0] SPAN         = 24'd1000;
-  localparam logic [23:0] SPAN_BEHIND  = 24'd16776216;
-  localparam logic [23:0] RELEASE_AGE  = 24'd1002;
-  localparam logic [23:0] RELEASE_LAST = 24'd8389609;
+  // Limits on the low ten bits of a distance, for the split compares below
+  localparam logic [9:0] SPAN          = 10'd1000;
+  localparam logic [9:0] RELEASE_AGE   = 10'd1002;
+  localparam logic [9:0] RELEASE_LAST  = 10'd1001;
+  localparam logic [9:0] SPAN_BEHIND   = 10'd24;
 
   localparam logic [1:0] SCAN_LOOKUP  = 2'd0;
   localparam logic [1:0] SCAN_COMMIT  = 2'd1;
@@ -43,7 +45,6 @@ module olt_segment_table (
   logic [1:0]  slot;
   logic [1:0]  kept_slot;
   logic [2:0]  head;
-  logic        rotate;
   logic        scanning;
 
   assign rotate   = operating && head != channel;
@@ -103,21 +104,38 @@ module olt_segment_table (
   // Head slot check
   // --------------------------------------------------------------------------
 
-  // A slot expires from S + 1002 to S + 1002 + 2^23 - 1, modulo 2^24.
+  // A slot expires from S + 1002 to S + 1002 + 2^23 - 1, modulo 2^24. Every
+  // compare against a constant is split at bit 10, so that only the ten-bit
+  // low field needs a comparator.
 
   logic        slot_valid;
   logic [23:0] distance;
+  logic        upper_zero;
+  logic        middle_zero;
+  logic        upper_ones;
+  logic        within_span;
   logic        covers;
   logic        expired;
   logic        overlaps;
   logic        clear;
 
-  assign slot_valid = head_valid[slot];
-  assign distance   = reference - head_start[slot];
-  assign covers     = slot_valid && distance < SPAN;
-  assign expired    = slot_valid && distance >= RELEASE_AGE && distance <= RELEASE_LAST;
-  assign overlaps   = distance < SPAN || distance > SPAN_BEHIND;
-  assign committed  = head_valid;
+  assign slot_valid  = head_valid[slot];
+  assign distance    = reference - head_start[slot];
+  assign middle_zero = distance[22:10] == '0;
+  assign upper_zero  = middle_zero && !distance[23];
+  assign upper_ones  = &distance[23:10];
+  assign within_span = upper_zero && distance[9:0] < SPAN;
+  assign covers      = slot_valid && within_span;
+  assign overlaps    = within_span || (upper_ones && distance[9:0] > SPAN_BEHIND);
+  assign committed   = head_valid;
+
+  always_comb begin
+    if (distance[23]) begin
+      expired = slot_valid && middle_zero && distance[9:0] <= RELEASE_LAST;
+    end else begin
+      expired = slot_valid && (!middle_zero || distance[9:0] >= RELEASE_AGE);
+    end
+  end
 
   always_comb begin
     unique case (operation)

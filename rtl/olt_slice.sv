@@ -49,6 +49,7 @@ module olt_slice
 
   logic               segment_lookup;
   logic               segment_done;
+  logic               segment_rotate;
   logic               segment_commit;
   logic [1:0]         segment_commit_slot;
   logic               segment_release_expired;
@@ -135,6 +136,7 @@ module olt_slice
     .segment_release_expired (segment_release_expired),
     .segment_release_all     (segment_release_all),
     .segment_done            (segment_done),
+    .segment_rotate          (segment_rotate),
     .segment_hit             (segment_hit),
     .segment_hit_slot        (segment_hit_slot),
     .segment_tau             (segment_tau),
@@ -187,6 +189,7 @@ module olt_slice
     .release_expired (segment_release_expired),
     .release_all     (segment_release_all),
     .done            (segment_done),
+    .rotate          (segment_rotate),
     .hit             (segment_hit),
     .hit_slot        (segment_hit_slot),
     .tau             (segment_tau),

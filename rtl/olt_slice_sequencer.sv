@@ -52,6 +52,7 @@ module olt_slice_sequencer
   output logic               segment_release_expired,
   output logic               segment_release_all,
   input  logic               segment_done,
+  input  logic               segment_rotate,
   input  logic               segment_hit,
   input  logic [1:0]         segment_hit_slot,
   input  logic [9:0]         segment_tau,
@@ -233,16 +234,16 @@ module olt_slice_sequencer
   // Registers
   // ==========================================================================
 
-  // Per channel
-  logic [7:0]       band;
-  logic [7:0][31:0] start_phase;
-  logic [7:0][23:0] start_epoch;
-  logic [7:0][1:0]  channel_state;
-  logic [7:0]       first_record;
-  logic [7:0]       load_request;
-  logic [7:0][31:0] model_previous;
-  logic [7:0]       last_underrun;
-  logic [7:0]       last_aim;
+  // Channel at the head of the ring
+  logic        channel_band;
+  logic [1:0]  channel_now;
+  logic        first_record;
+  logic        load_request;
+  logic        last_underrun;
+  logic        last_aim;
+  logic [31:0] start_phase;
+  logic [23:0] start_epoch;
+  logic [31:0] channel_previous;
 
   // Processing
   logic        start_pending;
@@ -293,78 +294,119 @@ module olt_slice_sequencer
   logic [3:0]  request_offset;
   logic        request_mapped;
   logic        channel_write;
+  logic        register_write;
 
   assign request_channel = rq_index[6:4];
   assign request_offset  = rq_index[3:0];
   assign request_mapped  = !rq_index[7];
   assign channel_write   = state == REQUEST && rq_space == SPACE_CHANNEL && rq_write && request_mapped;
-
-  logic        channel_band;
-  logic [1:0]  channel_now;
-  logic [31:0] channel_previous;
-
-  assign channel_band     = band[channel];
-  assign channel_now      = channel_state[channel];
-  assign channel_previous = model_previous[channel];
+  assign register_write  = state == REQUEST_SEGMENT && segment_done && rq_write && request_mapped;
 
   // ==========================================================================
-  // Gated channel banks
+  // Channel ring
   // ==========================================================================
 
-  logic previous_load;
+  // The per-channel registers turn with the segment table's slot groups, so
+  // the served channel is at the head once its first segment operation is
+  // done. Writes go to the head only, and never meet a turn.
 
-  for (genvar index = 0; index < 8; index++) begin : g_bank
+  localparam int FLAG_BITS = 7;
+  localparam int RING_BITS = FLAG_BITS + 32 + 24 + 32;
+
+  logic [FLAG_BITS-1:0]      head_flags;
+  logic [7:1][RING_BITS-1:0] ring;
+  logic                      previous_load;
+  logic                      phase_load;
+  logic                      epoch_load;
+
+  assign head_flags = {channel_band, channel_now, first_record, load_request, last_underrun, last_aim};
+  assign phase_load = register_write && request_offset == OFFSET_START_PHASE;
+  assign epoch_load = register_write && request_offset == OFFSET_START_EPOCH;
+
+  olt_gated_register #(
+    .WIDTH (32)
+  ) u_start_phase (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (segment_rotate || phase_load),
+    .data      (segment_rotate ? ring[1][87:56] : rq_wdata[31:0]),
+    .value     (start_phase)
+  );
+
+  olt_gated_register #(
+    .WIDTH (24)
+  ) u_start_epoch (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (segment_rotate || epoch_load),
+    .data      (segment_rotate ? ring[1][55:32] : rq_wdata[23:0]),
+    .value     (start_epoch)
+  );
+
+  olt_gated_register #(
+    .WIDTH (32)
+  ) u_model_previous (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (segment_rotate || previous_load),
+    .data      (segment_rotate ? ring[1][31:0] : second[31:0]),
+    .value     (channel_previous)
+  );
+
+  for (genvar group = 1; group < 7; group++) begin : g_ring
     olt_gated_register #(
-      .WIDTH (32)
-    ) u_start_phase (
+      .WIDTH (RING_BITS)
+    ) u_group (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),
-      .load      (channel_write && request_offset == OFFSET_START_PHASE && channel == 3'(index)),
-      .data      (rq_wdata[31:0]),
-      .value     (start_phase[index])
-    );
-
-    olt_gated_register #(
-      .WIDTH (24)
-    ) u_start_epoch (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .load      (channel_write && request_offset == OFFSET_START_EPOCH && channel == 3'(index)),
-      .data      (rq_wdata[23:0]),
-      .value     (start_epoch[index])
-    );
-
-    olt_gated_register #(
-      .WIDTH (32)
-    ) u_model_previous (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .load      (previous_load && channel == 3'(index)),
-      .data      (second[31:0]),
-      .value     (model_previous[index])
+      .load      (segment_rotate),
+      .data      (ring[group + 1]),
+      .value     (ring[group])
     );
   end
+
+  olt_gated_register #(
+    .WIDTH (RING_BITS)
+  ) u_tail (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (segment_rotate),
+    .data      ({head_flags, start_phase, start_epoch, channel_previous}),
+    .value     (ring[7])
+  );
 
   // ==========================================================================
   // Evaluation times
   // ==========================================================================
 
-  function automatic logic [23:0] time_of(input logic [1:0] select, input logic [23:0] old_time,
-                                          input logic [23:0] new_time);
-    unique case (select)
-      TIME_OLD:  time_of = old_time;
-      TIME_NOW:  time_of = new_time;
-      TIME_NEXT: time_of = new_time + 24'd1;
-      default:   time_of = new_time + 24'd2;
+  // One adder serves k, k + 1 and k + 2
+  logic [1:0]  time_select;
+  logic [23:0] time_value;
+
+  always_comb begin
+    unique case (state)
+      COVER:            time_select = cover_step;
+      RECORD_EVALUATE:  time_select = TIME_OLD;
+      STEER_BEGIN:      time_select = TIME_NEXT;
+      STEER_M0:         time_select = TIME_LAST;
+      default:          time_select = TIME_NOW;
     endcase
-  endfunction
+
+    if (time_select == TIME_OLD) begin
+      time_value = tb_old[23:0];
+    end else begin
+      time_value = tb_new[23:0] + 24'(time_select - 2'd1);
+    end
+  end
 
   logic signed [23:0] epoch_distance;
 
-  assign epoch_distance = eval_time - start_epoch[channel];
+  assign epoch_distance = eval_time - start_epoch;
 
   // ==========================================================================
   // Products and saturation
@@ -391,11 +433,9 @@ module olt_slice_sequencer
       rate_saturated = product_shifted[53] ? 16'h8000 : 16'h7FFF;
     end
 
-    if (product_shifted[53:31] == {23{product_shifted[31]}}) begin
-      freq_saturated = product_shifted[31:0];
-    end else begin
-      freq_saturated = product_shifted[53] ? 32'h8000_0000 : 32'h7FFF_FFFF;
-    end
+    // No clamp on freq, because |DF| <= 2^46 and K1 < 2^17 keep
+    // (DF x K1) >> 32 within +-2,116,354,048, inside 32 bits.
+    freq_saturated = product_shifted[31:0];
 
     if (accumulator[63:39] == {25{accumulator[39]}}) begin
       second_saturated = accumulator[63:0];
@@ -487,7 +527,7 @@ module olt_slice_sequencer
   logic [15:0] difference_folded;
 
   assign difference        = second[15:0] + cordic_residual - accumulator[15:0];
-  assign fold              = !band[channel] && (difference[15] != difference[14]);
+  assign fold              = !channel_band && (difference[15] != difference[14]);
   assign difference_folded = fold ? {~difference[15], difference[14:0]} : difference;
 
   function automatic logic [15:0] saturate_sum(input logic [SUM_W-1:0] sum);
@@ -526,7 +566,7 @@ module olt_slice_sequencer
         b_select[B_HORNER] = 1'b1;
       end
       RECORD_PREDICT: begin
-        if (first_record[channel]) begin
+        if (first_record) begin
           a_select[A_SAVED] = 1'b1;
         end else begin
           a_select[A_HISTORY] = 1'b1;
@@ -535,7 +575,7 @@ module olt_slice_sequencer
       end
       RECORD_PREVIOUS: begin
         a_select[A_ACCUMULATOR] = 1'b1;
-        b_select[B_SAVED]       = !first_record[channel];
+        b_select[B_SAVED]       = !first_record;
         subtract                = 1'b1;
       end
       RECORD_UNWRAP: begin
@@ -701,12 +741,12 @@ module olt_slice_sequencer
       error           <= '0;
       unwrapped       <= '0;
       data_bit        <= 1'b0;
-      band            <= '0;
-      channel_state   <= '0;
-      first_record    <= '0;
-      load_request    <= '0;
-      last_underrun   <= '0;
-      last_aim        <= '0;
+      channel_band    <= 1'b0;
+      channel_now     <= STATE_IDLE;
+      first_record    <= 1'b0;
+      load_request    <= 1'b0;
+      last_underrun   <= 1'b0;
+      last_aim        <= 1'b0;
       cmd_valid       <= 1'b0;
       cmd_channel     <= '0;
       cmd_addr        <= '0;
@@ -764,9 +804,6 @@ module olt_slice_sequencer
                 state <= REQUEST_SEGMENT;
                 if (request_mapped && rq_write) begin
                   unique case (request_offset)
-                    OFFSET_CFG: begin
-                      band[channel] <= rq_wdata[0];
-                    end
                     OFFSET_CODE_SEED: begin
                       cmd_valid <= 1'b1;
                       cmd_addr  <= CMD_SEED;
@@ -787,19 +824,6 @@ module olt_slice_sequencer
                       cmd_addr  <= CMD_STATE_LOAD;
                       cmd_data  <= {5'd0, rq_wdata[26:0]};
                     end
-                    OFFSET_COMMAND: begin
-                      if (rq_wdata[1]) begin
-                        channel_state[channel] <= STATE_STOPPING;
-                      end else if (rq_wdata[0]) begin
-                        if (channel_now == STATE_IDLE) begin
-                          channel_state[channel] <= STATE_ARMED;
-                        end
-                      end else if (rq_wdata[2]) begin
-                        if (channel_now == STATE_ACTIVE) begin
-                          load_request[channel] <= 1'b1;
-                        end
-                      end
-                    end
                     default: ;
                   endcase
                   cmd_channel <= channel;
@@ -815,9 +839,27 @@ module olt_slice_sequencer
             endcase
           end
 
+          // Channel registers are written once the ring has brought the
+          // channel to the head
           REQUEST_SEGMENT: begin
             if (segment_done) begin
               state <= REQUEST_DONE;
+            end
+            if (register_write && request_offset == OFFSET_CFG) begin
+              channel_band <= rq_wdata[0];
+            end
+            if (register_write && request_offset == OFFSET_COMMAND) begin
+              if (rq_wdata[1]) begin
+                channel_now <= STATE_STOPPING;
+              end else if (rq_wdata[0]) begin
+                if (channel_now == STATE_IDLE) begin
+                  channel_now <= STATE_ARMED;
+                end
+              end else if (rq_wdata[2]) begin
+                if (channel_now == STATE_ACTIVE) begin
+                  load_request <= 1'b1;
+                end
+              end
             end
           end
 
@@ -871,7 +913,7 @@ module olt_slice_sequencer
           // ------------------------------------------------------------------
 
           COVER: begin
-            eval_time <= time_of(cover_step, tb_old[23:0], tb_new[23:0]);
+            eval_time <= time_value;
             state     <= COVER_WAIT;
           end
 
@@ -897,8 +939,8 @@ module olt_slice_sequencer
             unique case (channel_now)
               STATE_STOPPING: begin
                 mode                  <= MODE_STOP;
-                first_record[channel] <= 1'b0;
-                load_request[channel] <= 1'b0;
+                first_record <= 1'b0;
+                load_request <= 1'b0;
               end
               STATE_ACTIVE: begin
                 if (covered[3:1] == 3'b111) begin
@@ -929,14 +971,14 @@ module olt_slice_sequencer
 
           RECORD_IDLE: begin
             record_flags           <= {1'b0, channel_band, 6'd0};
-            last_underrun[channel] <= 1'b0;
-            last_aim[channel]      <= 1'b0;
+            last_underrun <= 1'b0;
+            last_aim      <= 1'b0;
             state                  <= STEER_BEGIN;
           end
 
           RECORD_EVALUATE: begin
             if (covered[0]) begin
-              eval_time     <= time_of(TIME_OLD, tb_old[23:0], tb_new[23:0]);
+              eval_time     <= time_value;
               horner_return <= RECORD_CORDIC;
               state         <= HORNER_MATCH;
             end else begin
@@ -948,8 +990,8 @@ module olt_slice_sequencer
           // the error register
           RECORD_CORDIC: begin
             second <= {32'd0, covered[0] ? accumulator[47:16] : channel_previous};
-            if (first_record[channel]) begin
-              error[31:0] <= start_phase[channel];
+            if (first_record) begin
+              error[31:0] <= start_phase;
             end else begin
               error[31:0] <= channel_previous;
             end
@@ -986,10 +1028,10 @@ module olt_slice_sequencer
           RECORD_WRITE: begin
             unwrapped    <= accumulator[31:0];
             record_flags <= {tb_cycles != NOMINAL_CYCLES, channel_band, data_bit, aim_underrun,
-                             !covered[0], dump_samples != FULL_COUNT, first_record[channel], 1'b1};
-            first_record[channel]  <= 1'b0;
-            last_underrun[channel] <= !covered[0];
-            last_aim[channel]      <= aim_underrun;
+                             !covered[0], dump_samples != FULL_COUNT, first_record, 1'b1};
+            first_record  <= 1'b0;
+            last_underrun <= !covered[0];
+            last_aim      <= aim_underrun;
             state                  <= STEER_BEGIN;
           end
 
@@ -1004,12 +1046,12 @@ module olt_slice_sequencer
                 cmd_channel            <= channel;
                 cmd_addr               <= CMD_CONTROL;
                 cmd_data               <= {30'd0, channel_band, 1'b0};
-                channel_state[channel] <= STATE_IDLE;
+                channel_now <= STATE_IDLE;
                 state                  <= RELEASE_TIME;
               end
               MODE_START,
               MODE_TRACK: begin
-                eval_time     <= time_of(TIME_NEXT, tb_old[23:0], tb_new[23:0]);
+                eval_time     <= time_value;
                 horner_return <= STEER_M1;
                 state         <= HORNER_MATCH;
               end
@@ -1032,7 +1074,7 @@ module olt_slice_sequencer
               cmd_addr      <= CMD_PHASE_LOAD;
               cmd_data      <= accumulator[31:0];
               error         <= '0;
-              eval_time     <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
+              eval_time     <= time_value;
               horner_return <= STEER_M0;
               state         <= HORNER_MATCH;
             end
@@ -1053,7 +1095,7 @@ module olt_slice_sequencer
 
           STEER_ERROR: begin
             error         <= sum[47:0];
-            eval_time     <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
+            eval_time     <= time_value;
             horner_return <= STEER_M0;
             state         <= HORNER_MATCH;
           end
@@ -1061,7 +1103,7 @@ module olt_slice_sequencer
           // M0 - 2 M1, then M2 - M1 and the second difference
           STEER_M0: begin
             second        <= sum[63:0];
-            eval_time     <= time_of(TIME_LAST, tb_old[23:0], tb_new[23:0]);
+            eval_time     <= time_value;
             horner_return <= STEER_M2;
             state         <= HORNER_MATCH;
           end
@@ -1143,12 +1185,12 @@ module olt_slice_sequencer
             cmd_addr    <= CMD_CONTROL;
             if (mode == MODE_START) begin
               cmd_data               <= {28'd0, 2'b11, channel_band, 1'b1};
-              channel_state[channel] <= STATE_ACTIVE;
-              first_record[channel]  <= 1'b1;
+              channel_now <= STATE_ACTIVE;
+              first_record  <= 1'b1;
             end else begin
-              cmd_data <= {28'd0, load_request[channel], 1'b0, channel_band, 1'b1};
+              cmd_data <= {28'd0, load_request, 1'b0, channel_band, 1'b1};
             end
-            load_request[channel] <= 1'b0;
+            load_request <= 1'b0;
             state                 <= RELEASE_TIME;
           end
 
@@ -1157,7 +1199,7 @@ module olt_slice_sequencer
           // ------------------------------------------------------------------
 
           RELEASE_TIME: begin
-            eval_time <= time_of(TIME_NOW, tb_old[23:0], tb_new[23:0]);
+            eval_time <= time_value;
             state     <= RELEASE;
           end
 
@@ -1252,6 +1294,11 @@ module olt_slice_sequencer
           end
         endcase
       end
+
+      if (segment_rotate) begin
+        {channel_band, channel_now, first_record, load_request, last_underrun, last_aim}
+          <= ring[1][RING_BITS-1 -: FLAG_BITS];
+      end
     end
   end
 
@@ -1335,10 +1382,10 @@ module olt_slice_sequencer
     if (request_mapped) begin
       unique case (request_offset)
         OFFSET_CFG:         register_value = {31'd0, channel_band};
-        OFFSET_START_PHASE: register_value = start_phase[channel];
-        OFFSET_START_EPOCH: register_value = {8'd0, start_epoch[channel]};
+        OFFSET_START_PHASE: register_value = start_phase;
+        OFFSET_START_EPOCH: register_value = {8'd0, start_epoch};
         OFFSET_STATE: begin
-          register_value = {22'd0, last_aim[channel], last_underrun[channel],
+          register_value = {22'd0, last_aim, last_underrun,
                             segment_committed, 2'd0, channel_now};
         end
         default: ;
