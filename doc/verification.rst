@@ -30,6 +30,13 @@ The samples come from one shared table of 33,250 sample epochs
 and two L2C signals with whole-kilohertz Doppler, so that the carrier repeats
 every millisecond, plus Gaussian noise, quantized to 4 bits between -7 and 7.
 
+A second table (``tests/cases/coherent.hex``) has the same length and the same
+L2 nibbles, but its L1 C/A nibbles carry PRN 24 at zero Doppler and without
+noise, with code phase 0 at entry 0. I and Q are both 7 for a chip of 0 and
+-8 for a chip of 1. An L1 C/A channel that is aligned to this code and holds
+its carrier index gains 21 or 24 per sample in one prompt sum, so the sum
+passes 2^20 in about 47,000 samples and the history entry saturates.
+
 2 Runs
 ======
 
@@ -41,26 +48,34 @@ Together they take about 30 s of Verilator time on the full design.
 =============== ======================================================================  =======
 Run             Content                                                                 Cycles
 =============== ======================================================================  =======
-``workload``    32 channels (L1 C/A and L2C) tracking at one sample every four cycles,  316,827
+``workload``    32 channels (L1 C/A and L2C) tracking at one sample every four cycles,  321,468
                 two nominal milliseconds, an L1 C/A data-bit edge. Prints
                 ``records_per_ms``, ``samples_lost`` and ``cycles``
-``reset_core``  held request across a short core reset, core reset in mid-record,       100,871
+``reset_core``  held request across a short core reset, core reset in mid-record,       101,163
                 core reset during a read waiting for a slice, requests during a long
                 core reset, an access in the first cycle after each reset
-``reset_reg``   register reset cutting a model-memory write that waits for a busy       70,268
+``reset_reg``   register reset cutting a model-memory write that waits for a busy       71,393
                 slice, cuts of a read and of a global write, reset at rest, an
                 access in the first cycle after each reset
-``strobes``     sample gaps, a missing strobe, an early strobe at the minimum           276,101
+``strobes``     sample gaps, a missing strobe, an early strobe at the minimum           291,691
                 spacing, channels started later by epoch and by command, sample
-                phase shifted by 1, 2, 3 and 0 cycles after the strobes
-``segments``    on-time, late, missing, overlapping and twice-committed segments        129,831
+                phase shifted by 1, 2, 3 and 0 cycles after the strobes, four
+                channels (2, 15, 21, 30) whose frequency rate is near the 16-bit
+                limit, seven channels started on the coherent table at the missing
+                strobe whose saturated history entries are read back
+``segments``    on-time, late, missing, overlapping and twice-committed segments        132,829
                 across a boundary, a stop, the release of expired slots, command
-                precedence, L2C and L1 C/A code wraps, code loads at L-2 and L-1
-``history``     history wrap, an entry latched across the slice's write,                121,911
+                precedence, L2C and L1 C/A code wraps, code loads at L-2 and L-1,
+                ``CODE_SEED`` rewritten without a load on a running L1 C/A channel
+                and on an L2C channel ahead of its CL wrap, idle channels with slots
+                started 2^23 + 1002 ms (kept) and 2^23 + 1001 ms (released) before
+                the next processing, a stop that releases an idle channel's slot
+``history``     history wrap, an entry latched across the slice's write,                122,057
                 ``HIST_NEWEST``, a time-base jump
-``memories``    walking-one and walking-zero addresses and data in all eight SRAMs      96,481
+``memories``    walking-one and walking-zero addresses and data in all eight SRAMs      102,138
                 through both windows, every channel register with a pattern and its
-                complement, unmapped and read-only addresses
+                complement, unmapped and read-only addresses, a model write in each
+                slice followed by a read of the history entry of the same index
 =============== ======================================================================  =======
 
 Every run compares every record and every register read with the model, has
@@ -107,6 +122,7 @@ Code  Name        Action
 8     SETTLE      holds the samples until the batch ends (only before the first strobe)
 9     FIGURES     prints the throughput figures at the end
 A     TABLE       sets the table position
+B     SOURCE      bit 0 takes the samples from the coherent table from now on
 F     END         waits for the batch and the records, then ends the run
 ====  ==========  ==================================================================
 

@@ -32,6 +32,7 @@ module olt_tb;
   localparam logic [3:0] S_SETTLE  = 4'h8;
   localparam logic [3:0] S_FIGURES = 4'h9;
   localparam logic [3:0] S_TABLE   = 4'hA;
+  localparam logic [3:0] S_SOURCE  = 4'hB;
   localparam logic [3:0] S_END     = 4'hF;
 
   // Register program codes
@@ -117,6 +118,7 @@ module olt_tb;
 
   string       test_name;
   logic [15:0] samples    [TABLE_SAMPLES];
+  logic [15:0] coherent   [TABLE_SAMPLES];
   logic [31:0] stimulus   [STIMULUS_WORDS];
   logic [31:0] operations [REGISTER_WORDS];
   logic [31:0] record_words [RECORD_WORDS];
@@ -229,12 +231,14 @@ module olt_tb;
     int    word;
     directory = {"tests/cases/", test_name, "/"};
 
-    if (!readable("tests/cases/samples.hex") || !readable({directory, "stimulus.hex"}) ||
+    if (!readable("tests/cases/samples.hex") || !readable("tests/cases/coherent.hex") ||
+        !readable({directory, "stimulus.hex"}) ||
         !readable({directory, "registers.hex"}) || !readable({directory, "records.hex"})) begin
       report($sformatf("case files of run '%s' not found", test_name));
       finish_run();
     end
     $readmemh("tests/cases/samples.hex", samples);
+    $readmemh("tests/cases/coherent.hex", coherent);
     $readmemh({directory, "stimulus.hex"}, stimulus);
     $readmemh({directory, "registers.hex"}, operations);
     $readmemh({directory, "records.hex"}, record_words);
@@ -660,6 +664,7 @@ module olt_tb;
   // ==========================================================================
 
   int         table_index = 0;
+  bit         source      = 1'b0;
   bit         flip        = 1'b0;
 
   task automatic junk_cycle();
@@ -674,7 +679,7 @@ module olt_tb;
   task automatic drive_slot(input bit valid, input bit epoch);
     logic [15:0] value;
     if (valid) begin
-      value = samples[table_index];
+      value = source ? coherent[table_index] : samples[table_index];
       table_index = (table_index + 1) % TABLE_SAMPLES;
       if (flip) begin
         value[3:0] = 4'd0 - value[3:0];
@@ -738,6 +743,9 @@ module olt_tb;
 
         S_TABLE:
           table_index = count % TABLE_SAMPLES;
+
+        S_SOURCE:
+          source = word[0];
 
         // Ends once every record is in, or when the slices' time is up
         S_END: begin

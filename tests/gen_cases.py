@@ -57,6 +57,7 @@ S_QUIET   = 0x7
 S_SETTLE  = 0x8
 S_FIGURES = 0x9
 S_TABLE   = 0xA
+S_SOURCE  = 0xB
 S_END     = 0xF
 
 R_WRITE       = 0x01
@@ -216,6 +217,24 @@ def make_table():
 
 TABLE = make_table()
 
+# Coherent table: PRN 24 without noise at zero Doppler, code phase 0 at entry 0.
+# I = Q = 7 or -8, so that an aligned prompt passes 2^20 within a missing strobe
+# and saturates the history entry. The L2 nibbles are the shared table's.
+COHERENT_PRN = 24
+
+
+def make_coherent_table():
+    chips = olt.ca_chips(COHERENT_PRN, olt.CA_LENGTH)
+    table = []
+    for index, sample in enumerate(TABLE):
+        value = (-8 if chips[index * olt.CA_LENGTH // N] else 7) & 0xF
+        table.append((sample & 0xFF00) | (value << 4) | value)
+    return table
+
+
+COHERENT = make_coherent_table()
+TABLES = (TABLE, COHERENT)
+
 
 def flipped(sample, mask):
     if mask & 1:
@@ -314,6 +333,7 @@ class Run:
         self.since_strobe = None
         self.strobes_since_reset = 0
         self.table_index = 0
+        self.source_table = 0
         self.flip_mask = 0
         self.batch_open = False
         self.batch_start = 0
@@ -346,10 +366,13 @@ class Run:
                 raise ScenarioError("records before the first strobe")
             self.groups[-1].extend(records)
 
+    def _next_sample(self):
+        return flipped(TABLES[self.source_table][self.table_index], self.flip_mask)
+
     def samples(self, count):
         for _ in range(count):
             self._advance(4)
-            self.tracker.slot(flipped(TABLE[self.table_index], self.flip_mask))
+            self.tracker.slot(self._next_sample())
             self.table_index = (self.table_index + 1) % N
         self._emit(S_SAMPLES, count)
 
@@ -372,6 +395,10 @@ class Run:
         self.table_index = index % N
         self._emit(S_TABLE, self.table_index)
 
+    def source(self, which):
+        self.source_table = which
+        self._emit(S_SOURCE, which)
+
     def figures(self):
         self._emit(S_FIGURES)
 
@@ -383,7 +410,7 @@ class Run:
             raise ScenarioError(f"batch runs into the strobe at cycle {self.cycle}")
         self.groups.append([])
         self.cycle += 4
-        self.tracker.slot(flipped(TABLE[self.table_index], self.flip_mask), True)
+        self.tracker.slot(self._next_sample(), True)
         self.table_index = (self.table_index + 1) % N
         self._collect()
         self._emit(S_STROBE)
@@ -833,6 +860,21 @@ def strobes():
     later = tracking_plan(22, 0, 2, start + 3, rng)
     commanded = tracking_plan(27, 1, 1, start + 2, rng)
 
+    # Frequency rates near the limit of the 16-bit rate shadow
+    steep = []
+    for channel, band, rate in ((30, 1, 0.08), (2, 0, -0.09), (15, 1, 0.1), (21, 0, -0.07)):
+        plan = tracking_plan(channel, band, None, start + 1, rng)
+        plan.rate = Fraction(rate).limit_denominator(1 << 40)
+        steep.append(plan)
+
+    # Coherent channels through the missing strobe. The carrier eighth picks the
+    # prompt sum and the sign that saturate.
+    saturated = {0: (48, 0x7FFF), 4: (48, 0x8000), 2: (32, 0x8000), 6: (32, 0x7FFF)}
+    coherent = []
+    for channel, eighth in ((3, 0), (9, 6), (17, 0), (18, 2), (19, 6), (20, 4), (26, 2)):
+        coherent.append(Plan(channel, 0, olt.ca_seed(COHERENT_PRN), 0, Fraction(2 * eighth + 1, 16),
+                             0.0, start + 2, turns=rng.randrange(-4000, 4000)))
+
     trace.write(TIME, start)
     trace.configure(running[0], start + 1, start_phase=0x80000000)
     for plan in running[1:]:
@@ -840,6 +882,10 @@ def strobes():
     trace.configure(later, start + 3, segment_start=start - 10)
     trace.configure(commanded, start + 2, start=False)
     trace.write(channel_register(29, CFG), 1)
+    for plan in steep:
+        trace.configure(plan, start + 1)
+    for plan in coherent:
+        trace.configure(plan, start + 2)
     trace.settle()
 
     # The sample phase moves by 1, 2, 3 and 0 cycles after successive strobes,
@@ -856,19 +902,26 @@ def strobes():
     trace.status_reads([6, 22])
     trace.fill(20_000 - 200)
     trace.gaps(50)
+    trace.table(0)
+    trace.source(1)
     trace.strobe()
 
-    # Missing strobe, start by command
+    # Missing strobe on the coherent table, start by command
     trace.idle(3)
     trace.fill(QUIET_AFTER)
     trace.write(channel_register(27, COMMAND), START)
     trace.read(channel_register(27, STATE))
     trace.status_reads([1, 22])
     trace.millisecond(199_600)
+    trace.source(0)
 
-    # Early strobes at the minimum spacing
+    # Saturated history entries, early strobes at the minimum spacing
     trace.fill(QUIET_AFTER)
     trace.status_reads([11, 27])
+    for plan in coherent:
+        trace.write(HIST_PAGE, plan.channel)
+        trace.read(history_address(start + 2, 0))
+        trace.read(history_address(start + 2, 1))
     trace.millisecond(16_400)
     trace.idle(1)
     trace.fill(QUIET_AFTER)
@@ -883,6 +936,14 @@ def strobes():
     for channel, group in ((6, 2), (22, 4), (27, 5)):
         trace.expect(trace.flags(trace.record(group, channel)) & olt.FLAG_FIRST,
                      f"channel {channel} first record")
+    for plan in steep:
+        rate = trace.tracker.channels[plan.channel].rate
+        trace.expect(abs(rate) > 16_000, f"channel {plan.channel} rate {rate}")
+    for plan in coherent:
+        shift, value = saturated[int(plan.phase * 8)]
+        memory = trace.tracker.history_sram[plan.channel >> 3]
+        entry = memory[((plan.channel & 7) << 5) | ((start + 2) & 31)]
+        trace.expect((entry >> shift) & 0xFFFF == value, f"channel {plan.channel} entry {entry:016x}")
     return trace
 
 
@@ -931,6 +992,13 @@ def segments():
     trace.configure(tracking_plan(20, 0, None, start + 1, rng), start + 1, start=False)
     trace.write(channel_register(20, COMMAND), START | STOP)
     trace.configure(tracking_plan(21, 1, None, start + 1, rng), start + 100)
+
+    # Seeds rewritten while running, an L2C one ahead of its CL wrap
+    reseeded = [tracking_plan(13, 1, None, start + 1, rng),
+                tracking_plan(15, 0, None, start + 1, rng)]
+    reseeded[0].code = length - 2 - 250.5
+    for plan in reseeded:
+        trace.configure(plan, start + 1, segment_start=boundary - 500)
     trace.status_reads([1, 10, 7, 20, 21])
     trace.settle()
 
@@ -950,14 +1018,28 @@ def segments():
     trace.write(channel_register(10, COMMAND), LOAD)
     trace.write(channel_register(1, COMMAND), START)
     trace.write(channel_register(3, CODE_COUNT), 5)
+    trace.write(channel_register(13, CODE_SEED), reseeded[0].seed ^ 0x5A5A5A4)
+    trace.write(channel_register(15, CODE_SEED), olt.ca_seed(9))
     trace.write(channel_register(21, COMMAND), STOP)
-    trace.status_reads([1, 21])
+
+    # Release limit and stop on idle channels. The next processing must keep a
+    # slot that starts 2^23 + 1002 ms before it and release one at 2^23 + 1001.
+    ahead = trace.tracker.time + 1
+    for channel, slot, age in ((2, 3, 1002), (4, 3, 1001), (18, 1, 1002), (22, 2, 1001)):
+        trace.commit(channel, slot, ahead - (1 << 23) - age)
+    for channel in (5, 23):
+        trace.commit(channel, 0, boundary)
+        trace.write(channel_register(channel, COMMAND), STOP)
+    trace.status_reads([1, 21, 4, 22])
     trace.millisecond(SPACING)
+    reseeded_count = trace.tracker.channels[13].count
 
     # Late and overlapping commits, code loads near the wraps
     trace.fill(QUIET_AFTER)
     trace.commit(10, 3, boundary)
     trace.read(channel_register(10, STATE))
+    for channel in (2, 4, 5, 18, 22, 23):
+        trace.read(channel_register(channel, STATE))
     trace.load_segment(26, 2, plans["overlap"].coefficients(boundary + 500), commit=False)
     trace.commit(26, 2, boundary + 500)
     trace.read(channel_register(26, STATE))
@@ -978,7 +1060,7 @@ def segments():
     for _ in range(3):
         trace.millisecond(SPACING)
         trace.fill(QUIET_AFTER)
-        trace.status_reads([1, 10, 19, 26, 31, 7, 14, 21])
+        trace.status_reads([1, 10, 19, 26, 31, 7, 14, 21, 2, 18])
     trace.finish()
 
     def flags_of(channel):
@@ -994,6 +1076,11 @@ def segments():
     trace.expect(trace.tracker.read(channel_register(1, STATE)) >> 4 & 15 == 2, "release")
     trace.expect(not any(trace.flags(r) & olt.FLAG_ACTIVE for c in (20, 21)
                          for r in trace.records() if (r[0] >> 16) & 31 == c), "stopped channels")
+    for channel, slots in ((2, 8), (4, 0), (5, 0), (18, 2), (22, 0), (23, 0)):
+        trace.expect(trace.tracker.read(channel_register(channel, STATE)) >> 4 & 15 == slots,
+                     f"channel {channel} slots")
+    trace.expect(length - 250 < reseeded_count < length and trace.tracker.channels[13].count < 1000,
+                 "channel 13 must wrap after its seed write")
     return trace
 
 
@@ -1120,6 +1207,13 @@ def memories():
             base = place(addresses[i])
             trace.read(base)
             trace.read(base + 1)
+
+    # A model write must leave the history entry of the same index alone
+    for slice_index in range(4):
+        trace.write_word(0x800 + 2 * ((slice_index << 8) | 0x01), rng.getrandbits(64))
+        trace.write(HIST_PAGE, 8 * slice_index)
+        trace.read(history_address(1, 0))
+        trace.read(history_address(1, 1))
     trace.settle()
 
     trace.strobe()
@@ -1143,6 +1237,7 @@ def main():
 
     CASES.mkdir(parents=True, exist_ok=True)
     write_hex(CASES / "samples.hex", TABLE, 4)
+    write_hex(CASES / "coherent.hex", COHERENT, 4)
 
     print(f"{'run':<12} {'cycles':>9} {'strobes':>8} {'records':>8} {'accesses':>9}")
     for name in names:
