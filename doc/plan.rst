@@ -422,3 +422,302 @@ Mode       ``scan_en``   ``test_mode``    Clocks               Resets
 In ``shift`` every clock gate passes the clock and every reset path is held
 released by ``test_mode``. Scan is full scan, with four chains in each
 partition and four at the top (interface document, section 6).
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The block is a rectangle of 4,140.48 by 2,070.24 um (2:1). The core margin
+is 10.08 um on the west and east edges, 11.34 um on the south edge and
+13.92 um on the north edge, where the core ends on a whole row. The
+partitions fill the four corners of the core, and the spine lies between the
+partition rows.
+
+The outline is derived as follows.
+
+1. The partition's core holds its placed cells at 58%: 654,900 um2 / 0.58 =
+   1,129,000 um2.
+2. The partition's width W sets the die's width (2 W + 40.32 um of channel +
+   2 x 10.08 um) and, at 2:1, its height. The spine's height is what the two
+   partition rows leave.
+3. The spine must hold the two SRAM rows with their keep-outs (300.24 um of
+   height over 3,297.92 um of width) and the top's placed cells at about 45%
+   of its rows, with room for the clock tree and hold buffers.
+4. W = 2,040.00 um with 148 rows gives a partition of 2,040.00 by 567.00 um
+   (57.7%), a spine 910.98 um high and 2.77 mm2 of spine rows, of which the
+   top's cells use 43.2%.
+
+The sizes that result are listed below.
+
+==========================  ========================  ===========================
+Item                        Size (um)                 Place (um)
+==========================  ========================  ===========================
+Die                         4,140.48 x 2,070.24       2:1
+Partition die               2,040.00 x 567.00         four corners of the core
+Partition core              2,030.40 x 559.44         margins 4.80 and 3.78
+Central channel             40.32                     x = 2,050.08 to 2,090.40
+Spine                       4,120.32 x 910.98         y = 578.34 to 1,489.32
+West and east columns       195.52 wide               spine ends
+Central column              431.36 wide               between the SRAM pairs
+==========================  ========================  ===========================
+
+The planned outline of 3,420 by 1,710 um cannot hold this RTL. The outline
+is fixed again whenever the RTL's size moves by more than the check's
+tolerance, and joins the limits at RTL freeze.
+
+6.2 Partitions
+--------------
+
+``u_corr1`` (SW) and ``u_corr3`` (SE) are placed in R0 at the core's south
+edge. ``u_corr0`` (NW) and ``u_corr2`` (NE) are mirrored (MX) at its north
+edge, so that every partition has its pins on its spine edge. Rows are cut
+10 um around each partition, which leaves 20.32 um of rows in the central
+channel for the clock trunk's buffers and the south pins' repeaters.
+
+All 110 pins of the partition lie on its north edge in R0, on Metal2 at a
+pitch of 2.40 um. ``clk`` takes the partition's centre line, with the test
+port, samples and commands to the west (65 pins, 156.0 um) and the dump return
+and scan outputs to the east (44 pins, 105.6 um). The mirrored copies present
+the same order to their slice.
+
+6.3 Spine and SRAMs
+-------------------
+
+The spine is laid out in bands from north to south, as listed below.
+
+=====================  ==========================  ===============================
+Band                   y range (um)                Contents
+=====================  ==========================  ===============================
+North strip            1,184.16 to 1,479.32        northern slices, broadcast
+North SRAM row         1,045.38 to 1,164.16        4 SRAMs in MX
+Centre gap             1,022.70 to 1,045.38        H-tree on Metal5, no rows
+South SRAM row         903.92 to 1,022.70          4 SRAMs in R0
+South strip            588.34 to 883.92            southern slices, broadcast
+=====================  ==========================  ===============================
+
+Each slice's SRAMs sit on either side of a 60 um slot centred on its
+partition's centre line (x = 1,030.08 um west and 3,110.40 um east). The
+model SRAM is placed outward and the history SRAM toward the central column,
+so that the register window reaches both kinds alike at every slice. The
+north row is mirrored so that its pins face the north strip, and the rows sit
+back to back across the 22.68 um centre gap.
+
+The SRAM keep-outs are the following.
+
+=======================  =========  =============================================
+Edge                     Keep-out   Made by
+=======================  =========  =============================================
+Pin edge                 20 um      10 um of cut rows and 10 um of hard blockage
+Side edges               10 um      cut rows
+Back edge                10 um      cut rows (the centre gap has no rows)
+Slot                     60 um      40 um of rows between the side keep-outs
+=======================  =========  =============================================
+
+6.4 Block pins
+--------------
+
+Samples (18 pins) enter on the west edge and records (33 pins) leave on the
+east edge, on Metal3 at a pitch of 2.52 um, centred on the spine. The other
+125 pins lie on the south edge on Metal4 at 2.40 um, with ``clk`` on the
+die's centre line (x = 2,070.24 um), resets, test pins and the register
+request to the west (71 pins, 170.4 um) and the register answer and scan
+outputs to the east (53 pins, 127.2 um). They reach the spine through the
+central channel and on TopMetal1 over the southern partitions.
+
+7 Clock
+=======
+
+7.1 Distribution
+----------------
+
+``clk`` enters at the centre of the south edge. A scripted H-tree carries it
+up the central channel to a centre node in the spine's central column, then
+west and east along the spine's centre line to a node in each SRAM slot, and
+from each slot node north and south to the tap of the partition in front of
+it. Horizontal segments run on Metal5 and vertical ones on TopMetal1. The
+tree is rebuilt by script from the placed top, so it follows any change of
+the floorplan.
+
+The spine's registers hang on ordinary subtrees: the west and east halves
+from their slot nodes and the central column from the centre node. A path
+between a spine register and a partition port register therefore shares the
+tree down to the slot node. The subtrees are balanced to the partitions'
+inner latency. The SRAM clock pins get their own leaf, up to 0.5 ns early,
+and their read data is registered beside the macro.
+
+7.2 Targets
+-----------
+
+The clock targets of the specification are listed below. They hold at the
+slow corner (1.08 V, 125 C) with 5% OCV, and hold is also checked at the fast
+corner.
+
+===================================================  ================
+Item                                                 Target
+===================================================  ================
+spread of the four partition tap arrivals            at most 100 ps
+insertion delay, port to any register or SRAM pin    at most 4.6 ns
+skew over the ``clk`` domain, both levels            at most 0.6 ns
+setup uncertainty                                    225 ps
+hold uncertainty                                     50 ps
+===================================================  ================
+
+7.3 Hold
+--------
+
+Hold is the main timing risk in two places. Between spine registers and
+partition port registers the paths are short, and under 5% OCV their
+non-common latency costs about 0.2 ns at the fast corner on top of the 50 ps
+uncertainty. At the SRAM inputs the macro's hold is about 0.85 ns at the slow
+corner and 0.35 ns at the fast one. The early SRAM leaf, the placement of the
+port registers and hold buffers on the top side cover both. Hold buffers
+must stay under 8% of the cell area at each level.
+
+7.4 H-tree geometry
+-------------------
+
+The H-tree's geometry follows from the floorplan, as listed below.
+
+==========  ===============================================  ===========
+Segment     From and to                                      Length (um)
+==========  ===============================================  ===========
+Trunk       ``clk`` pin at (2,070.24, 0), up the central     1,034
+            channel to the centre node at y = 1,034.04
+Spine       centre node to the slot nodes at x = 1,030.08    1,040 each
+            and 3,110.40, along y = 1,034.04
+Branches    slot node to each partition's ``clk`` pin, at    456 each
+            y = 578.34 (south) and 1,489.32 (north)
+==========  ===============================================  ===========
+
+Vertical segments run on TopMetal1 and horizontal ones on Metal5, in the
+centre gap between the SRAM rows. Every tap is 1,496 um of branch from the
+centre node, the northern ones 0.42 um shorter, so the four taps are matched
+by construction. The spine's registers hang on subtrees from the slot nodes
+(west and east halves) and the centre node (central column).
+
+8 Power
+=======
+
+The top grid uses Metal5, TopMetal1 and TopMetal2, with the block's supply
+pins on TopMetal2. Over the SRAMs, Metal5 stripes cross the macros' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). A partition's grid is
+Metal1 rails, Metal4 stripes and Metal5 stripes, with its supply pins on
+Metal5, which the top's TopMetal1 stripes reach.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The partition may drop 1.0% and the top 2.0%.
+
+Partition signals are routed on Metal1 to Metal4. Top signals may use Metal1
+to TopMetal1 and cross the partitions only on TopMetal1.
+
+The static drop of 3% per rail is shared as 1.0% (12 mV at 1.2 V) inside a
+partition and 2.0% (24 mV) at the top. The grids are listed below.
+
+===========  ==========  ==========  ==========  ===================================
+Level        Layer       Width (um)  Pitch (um)  Use
+===========  ==========  ==========  ==========  ===================================
+Partition    Metal1      0.44        3.78        cell rails
+Partition    Metal4      2.00        40.32       vertical stripes
+Partition    Metal5      2.00        37.80       horizontal stripes, supply pins
+Top          Metal1      0.44        3.78        spine cell rails
+Top          Metal5      2.00        15.12       SRAM straps over VDD!, VDDARRAY!, VSS!
+Top          TopMetal1   3.20        60.48       vertical, over partitions and SRAMs
+Top          TopMetal2   3.20        60.48       horizontal, supply pins
+===========  ==========  ==========  ==========  ===================================
+
+TopMetal1 reaches each partition's Metal5 stripes and the SRAM straps through
+TopVia1 wherever they cross. The drop has not been analyzed, because no run
+has reached routing.
+
+9 Size
+======
+
+``LAGS`` was chosen at the first synthesis, as the value that brings the
+partition nearest its planned 16,000 cells. The partition's synthesized size
+for each value is listed below (Yosys with the slow-corner library, before
+scan and placement buffers, commit 742ab56).
+
+======  ========  ==========  ===========
+LAGS    Cells     Flip-flops  Area (um2)
+======  ========  ==========  ===========
+3       18,273    7,202       480,307
+4       20,184    7,934       530,989
+5       22,223    8,682       583,369
+6       23,959    9,414       633,711
+======  ========  ==========  ===========
+
+Even at ``LAGS`` = 3 the partition is above its plan, because the registers
+that the function needs set a floor. Each channel keeps about 900 bits:
+its running oscillators, code generator, sums and count (about 380), its
+shadow set with the code loads (about 220) and its dump buffer (about 250),
+and the partition has eight channels. The sizes in the flow's own synthesis
+are listed below (commit 74f831e, without buffers).
+
+==============  ========  ========  ==========
+Level           Planned   Cells     Flip-flops
+==============  ========  ========  ==========
+``olt_corr``    16,000    23,243    7,550
+``olt_top``     13,000    55,297    11,603
+==============  ========  ========  ==========
+
+The top's own logic is dominated by the four slices, about 13,000 cells
+each. A slice keeps about 1,560 bits of channel state (start phase and
+epoch, the previous model phase, flags and four segment slots of a valid bit
+and a 24-bit start for each of its eight channels) and a datapath for 64-bit
+model evaluation, the 82-bit steering sums, the CORDIC and the records. The
+top exceeds the sign-off bound of 39,000 cells (1.5 times its limit of
+26,000), and this is listed as an open item.
+
+Every flip-flop is replaced by its scan twin, which adds 14.5 um2 to each
+(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``). Placement then adds buffers
+for the kit's fanout limit of 8. The areas that the floorplan is sized from
+are listed below.
+
+=========================  ============  ============
+Area (um2)                 ``olt_corr``  ``olt_top``
+=========================  ============  ============
+Floorplan, no buffers      515,400       956,800
+After the scan swap        624,700       1,125,200
+Placed                     654,900       1,198,100
+=========================  ============  ============
+
+10 Port budgets
+===============
+
+The partition has one set of port budgets for all four instances, mirrored
+ones included, counted from the mean clock arrival at its registers. Each
+budget below is the top's leg of the path, and the partition keeps the
+period less the uncertainty and that leg: 4.29 ns for inputs and 2.29 ns for
+outputs in functional mode, 26.8 ns for the scan ports in shift.
+
+=============  ======  =======  =======  ==================================================
+Port           Mode    Max ns   Min ns   Reason
+=============  ======  =======  =======  ==================================================
+``smp_*``      both    3.0      0.3      broadcast register in the facing strip: clock to
+                                         output and at most 400 um of route (1.1 ns) and
+                                         0.3 ns of skew; the top's hold buffers hold 0.3 ns
+``cmd_*``      both    3.0      0.3      slice command register in the facing strip, as
+                                         for the samples
+``rst_n``      func    3.0      0.3      reset synchronizer in the central column and about
+                                         1 mm of buffered route (1.7 ns)
+``dmp_*``      both    5.0      0.0      the top carries the word from the pin window to
+                                         the slice's dump register and pays its own hold
+``scan_in*``   func    5.0      0.0      a quarter of the period at the south pins
+                                         (1.88 ns) and up to 3 ns of route
+``scan_out*``  func    5.0      0.0      as for ``scan_in``
+``scan_in*``   shift   13.0     0.0      the tester's 10 ns and up to 3 ns of route
+``scan_out*``  shift   13.0     0.0      as for ``scan_in``
+=============  ======  =======  =======  ==================================================
+
+11 Verification
+===============
+
+The bit-exact reference model (``model/olt_model.py``) defines every record
+and register value. The self-checking top-level testbench replays stimulus
+and expected results that the model writes, compares every record and
+register read, and measures the throughput figures from the records. Its
+runs, timing rules and case files are given in the verification document.
+The partition is tested where it stands, in all four instances, by the top's
+bench.
