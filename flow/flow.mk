@@ -1,0 +1,181 @@
+# ============================================================================
+# flow.mk : ORFS runs of olt_corr and olt_top through placement
+# ============================================================================
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD     ?= $(ROOT)/build/flow
+NUM_CORES ?= 4
+KIT       := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# OLT_RTL may point at a frozen copy of rtl/ for a run that must not follow
+# edits in progress
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+         DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+         WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+         OLT_CORR=$(BUILD)/olt_corr/views OLT_COPIES=$(BUILD)/kit \
+         $(if $(OLT_RTL),OLT_RTL=$(OLT_RTL))
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+CORR_RESULTS := $(call results,olt_corr)
+TOP_RESULTS  := $(call results,olt_top)
+CORR_VIEWS   := $(BUILD)/olt_corr/views
+CORR_ODB     ?= $(CORR_RESULTS)/3_6_place_repaired.odb
+TOP_ODB      ?= $(TOP_RESULTS)/3_6_place_repaired.odb
+
+.PHONY: corr-synth corr-floorplan corr-place corr-repair corr-views pictures \
+        top-synth top-floorplan top-place top-repair corr-route-trial top-route-trial \
+        ci ci-corr ci-top ci-checks-bad floorplan-check floorplan-check-bad clean-corr clean-top
+
+# ----------------------------------------------------------------------------
+# Correlator partition
+# ----------------------------------------------------------------------------
+
+corr-synth:
+	$(call orfs,olt_corr) synth
+
+corr-floorplan:
+	$(call orfs,olt_corr) floorplan
+
+corr-place:
+	$(call orfs,olt_corr) place
+
+# Setup repair on a placed level, for placed timing. The top repairs its worst
+# tenth of failing endpoints, which keeps the run short.
+repair = OLT_SLOW_LIBS="$(2)" OLT_FAST_LIBS="$(3)" OLT_DONT_USE="$(DONT_USE)" OLT_REPAIR_TNS=$(4) \
+           OLT_IN=$(call results,$(1))/3_place.odb OLT_SDC=$(call results,$(1))/3_place.sdc \
+           OLT_OUT=$(call results,$(1))/3_6_place_repaired.odb \
+           openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/place_repair.tcl \
+           > $(BUILD)/$(1)/place_repair.log 2>&1
+
+DONT_USE   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+SLOW_CELLS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_CELLS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB   := $(BUILD)/kit/RM_IHPSG13_1P_256x64_c2_bm_bist
+
+corr-repair:
+	$(call repair,olt_corr,$(SLOW_CELLS),$(FAST_CELLS),100)
+
+# Hardened views for the top, from the placed partition, one corner a session
+corr-views:
+	test -f $(CORR_RESULTS)/3_place.odb
+	for corner in slow typ fast; do \
+	  OLT_CORNER=$$corner OLT_ODB=$(CORR_RESULTS)/3_place.odb OLT_ROOT=$(ROOT) OLT_VIEWS=$(CORR_VIEWS) \
+	    openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/corr_views.tcl \
+	    > $(BUILD)/olt_corr/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+clean-corr:
+	rm -rf $(BUILD)/olt_corr
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+SRAM_NAME   := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_COPIES := $(BUILD)/kit/$(SRAM_NAME)_slow_1p08V_125C.lib $(BUILD)/kit/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Run-time copies of the SRAM's Liberty, with A_DOUT's capacitance limit in pF
+$(BUILD)/kit/%.lib: $(KIT)/lib/%.lib
+	mkdir -p $(@D)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
+	grep -q 'max_capacitance : "0.064"' $@
+
+top-synth: $(SRAM_COPIES)
+	$(call orfs,olt_top) synth
+
+top-floorplan: $(SRAM_COPIES)
+	$(call orfs,olt_top) floorplan
+
+top-place: $(SRAM_COPIES)
+	$(call orfs,olt_top) place
+
+top-repair: $(SRAM_COPIES)
+	$(call repair,olt_top,$(SLOW_CELLS) $(SRAM_LIB)_slow_1p08V_125C.lib $(CORR_VIEWS)/olt_corr_slow.lib,$(FAST_CELLS) $(SRAM_LIB)_fast_1p32V_m55C.lib $(CORR_VIEWS)/olt_corr_fast.lib,10)
+
+clean-top:
+	rm -rf $(BUILD)/olt_top
+
+# ----------------------------------------------------------------------------
+# Trial global routes, for congestion before the clock tree
+# ----------------------------------------------------------------------------
+
+trial = OLT_LIBS="$(2)" OLT_ODB=$(3) OLT_REPORT=$(BUILD)/$(1)/trial_route.rpt \
+          MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(4) \
+          openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/trial_route.tcl \
+          > $(BUILD)/$(1)/trial_route.log 2>&1
+
+corr-route-trial:
+	$(call trial,olt_corr,$(SLOW_CELLS),$(CORR_ODB),Metal4)
+
+top-route-trial: $(SRAM_COPIES)
+	$(call trial,olt_top,$(SLOW_CELLS) $(SRAM_LIB)_slow_1p08V_125C.lib $(CORR_VIEWS)/olt_corr_slow.lib,$(TOP_ODB),TopMetal1)
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the run records
+# ----------------------------------------------------------------------------
+
+picture = OLT_ODB=$(2) OLT_PICTURE=$(ROOT)/runs/$(1)-place.png QT_QPA_PLATFORM=offscreen $(3) \
+            openroad -no_init -gui $(ROOT)/flow/scripts/layout_picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+pictures:
+	$(call picture,olt_corr,$(CORR_ODB))
+	$(call picture,olt_top,$(TOP_ODB),OLT_HEATMAP=1)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+floorplan-check:
+	openroad -python $(ROOT)/scripts/check_floorplan.py --level olt_corr \
+	  --odb $(CORR_ODB) --config $(ROOT)/flow/olt_corr/config.mk
+	openroad -python $(ROOT)/scripts/check_floorplan.py --level olt_top \
+	  --odb $(TOP_ODB) --config $(ROOT)/flow/olt_top/config.mk
+
+# The bad settings route the partition up to Metal5 and stitch three chains,
+# so the check must fail on both items
+floorplan-check-bad:
+	if openroad -python $(ROOT)/scripts/check_floorplan.py --level olt_corr \
+	  --odb $(CORR_ODB) --config $(ROOT)/tests/cases/floorplan/olt_corr_bad.mk \
+	  > $(BUILD)/floorplan_check_bad.log 2>&1; then exit 1; fi
+	cat $(BUILD)/floorplan_check_bad.log
+	grep -q "FAIL  MAX_ROUTING_LAYER" $(BUILD)/floorplan_check_bad.log
+	grep -q "FAIL  OLT_SCAN_CHAINS" $(BUILD)/floorplan_check_bad.log
+
+# The misspelt port must fail both the unmatched-name and the unconstrained
+# endpoint items
+ci-checks-bad:
+	if OLT_LIBS="$(SLOW_CELLS)" OLT_ODB=$(CORR_ODB) \
+	  OLT_SDC=$(ROOT)/tests/cases/constraints/olt_corr_unmatched.sdc \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/ci_checks.tcl \
+	  > $(BUILD)/ci_checks_bad.log 2>&1; then exit 1; fi
+	cat $(BUILD)/ci_checks_bad.log
+	grep -q "FAIL  olt_corr_unmatched names that match nothing" $(BUILD)/ci_checks_bad.log
+	grep -q "FAIL  olt_corr_unmatched unconstrained endpoints" $(BUILD)/ci_checks_bad.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_GP := $(CORR_RESULTS)/3_3_place_gp.odb
+
+# The partition through global placement, its constraints in both modes, its
+# floorplan and scan targets, and the early sign-off of both levels. The top
+# is judged on its synthesized netlist.
+ci: ci-corr ci-top
+
+ci-corr:
+	$(call orfs,olt_corr) $(CI_GP)
+	for mode in func shift; do \
+	  OLT_LIBS="$(SLOW_CELLS)" OLT_ODB=$(CI_GP) \
+	  OLT_SDC=$(ROOT)/constraints/olt_corr_$$mode.sdc \
+	    openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/ci_checks.tcl || exit 1; \
+	done
+	openroad -python $(ROOT)/scripts/check_floorplan.py --level olt_corr \
+	  --odb $(CI_GP) --config $(ROOT)/flow/olt_corr/config.mk
+	$(MAKE) -f $(ROOT)/flow/flow.mk floorplan-check-bad ci-checks-bad CORR_ODB=$(CI_GP)
+	cd $(ROOT) && signoff run signoff/olt_corr.toml --early $(CI_GP)
+
+ci-top: $(SRAM_COPIES)
+	$(call orfs,olt_top) $(TOP_RESULTS)/1_2_yosys.v
+	cd $(ROOT) && signoff run signoff/olt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

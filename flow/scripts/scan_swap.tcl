@@ -1,0 +1,49 @@
+# ============================================================================
+# scan_swap.tcl : replace every flip-flop by its scan twin
+# ============================================================================
+
+# The kit's scan flops have two more pins, so swapMaster refuses them. Each
+# flop is rebuilt under its own name with its connections, before the power
+# grid exists, because a swap after pdngen has crashed on this kit. SCD and
+# SCE stay open until the chains are stitched after placement.
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+set swapped 0
+set plain   {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $twins $name]} {
+        if {[regexp {^sg13g2_(df|dl|sdfbbp)} $name]} { lappend plain [$inst getName] }
+        continue
+    }
+
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+
+    set inst_name [$inst getName]
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster [dict get $twins $name]] $inst_name]
+    foreach {pin net} $connections {
+        [$scan findITerm $pin] connect $net
+    }
+    incr swapped
+}
+
+if {[llength $plain]} {
+    error "scan_swap: no scan twin for [llength $plain] sequential cells, e.g. [lindex $plain 0]"
+}
+puts "scan_swap: $swapped flip-flops replaced by scan flip-flops"

@@ -1,0 +1,30 @@
+# ============================================================================
+# top_rows.tcl : rows and keep-outs around partitions and SRAMs
+# ============================================================================
+
+# Rows are cut 10 um around every macro, which keeps the partitions' pin
+# edges clear for routing and gives the SRAMs their side halos. The SRAMs'
+# pin edges get 10 um more of hard blockage, for 20 um in all, so the slice's
+# read and write paths have room to meet the pins.
+
+cut_rows -halo_width_x $::env(OLT_MACRO_HALO) -halo_width_y $::env(OLT_MACRO_HALO)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set extra [expr {$::env(OLT_SRAM_PIN_HALO) - $::env(OLT_MACRO_HALO)}]
+set side  $::env(OLT_MACRO_HALO)
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu) - $side}]
+    set x1 [expr {[$box xMax] / double($dbu) + $side}]
+    if {[$inst getOrient] eq "MX"} {
+        set y0 [expr {[$box yMax] / double($dbu) + $side}]
+        set y1 [expr {$y0 + $extra}]
+    } else {
+        set y1 [expr {[$box yMin] / double($dbu) - $side}]
+        set y0 [expr {$y1 - $extra}]
+    }
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+}

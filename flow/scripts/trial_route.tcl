@@ -1,0 +1,14 @@
+# ============================================================================
+# trial_route.tcl : global route of a placed level, for congestion
+# ============================================================================
+
+# No clock tree exists yet, so the figures judge the floorplan and the pins,
+# not the final routing.
+
+foreach library $::env(OLT_LIBS) {
+    read_liberty $library
+}
+read_db $::env(OLT_ODB)
+
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -allow_congestion -verbose -congestion_report_file $::env(OLT_REPORT)

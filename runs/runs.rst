@@ -1,0 +1,33 @@
+..
+   ==========================================================================
+   runs.rst : placement runs of both levels
+   ==========================================================================
+
+=====================
+Placement runs
+=====================
+
+Every run below is at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps
+of setup uncertainty, and with ideal clocks, since no run has reached the
+clock tree yet. Hold is the worst register path with ideal clocks. Overflow
+is that of a trial global route without a clock tree, and no run has reached
+detailed routing, so no DRC count exists.
+
+The runs are listed below in the order they were made. RTL r1 is the source
+of 13:26, r2 is commit 74f831e.
+
+===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
+Run          Level     RTL  Stage reached        WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Cell area (um2)
+===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
+olt_corr-p1  olt_corr  r1   global placement     -1.23     -425.53    --         --        --   697,198
+olt_corr-p2  olt_corr  r1   placed, flow repair  -1.34     -140.70    +0.17      --        --   702,325
+olt_corr-p3  olt_corr  r1   placed, own repair   -0.31     -11.29     --         --        --   702,396
+olt_top-p1   olt_top   r1   placed               -4.18     -2,301.10  --         --        --   1,533,700
+olt_corr-p4  olt_corr  r2   placed, 56%          0.00      0.00       --         --        --   656,434
+olt_corr-p5  olt_corr  r2   placed, own repair   +0.27     0.00       +0.16      0         --   654,937
+olt_top-p2   olt_top   r2   placed, own repair   +0.11     0.00       -0.07      1,796     --   1,198,132
+===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
+
+The records are olt_corr-p1.rst to olt_corr-p5.rst and olt_top-p1.rst and
+olt_top-p2.rst. The pictures olt_corr-place.png and olt_top-place.png show
+runs olt_corr-p5 and olt_top-p2, the top as a heat map of cell density.
