@@ -9,9 +9,11 @@ FLOW      := $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES)
 CHECKS    := build/signoff
 
 .PHONY: all test model-test cases cases-check bench bench-corr bench-top \
-        mutants coverage flow-ci place views floorplan-check signoff clean
+        coverage flow-ci place floorplan-check own-checks clean
 
 all: place
+
+include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and bench cases
@@ -62,6 +64,9 @@ place:
 
 floorplan-check:
 	$(FLOW) floorplan-check
+
+# The project's own checks on the placed levels, each with its failing case
+own-checks: four-state four-state-bad scan-shift scan-shift-bad
 
 # ----------------------------------------------------------------------------
 # Test entry point

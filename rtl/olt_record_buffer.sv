@@ -70,7 +70,7 @@ module olt_record_buffer
       default: begin
         for (int word = 0; word < SUMS; word++) begin
           if (beat == 4'(word + 4) && active) begin
-            beat_data = {{(32 - SUM_W){sums[word][SUM_W-1]}}, sums[word]};
+            beat_data = 32'(signed'(sums[word]));
           end
         end
       end
