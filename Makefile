@@ -59,8 +59,10 @@ flow-ci:
 # Both levels placed on their floorplans
 place:
 	$(FLOW) corr-place
+	$(FLOW) corr-repair
 	$(FLOW) corr-views
 	$(FLOW) top-place
+	$(FLOW) top-repair
 
 floorplan-check:
 	$(FLOW) floorplan-check

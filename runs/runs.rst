@@ -26,8 +26,9 @@ olt_top-p1   olt_top   r1   placed               -4.18     -2,301.10  --        
 olt_corr-p4  olt_corr  r2   placed, 56%          0.00      0.00       --         --        --   656,434
 olt_corr-p5  olt_corr  r2   placed, own repair   +0.27     0.00       +0.16      0         --   654,937
 olt_top-p2   olt_top   r2   placed, own repair   +0.11     0.00       -0.07      1,796     --   1,198,132
+olt_top-p3   olt_top   r2   placed, own repair   -0.04     -0.04      -0.16      1,727     --   1,198,304
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
-The records are olt_corr-p1.rst to olt_corr-p5.rst and olt_top-p1.rst and
-olt_top-p2.rst. The pictures olt_corr-place.png and olt_top-place.png show
-runs olt_corr-p5 and olt_top-p2, the top as a heat map of cell density.
+The records are olt_corr-p1.rst to olt_corr-p5.rst and olt_top-p1.rst to
+olt_top-p3.rst. The pictures olt_corr-place.png and olt_top-place.png show
+runs olt_corr-p5 and olt_top-p3, the top as a heat map of cell density.

@@ -14,3 +14,4 @@ if {$::env(MAX_ROUTING_LAYER) eq "Metal4"} {
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 }
+
