@@ -161,3 +161,20 @@ checks are those of the sign-off configuration of each level.
      - minor
      - Partition m uses chains 4m+4 to 4m+7.
      - scan shift simulation, floorplan check script
+   * - S6
+     - A started channel's first steering read an all-zero dump (phase,
+       frequency, rate and a sample deficit of 33,250), which doubled its code
+       rate for a millisecond and left an L2C replica off by about 1,000 chips.
+     - serious
+     - The dump's phase, frequency and rate follow the state after the commit,
+       and the code-rate deficit term is 0 when the dump's active bit is
+       clear.
+     - run ``strobes`` (channels started by epoch and by command), model
+       self-test of the steering
+   * - S7
+     - A code-register write forwarded to a partition in the cycles right
+       after a strobe can miss or join that strobe's commit.
+     - minor
+     - A slice takes no register request from the strobe at the west port
+       register to the end of its processing.
+     - runs ``segments`` and ``reset_reg``
