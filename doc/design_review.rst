@@ -177,4 +177,5 @@ checks are those of the sign-off configuration of each level.
      - minor
      - A slice takes no register request from the strobe at the west port
        register to the end of its processing.
-     - runs ``segments`` and ``reset_reg``
+     - run ``reset_reg`` (requests waiting for a busy slice). No run places a
+       code write in the strobe window itself, which is listed as a weakness.
