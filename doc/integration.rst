@@ -18,9 +18,9 @@ south edges. Its signals use Metal1 to TopMetal1, so the receiver's routing
 over the block is limited to TopMetal2 outside the block's supply straps.
 
 The hand-off views (GDS, LEF, Liberty for the slow, typical and fast corners,
-netlist, SPEF and SDC) are built by the project's Makefile. The figures in
-this document come from placement with ideal clocks and are estimates until
-the block is routed and signed off.
+netlist, SPEF and SDC) are not built yet, because the top has not been
+routed. The figures in this document come from placement with ideal clocks
+and are estimates until the block is routed and signed off.
 
 2 Pins
 ======
