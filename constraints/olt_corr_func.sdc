@@ -32,7 +32,7 @@ set_timing_derate -late  1.05 -net_delay
 if {![info exists ::olt_timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.020 [get_ports *]
+set_load 0.020 [concat [all_inputs] [all_outputs]]
 
 # ----------------------------------------------------------------------------
 # Port budgets, from the mean clock arrival at the partition's registers

@@ -31,7 +31,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [get_ports *]
+set_load 0.020 [concat [all_inputs] [all_outputs]]
 
 # The kit's SRAM Liberty limits A_DOUT to 6.4e-14 pF, a unit slip for the
 # 0.064 pF that its delay tables reach. The pins are held to that here.

@@ -473,8 +473,10 @@ tolerance, and joins the limits at RTL freeze.
 ``u_corr1`` (SW) and ``u_corr3`` (SE) are placed in R0 at the core's south
 edge. ``u_corr0`` (NW) and ``u_corr2`` (NE) are mirrored (MX) at its north
 edge, so that every partition has its pins on its spine edge. Rows are cut
-10 um around each partition, which leaves 20.32 um of rows in the central
-channel for the clock trunk's buffers and the south pins' repeaters.
+10 um around each partition. The central channel's rows below the spine are
+blocked as well, because cells placed there closed the channel to the south
+pins' nets, so the trunk's first buffer sits where the channel enters the
+spine.
 
 All 110 pins of the partition lie on its north edge in R0, on Metal2 at a
 pitch of 2.40 um. ``clk`` takes the partition's centre line, with the test
@@ -520,11 +522,17 @@ Slot                     60 um      40 um of rows between the side keep-outs
 
 Samples (18 pins) enter on the west edge and records (33 pins) leave on the
 east edge, on Metal3 at a pitch of 2.52 um, centred on the spine. The other
-125 pins lie on the south edge on Metal4 at 2.40 um, with ``clk`` on the
-die's centre line (x = 2,070.24 um), resets, test pins and the register
-request to the west (71 pins, 170.4 um) and the register answer and scan
-outputs to the east (53 pins, 127.2 um). They reach the spine through the
-central channel and on TopMetal1 over the southern partitions.
+125 pins lie on the south edge on TopMetal1 at 4.56 um (two tracks), within
+291 um of the die's centre line (x = 2,070.24 um), with ``clk`` on the centre
+line, resets, test pins and the register request to the west, and the
+register answer and scan outputs to the east. They reach the spine through
+the central channel and on TopMetal1 over the southern partitions.
+
+The global router closes the highest routing layer over any macro that
+blocks the layer below it, so with TopMetal1 as the highest layer it gave
+TopMetal1 no capacity over the partitions. The top's router therefore takes
+TopMetal2 into its range with no capacity of its own, which leaves
+TopMetal1 open over the partitions, and signals still end on TopMetal1.
 
 7 Clock
 =======

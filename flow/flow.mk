@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : ORFS runs of olt_corr and olt_top through placement
+# flow.mk : ORFS runs of olt_corr and olt_top
 # ============================================================================
 
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -24,7 +24,8 @@ CORR_ODB     ?= $(CORR_RESULTS)/3_6_place_repaired.odb
 TOP_ODB      ?= $(TOP_RESULTS)/3_6_place_repaired.odb
 
 .PHONY: corr-synth corr-floorplan corr-place corr-repair corr-views pictures \
-        top-synth top-floorplan top-place top-repair corr-route-trial top-route-trial \
+        corr-cts corr-grt corr-grt-timing corr-route corr-final corr-views-routed corr-picture-routed \
+        top-synth top-floorplan top-place top-repair top-htree corr-route-trial top-route-trial \
         ci ci-corr ci-top ci-checks-bad floorplan-check floorplan-check-bad clean-corr clean-top
 
 # ----------------------------------------------------------------------------
@@ -65,6 +66,53 @@ corr-views:
 	    > $(BUILD)/olt_corr/views_$$corner.log 2>&1 || exit 1; \
 	done
 
+# ----------------------------------------------------------------------------
+# Correlator partition, clock tree to GDS
+# ----------------------------------------------------------------------------
+
+# ORFS's tree starts from 3_place.odb, so the repaired placement stands in
+# for it during the stage, and ORFS's own copy is put back after. The do-
+# targets run a stage without remaking the earlier ones from the RTL.
+corr-cts:
+	test -f $(CORR_RESULTS)/3_6_place_repaired.odb
+	cp $(CORR_RESULTS)/3_6_place_repaired.odb $(CORR_RESULTS)/3_place.odb
+	$(call orfs,olt_corr) do-cts; status=$$?; \
+	  cp $(CORR_RESULTS)/3_5_place_dp.odb $(CORR_RESULTS)/3_place.odb; exit $$status
+
+corr-grt:
+	$(call orfs,olt_corr) do-5_1_grt
+
+# Slack of the global route at both corners, to judge it before detailed
+# routing
+corr-grt-timing:
+	OLT_ODB=$(CORR_RESULTS)/5_1_grt.odb OLT_ROOT=$(ROOT) \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/corr_timing.tcl \
+	  > $(BUILD)/olt_corr/timing_grt.log 2>&1
+
+corr-route:
+	$(call orfs,olt_corr) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+corr-final:
+	$(call orfs,olt_corr) do-finish do-gds
+
+# Hardened views for the top, from the routed partition, one corner a
+# session. They go beside the placed views, which the top reads until it
+# changes over.
+CORR_VIEWS_ROUTED := $(BUILD)/olt_corr/views_routed
+
+corr-views-routed:
+	test -f $(CORR_RESULTS)/6_final.odb
+	for corner in slow typ fast; do \
+	  OLT_CORNER=$$corner OLT_ODB=$(CORR_RESULTS)/6_final.odb OLT_ROOT=$(ROOT) OLT_VIEWS=$(CORR_VIEWS_ROUTED) \
+	  OLT_SPEF=$(CORR_RESULTS)/6_final_$$corner.spef \
+	    openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/corr_views_routed.tcl \
+	    > $(BUILD)/olt_corr/views_routed_$$corner.log 2>&1 || exit 1; \
+	done
+
+corr-picture-routed:
+	OLT_ODB=$(CORR_RESULTS)/6_final.odb OLT_PICTURE=$(ROOT)/runs/olt_corr-route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui $(ROOT)/flow/scripts/corr_picture.tcl > $(BUILD)/olt_corr/picture_route.log 2>&1
+
 clean-corr:
 	rm -rf $(BUILD)/olt_corr
 
@@ -93,6 +141,22 @@ top-place: $(SRAM_COPIES)
 top-repair: $(SRAM_COPIES)
 	$(call repair,olt_top,$(SLOW_CELLS) $(SRAM_LIB)_slow_1p08V_125C.lib $(CORR_VIEWS)/olt_corr_slow.lib,$(FAST_CELLS) $(SRAM_LIB)_fast_1p32V_m55C.lib $(CORR_VIEWS)/olt_corr_fast.lib,10)
 
+# H-tree of clk on the repaired placement, and its figures one corner a session
+TOP_SLOW_LIBS := $(SLOW_CELLS) $(SRAM_LIB)_slow_1p08V_125C.lib $(CORR_VIEWS)/olt_corr_slow.lib
+TOP_FAST_LIBS := $(FAST_CELLS) $(SRAM_LIB)_fast_1p32V_m55C.lib $(CORR_VIEWS)/olt_corr_fast.lib
+TOP_HTREE     := $(TOP_RESULTS)/4_1_htree.odb
+
+clock_report = OLT_LIBS="$(2)" OLT_ODB=$(TOP_HTREE) OLT_SDC=$(TOP_RESULTS)/3_place.sdc \
+                 openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_clock_report.tcl \
+                 > $(BUILD)/olt_top/htree_$(1).log 2>&1
+
+top-htree: $(SRAM_COPIES)
+	OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" OLT_DONT_USE="$(DONT_USE)" \
+	  OLT_IN=$(TOP_ODB) OLT_SDC=$(TOP_RESULTS)/3_place.sdc OLT_OUT=$(TOP_HTREE) \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree.tcl > $(BUILD)/olt_top/htree.log 2>&1
+	$(call clock_report,slow,$(TOP_SLOW_LIBS))
+	$(call clock_report,fast,$(TOP_FAST_LIBS))
+
 clean-top:
 	rm -rf $(BUILD)/olt_top
 
@@ -109,7 +173,7 @@ corr-route-trial:
 	$(call trial,olt_corr,$(SLOW_CELLS),$(CORR_ODB),Metal4)
 
 top-route-trial: $(SRAM_COPIES)
-	$(call trial,olt_top,$(SLOW_CELLS) $(SRAM_LIB)_slow_1p08V_125C.lib $(CORR_VIEWS)/olt_corr_slow.lib,$(TOP_ODB),TopMetal1)
+	OLT_FASTROUTE=$(ROOT)/flow/scripts/top_fastroute.tcl $(call trial,olt_top,$(SLOW_CELLS) $(SRAM_LIB)_slow_1p08V_125C.lib $(CORR_VIEWS)/olt_corr_slow.lib,$(TOP_ODB),TopMetal1)
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the run records

@@ -8,10 +8,12 @@ Placement runs
 =====================
 
 Every run below is at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps
-of setup uncertainty, and with ideal clocks, since no run has reached the
-clock tree yet. Hold is the worst register path with ideal clocks. Overflow
-is that of a trial global route without a clock tree, and no run has reached
-detailed routing, so no DRC count exists.
+of setup uncertainty. Placed runs have ideal clocks, their hold is the worst
+register path with ideal clocks, and their overflow is that of a trial
+global route without a clock tree. A routed run is given as sign-off timed
+it, with its tree and extracted parasitics, and its hold is the worst at the
+fast corner (1.32 V, -40 C). Its overflow is that of the flow's global route
+and its DRC count is the router's.
 
 The runs are listed below in the order they were made. RTL r1 is the source
 of 13:26, r2 is commit 74f831e.
@@ -27,8 +29,12 @@ olt_corr-p4  olt_corr  r2   placed, 56%          0.00      0.00       --        
 olt_corr-p5  olt_corr  r2   placed, own repair   +0.27     0.00       +0.16      0         --   654,937
 olt_top-p2   olt_top   r2   placed, own repair   +0.11     0.00       -0.07      1,796     --   1,198,132
 olt_top-p3   olt_top   r2   placed, own repair   -0.04     -0.04      -0.16      1,727     --   1,198,304
+olt_top-p4   olt_top   r2   placed, own repair   +0.06     0.00       +0.06      0         --   1,199,467
+olt_corr-r1  olt_corr  r2   routed, GDS          -0.66     -32.19     -0.004     0         0    795,063
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
-The records are olt_corr-p1.rst to olt_corr-p5.rst and olt_top-p1.rst to
-olt_top-p3.rst. The pictures olt_corr-place.png and olt_top-place.png show
-runs olt_corr-p5 and olt_top-p3, the top as a heat map of cell density.
+The records are olt_corr-p1.rst to olt_corr-p5.rst, olt_corr-r1.rst and
+olt_top-p1.rst to olt_top-p4.rst. The pictures olt_corr-place.png and
+olt_top-place.png show runs olt_corr-p5 and olt_top-p4, the top as a heat map
+of cell density, and olt_corr-route.png shows the signal routing of run
+olt_corr-r1.

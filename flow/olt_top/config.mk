@@ -75,7 +75,7 @@ export OLT_SRAM_PIN_HALO = 20
 
 export REMOVE_ABC_BUFFERS    = 1
 export MAKE_TRACKS           = $(OLT_SCRIPTS)/make_tracks.tcl
-export FASTROUTE_TCL         = $(OLT_SCRIPTS)/fastroute.tcl
+export FASTROUTE_TCL         = $(OLT_SCRIPTS)/top_fastroute.tcl
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = TopMetal1
 export LOAD_ADDITIONAL_FILES = 0
@@ -93,6 +93,10 @@ export PLACE_DENSITY                 = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OLT_SCRIPTS)/scan_stitch.tcl
 export OLT_SCAN_CHAINS               = clk:0:3 reg_clk:3:1
 export OLT_SCAN_START                = south
+
+# The port buffers land next to their pins in the channel, whose rows are
+# blocked below the spine, and must be allowed to climb to the spine's rows
+export DETAIL_PLACEMENT_ARGS         = -max_displacement {60 600}
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing

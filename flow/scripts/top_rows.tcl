@@ -28,3 +28,16 @@ foreach inst [$block getInsts] {
     }
     create_blockage -region [list $x0 $y0 $x1 $y1]
 }
+
+# ----------------------------------------------------------------------------
+# Central channel below the spine
+# ----------------------------------------------------------------------------
+
+# The south pins' wires climb the channel between the southern partitions on
+# Metal2 and Metal4, so its rows are kept free of cells up to the spine. Cells
+# placed there take the channel's tracks for their own nets.
+set west_box [[$block findInst u_corr1] getBBox]
+set east_box [[$block findInst u_corr3] getBBox]
+set core     [$block getCoreArea]
+create_blockage -region [list [expr {[$west_box xMax] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                              [expr {[$east_box xMin] / double($dbu)}] [expr {[$west_box yMax] / double($dbu)}]]

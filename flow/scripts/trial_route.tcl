@@ -10,5 +10,10 @@ foreach library $::env(OLT_LIBS) {
 }
 read_db $::env(OLT_ODB)
 
-source [file join [file dirname [info script]] fastroute.tcl]
+# A level may bring its own layer range and reserves
+if {[info exists ::env(OLT_FASTROUTE)]} {
+    source $::env(OLT_FASTROUTE)
+} else {
+    source [file join [file dirname [info script]] fastroute.tcl]
+}
 global_route -allow_congestion -verbose -congestion_report_file $::env(OLT_REPORT)
