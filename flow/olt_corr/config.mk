@@ -76,17 +76,18 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(OLT_SCRIPTS)/corr_cts.tcl
 export OLT_SDC                = $(OLT_ROOT)/constraints/olt_corr_func.sdc
-export HOLD_SLACK_MARGIN      = 0.03
-export SETUP_SLACK_MARGIN     = 0.05
+# Run olt_corr-r1 left 4 ps of hold at sign-off with a margin of 0.03 ns
+export HOLD_SLACK_MARGIN      = 0.08
+export SETUP_SLACK_MARGIN     = 0.10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# Repair at global route is skipped to save run time. Extraction then read
-# setup as low as the global route did (-0.66 ns), so the tree's setup
-# margin of 0.05 ns is too small with this setting.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Run olt_corr-r1 skipped repair at global route: extraction then read setup
+# as low as the global route had (-0.66 against -0.68 ns), so the route's
+# parasitics, not the placement estimate, must drive the last repair
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS     = 1
 
 # ----------------------------------------------------------------------------

@@ -110,6 +110,13 @@ foreach side {west east} {
 }
 set tap(centre) [node htree_tap_centre $centre_x [expr {$spine_centre + 24.0}] $centre]
 
+# Clock gates hang from a node of their own beside each register tap, so
+# that their subtrees, which the tree builder does not balance against the
+# plain registers, can be delayed apart from them
+set gates(west)   [node htree_gates_west [dict get $slots west] [expr {$spine_centre + 36.0}] $slot_net(west)]
+set gates(east)   [node htree_gates_east [dict get $slots east] [expr {$spine_centre + 36.0}] $slot_net(east)]
+set gates(centre) [node htree_gates_centre $centre_x [expr {$spine_centre + 36.0}] $centre]
+
 # ----------------------------------------------------------------------------
 # Sinks onto the nodes
 # ----------------------------------------------------------------------------
@@ -128,17 +135,28 @@ foreach iterm [$clock_net getITerms] {
     } elseif {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
         set target $memory($side)
         dict incr counts sram
-    } elseif {$x > $column_west && $x < $column_east} {
-        set target $tap(centre)
-        dict incr counts centre
     } else {
-        set target $tap($side)
+        if {$x > $column_west && $x < $column_east} { set side centre }
+        if {$master eq "sg13g2_slgcp_1"} {
+            set target $gates($side)
+        } else {
+            set target $tap($side)
+        }
         dict incr counts $side
     }
     $iterm disconnect
     $iterm connect $target
 }
 puts "htree: sinks moved $counts"
+
+# A gate node without gates is removed
+foreach side [array names gates] {
+    if {[llength [$gates($side) getITerms]] > 1} continue
+    set driver [[lindex [$gates($side) getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $gates($side)
+    unset gates($side)
+}
 if {[dict get $counts partition] != 4 || [dict get $counts sram] != 8} {
     error "htree: expected 4 partition and 8 SRAM clock pins on clk"
 }
@@ -154,8 +172,9 @@ foreach inst [$block getInsts] {
 
 # Only listed nets get a tree, so the gated clocks behind the taps and the
 # whole reg_clk net are listed with them
-set tree_nets [list [$tap(west) getName] [$tap(east) getName] [$tap(centre) getName] \
-                    [[[$block findBTerm reg_clk] getNet] getName]]
+set tree_nets [list [[[$block findBTerm reg_clk] getNet] getName]]
+foreach side {west east centre} { lappend tree_nets [$tap($side) getName] }
+foreach side [array names gates] { lappend tree_nets [$gates($side) getName] }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
@@ -164,11 +183,261 @@ foreach inst [$block getInsts] {
 puts "htree: [llength $tree_nets] nets for the subtrees"
 
 # The tree builder splits its list at spaces, so the escaped names must not
-# reach it in Tcl's quoting
-set_wire_rc -clock -layer Metal5
+# reach it in Tcl's quoting. The subtrees are built with the kit's clock wire
+# estimate: with Metal5's, their leaves read 1.7 ns apart once estimated as
+# the router lays them.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Subtree latency
+# ----------------------------------------------------------------------------
+
+# The spine's subtrees are delayed to the partitions' inner latency, which the
+# partition's slow view gives as its clock-tree path, and the SRAM leaves to
+# OLT_SRAM_LEAD ahead of that. The chains are measured at the slow corner.
+set view [lsearch -inline $::env(OLT_SLOW_LIBS) *olt_corr_slow.lib]
+set text [read [open $view]]
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> inner_min] ||
+    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> inner_max]} {
+    error "htree: no clock-tree path in $view"
+}
+set inner [expr {($inner_min + $inner_max) / 2.0}]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+
+proc arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { return "" }
+    return [expr {[$path arrival] * 1e9}]
+}
+
+set sink_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set sink_pins [get_full_name $pin] $pin
+}
+
+# Register and macro clock pins below a net, through buffers, inverters and
+# clock gates
+proc tree_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[string match sg13g2_buf_* $master]} {
+                set output [$inst findITerm X]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set output [$inst findITerm Y]
+            } elseif {[string match sg13g2_*lgcp_* $master]} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne ""} {
+                if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            } else {
+                lappend sinks [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {net} {
+    set total 0.0
+    set count 0
+    foreach name [tree_sinks $net] {
+        if {[dict exists $::sink_pins $name]} {
+            set pin [dict get $::sink_pins $name]
+        } else {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+        }
+        set value [arrival $pin]
+        if {$value eq ""} continue
+        set total [expr {$total + $value}]
+        incr count
+    }
+    if {$count == 0} { error "htree: no timed sinks below [$net getName]" }
+    return [expr {$total / $count}]
+}
+
+proc tap_mean {} {
+    set taps {}
+    foreach pin [get_pins u_corr*/clk] { lappend taps [arrival $pin] }
+    return [expr {[tcl::mathfunc::max {*}$taps] / 2.0 + [tcl::mathfunc::min {*}$taps] / 2.0}]
+}
+set lead [expr {[info exists ::env(OLT_SRAM_LEAD)] ? $::env(OLT_SRAM_LEAD) : 0.3}]
+
+# A chain of buffers between a node and its subtree. Each round adds or
+# removes stages by the measured delay of one stage.
+set chain_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+proc add_stage {root name} {
+    set block [ord::get_db_block]
+    foreach iterm [$root getITerms] { if {[$iterm isOutputSignal]} { set node $iterm } }
+    set box   [[$node getInst] getBBox]
+    set inst  [odb::dbInst_create $block $::chain_master $name]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - 3780}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $root
+    [$inst findITerm X] connect $output
+}
+
+proc drop_stage {root} {
+    set stage ""
+    foreach iterm [$root getITerms] {
+        if {![$iterm isOutputSignal] && [string match htree_chain_* [[$iterm getInst] getName]]} {
+            set stage [$iterm getInst]
+        }
+    }
+    if {$stage eq ""} { return 0 }
+    set output [[$stage findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $stage} continue
+        $iterm disconnect
+        $iterm connect $root
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    return 1
+}
+
+# A stage in front of one pin
+proc add_pin_stage {iterm name} {
+    set block [ord::get_db_block]
+    set net   [$iterm getNet]
+    set box   [$iterm getBBox]
+    set inst  [odb::dbInst_create $block $::chain_master $name]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $iterm connect $output
+}
+
+# Clock gates below a node, through buffers only
+proc tree_gates {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# The gated subtrees below each gate node are first brought to the latest
+# of them, one stage at a time in front of each gate's clock pin
+set stage_delay 0.12
+set serial 0
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach side [array names gates] {
+        set latency [dict create]
+        foreach iterm [tree_gates $gates($side)] {
+            dict set latency $iterm [mean_arrival [[[$iterm getInst] findITerm GCLK] getNet]]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $latency]]
+        set earliest [tcl::mathfunc::min {*}[dict values $latency]]
+        puts [format "htree: gates %-6s round %d, %d gates from %.3f to %.3f ns" $side $round [dict size $latency] $earliest $latest]
+        dict for {iterm value} $latency {
+            set count [expr {int(($latest - $value) / $stage_delay)}]
+            for {set k 0} {$k < $count} {incr k} { add_pin_stage $iterm htree_chain_[incr serial] }
+            incr added $count
+        }
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
+# The registers' target is the partitions' mean register arrival, unless the
+# latest gated subtree comes later. The partitions' taps are then delayed
+# alike, one stage in front of each clk pin at a time.
+set latest 0.0
+foreach side [array names gates] {
+    foreach iterm [tree_gates $gates($side)] {
+        set latest [expr {max($latest, [mean_arrival [[[$iterm getInst] findITerm GCLK] getNet]])}]
+    }
+}
+set target [expr {max([tap_mean] + $inner, $latest)}]
+puts [format "htree: taps at %.3f ns, partition inner latency %.3f to %.3f ns, latest gated subtree %.3f ns, register target %.3f ns" \
+    [tap_mean] $inner_min $inner_max $latest $target]
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "olt_corr"} { lappend partition_pins [$inst findITerm clk] }
+}
+for {set round 0} {$round < 4} {incr round} {
+    set count [expr {int(($target - $inner - [tap_mean]) / $stage_delay)}]
+    puts [format "htree: taps round %d at %.3f ns, %+d stages" $round [tap_mean] $count]
+    if {$count <= 0} break
+    foreach iterm $partition_pins {
+        for {set k 0} {$k < $count} {incr k} { add_pin_stage $iterm htree_chain_[incr serial] }
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
+set roots [dict create \
+    west         [list $tap(west)      $target] \
+    east         [list $tap(east)      $target] \
+    centre       [list $tap(centre)    $target] \
+    sram_w       [list $memory(west)   [expr {$target - $lead}]] \
+    sram_e       [list $memory(east)   [expr {$target - $lead}]]]
+foreach side [array names gates] { dict set roots gates_$side [list $gates($side) $target] }
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    foreach {key entry} $roots {
+        lassign $entry root goal
+        set mean  [mean_arrival $root]
+        set count [expr {int(($goal - $mean) / $stage_delay)}]
+        puts [format "htree: round %d %-12s mean %.3f ns goal %.3f ns, %+d stages" $round $key $mean $goal $count]
+        for {set k 0} {$k < $count} {incr k} { add_stage $root htree_chain_[incr serial] }
+        for {set k 0} {$k < -$count} {incr k} { drop_stage $root }
+        if {$count != 0} { set changed 1 }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
+detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+foreach {key entry} $roots {
+    puts [format "htree: %-12s mean arrival %.3f ns" $key [mean_arrival [lindex $entry 0]]]
+}
+foreach pin [get_pins u_corr*/clk] { puts [format "htree: %s %.3f ns" [get_full_name $pin] [arrival $pin]] }
+puts [format "htree: register target %.3f ns" $target]
 
 write_db $::env(OLT_OUT)
