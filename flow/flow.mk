@@ -12,20 +12,20 @@ KIT       := $(FLOW_HOME)/platforms/ihp-sg13g2
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
          DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
          WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
-         OLT_CORR=$(BUILD)/olt_corr/views OLT_COPIES=$(BUILD)/kit \
+         OLT_CORR=$(CORR_VIEWS) OLT_COPIES=$(BUILD)/kit \
          $(if $(OLT_RTL),OLT_RTL=$(OLT_RTL))
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 CORR_RESULTS := $(call results,olt_corr)
 TOP_RESULTS  := $(call results,olt_top)
-CORR_VIEWS   := $(BUILD)/olt_corr/views
+CORR_VIEWS   ?= $(BUILD)/olt_corr/views
 CORR_ODB     ?= $(CORR_RESULTS)/3_6_place_repaired.odb
 TOP_ODB      ?= $(TOP_RESULTS)/3_6_place_repaired.odb
 
 .PHONY: corr-synth corr-floorplan corr-place corr-repair corr-views pictures \
         corr-cts corr-grt corr-grt-timing corr-route corr-final corr-views-routed corr-picture-routed \
-        top-synth top-floorplan top-place top-repair top-htree corr-route-trial top-route-trial \
+        top-synth top-floorplan top-place top-repair top-htree top-tree-repair top-grt top-route top-final corr-route-trial top-route-trial \
         ci ci-corr ci-top ci-checks-bad floorplan-check floorplan-check-bad clean-corr clean-top
 
 # ----------------------------------------------------------------------------
@@ -61,7 +61,7 @@ corr-repair:
 corr-views:
 	test -f $(CORR_RESULTS)/3_place.odb
 	for corner in slow typ fast; do \
-	  OLT_CORNER=$$corner OLT_ODB=$(CORR_RESULTS)/3_place.odb OLT_ROOT=$(ROOT) OLT_VIEWS=$(CORR_VIEWS) \
+	  OLT_CORNER=$$corner OLT_ODB=$(CORR_RESULTS)/3_place.odb OLT_ROOT=$(ROOT) OLT_VIEWS=$(BUILD)/olt_corr/views \
 	    openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/corr_views.tcl \
 	    > $(BUILD)/olt_corr/views_$$corner.log 2>&1 || exit 1; \
 	done
@@ -156,6 +156,26 @@ top-htree: $(SRAM_COPIES)
 	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree.tcl > $(BUILD)/olt_top/htree.log 2>&1
 	$(call clock_report,slow,$(TOP_SLOW_LIBS))
 	$(call clock_report,fast,$(TOP_FAST_LIBS))
+
+# Setup and hold repair on the tree, with the port budgets read again from
+# the built tree. Its result stands as ORFS's 4_cts, from which routing starts.
+top-tree-repair: $(SRAM_COPIES)
+	test -f $(TOP_HTREE)
+	OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" OLT_DONT_USE="$(DONT_USE)" \
+	  OLT_IN=$(TOP_HTREE) OLT_SDC=$(TOP_RESULTS)/3_place.sdc OLT_SDC_SOURCE=$(ROOT)/constraints/olt_top_func.sdc \
+	  OLT_SETUP_MARGIN=0.10 OLT_HOLD_MARGIN=0.08 \
+	  OLT_OUT=$(TOP_RESULTS)/4_cts.odb OLT_OUT_SDC=$(TOP_RESULTS)/4_cts.sdc \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_tree_repair.tcl \
+	  > $(BUILD)/olt_top/tree_repair.log 2>&1
+
+top-grt: $(SRAM_COPIES)
+	$(call orfs,olt_top) do-5_1_grt
+
+top-route: $(SRAM_COPIES)
+	$(call orfs,olt_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(SRAM_COPIES)
+	$(call orfs,olt_top) do-finish do-gds
 
 clean-top:
 	rm -rf $(BUILD)/olt_top

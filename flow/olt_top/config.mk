@@ -104,4 +104,22 @@ export DETAIL_PLACEMENT_ARGS         = -max_displacement {60 600}
 
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export FILL_CELLS       = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The H-tree script builds the tree and top_tree_repair.tcl repairs on it,
+# so routing starts from their 4_cts.odb
+export HOLD_SLACK_MARGIN  = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+
+# Signals stay at or below TopMetal1 in detailed routing, since the global
+# router's range only reaches TopMetal2 to keep TopMetal1 open over the
+# partitions
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -drc_report_iter_step 5 -verbose 1
+export SKIP_REPORT_METRICS = 1
+
+# About 70 gcell edges stay one or two tracks over after the router's
+# iterations, most on Metal5 and Metal3 along the core's south margin, where
+# the south pins that lie beyond the channel's width run under the southern
+# partitions. Detailed routing is left to settle them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

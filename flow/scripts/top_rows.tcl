@@ -41,3 +41,11 @@ set east_box [[$block findInst u_corr3] getBBox]
 set core     [$block getCoreArea]
 create_blockage -region [list [expr {[$west_box xMax] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
                               [expr {[$east_box xMin] / double($dbu)}] [expr {[$west_box yMax] / double($dbu)}]]
+
+# The channel between the northern partitions has no horizontal capacity at
+# all below TopMetal1, so cells placed there overflow global routing once the
+# tree and its repairs crowd it
+set west_box [[$block findInst u_corr0] getBBox]
+set east_box [[$block findInst u_corr2] getBBox]
+create_blockage -region [list [expr {[$west_box xMax] / double($dbu)}] [expr {[$west_box yMin] / double($dbu)}] \
+                              [expr {[$east_box xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]

@@ -1,0 +1,85 @@
+# ============================================================================
+# top_tree_repair.tcl : top timing repair on the built H-tree
+# ============================================================================
+
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+define_corners slow fast
+foreach library $::env(OLT_SLOW_LIBS) { read_liberty -corner slow $library }
+foreach library $::env(OLT_FAST_LIBS) { read_liberty -corner fast $library }
+read_db $::env(OLT_IN)
+read_sdc $::env(OLT_SDC)
+source $kit/setRC.tcl
+set_dont_use $::env(OLT_DONT_USE)
+
+# Test pins
+# Both modes hold scan_en and test_mode constant, so no repair has buffered
+# them yet. They are freed for one round of repair_design, and the SDC read
+# below holds them again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -verbose
+
+# Port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(OLT_SDC_SOURCE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "top_tree_repair: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_timing -setup -setup_margin $::env(OLT_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(OLT_HOLD_MARGIN) -verbose
+
+# Boundary diodes
+# The partition's abstract carries no antenna areas, so the router's own
+# check cannot see a gate inside it or a long top wire that a partition pin
+# drives. A diode goes beside each partition input and beside each gate that
+# a partition output reaches.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc place_diode {net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $::diode "boundary_diode_[incr ::diodes]"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "olt_corr"} continue
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            place_diode $net [$box xMin] [$box yMin]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $partition || ![$load isInputSignal]} continue
+                set box [[$load getInst] getBBox]
+                place_diode $net [$box xMin] [$box yMin]
+            }
+        }
+    }
+}
+puts "top_tree_repair: $diodes boundary diodes"
+global_connect
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "top_tree_repair: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+report_design_area
+
+write_db $::env(OLT_OUT)
+write_sdc -no_timestamp $::env(OLT_OUT_SDC)
