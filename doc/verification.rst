@@ -150,3 +150,188 @@ Code  Name            Following words                    Action
 ``records.hex`` holds, for each record, a word with the strobe number in bits
 [23:0] and bit 24 set where the record may be missing, followed by the
 record's ``4 + 2*LAGS`` beats.
+
+5 Coverage
+==========
+
+Line and branch coverage is measured over all seven runs together by the
+sign-off command's ``coverage`` check (``make coverage``), at the top and at
+the partition, whose module instances count once. Both arms of every ``if``
+and ``?:`` and every case item count as branches. No exclusion is used. The
+figures of the RTL at freeze are listed below (``make coverage`` on the
+frozen RTL).
+
+==========  ===================  ===================  ======
+Level       Lines                Branches             Target
+==========  ===================  ===================  ======
+olt_top     1,333 of 1,344       568 of 580           90%
+            (99.2%)              (97.9%)
+olt_corr    287 of 289 (99.3%)   117 of 118 (99.2%)   90%
+==========  ===================  ===================  ======
+
+The points that no run reaches are listed below with the reason.
+
+===========================================  ==============================================
+Point                                        Reason
+===========================================  ==============================================
+``olt_engine`` line 499                      the sample count saturates only after 131,071
+                                             samples without a strobe, about 4 ms at one
+                                             sample every four cycles
+``olt_slice_sequencer`` lines 446, 449       the steering sum exceeds the step's range only
+                                             for a model far outside an orbit's dynamics
+``olt_slice_sequencer`` lines 767, 768       a time-base start while the slice is not
+                                             taking a strobe's processing
+``olt_slice_sequencer`` lines 838, 1292,     case defaults that no legal state or address
+1399                                         reaches
+``olt_slice_sequencer`` line 858             a ``COMMAND`` write with none of the start,
+                                             stop and load bits set
+``olt_timebase`` line 39                     the cycle counter at its maximum, a gap of
+                                             2^20 cycles without a strobe
+``olt_timebase`` line 104                    the first strobe after a reset with no ``TIME``
+                                             write pending, since every run writes ``TIME``
+                                             first
+===========================================  ==============================================
+
+Coverage is part of ``make test`` from RTL freeze on.
+
+6 Flat timing
+=============
+
+Sign-off times each level alone, and at the top the partition is its
+Liberty view. Paths across a partition edge, the clock's insertion delay
+through both levels and the skew over the whole ``clk`` domain are therefore
+judged by a script of the project's own. ``scripts/flat_timing.sh`` links the
+top and its four copies of ``olt_corr`` into one flat netlist, reads each
+level's extracted parasitics into it, and times it in one OpenROAD session
+for each corner and mode.
+
+6.1 Inputs
+----------
+
+Each level's netlist and SPEF are the ones that sign-off exported and
+extracted from the same layout. The flow's ``6_final.v`` cannot stand in,
+because it leaves out the antenna diodes that the SPEF names, and a run on it
+stops. The inputs and
+the make variables that point elsewhere are listed below.
+
+===================  ================================================  ========================
+Input                Default                                           Variable
+===================  ================================================  ========================
+Top netlist          ``build/signoff/olt_top/layout/final.v``          ``FLAT_TOP_NETLIST``
+Partition netlist    ``build/signoff/olt_corr/layout/final.v``         ``FLAT_CORR_NETLIST``
+Top SPEF             ``build/signoff/olt_top/parasitics/``             ``FLAT_TOP_PARASITICS``
+Partition SPEF       ``build/signoff/olt_corr/parasitics/``            ``FLAT_CORR_PARASITICS``
+Constraints          ``constraints/olt_top_func.sdc`` and ``_shift``
+Output folder        ``build/flat``                                    ``FLAT_OUT``
+===================  ================================================  ========================
+
+An ECO variant of the partition is timed by pointing ``FLAT_CORR_SIGNOFF``
+at its own sign-off folder, which sets both partition inputs.
+
+The corners are the following. The kit has no SRAM view at -40 C, so the
+fast corner uses the SRAM's -55 C view.
+
+======  ===============  ==================================  ======================================
+Corner  Cells            SRAM (run-time copy)                SPEF
+======  ===============  ==================================  ======================================
+slow    1.08 V, 125 C    ``..._slow_1p08V_125C.lib``         ``slow_1p08V_125C.spef`` (max RC)
+fast    1.32 V, -40 C    ``..._fast_1p32V_m55C.lib``         ``fast_1p32V_m40C.spef`` (min RC)
+======  ===============  ==================================  ======================================
+
+6.2 Method
+----------
+
+The netlists are linked flat. Each partition's SPEF is copied once for
+every instance, with the instance name in front of every name, and the nets
+that cross a partition edge are joined into one SPEF from the top's net and
+the partition's port net, meeting at the partition pin. Coupling capacitance
+goes to ground, as ``read_spef`` does by default. The joined file is read
+last. Note that ``read_spef -path`` under a hierarchical link cannot serve
+here, because OpenROAD then keys every net that enters a partition on the
+top's module net, which no SPEF name reaches, and those nets are timed
+without wire.
+
+Every name in the SPEF files must be found in the netlists, and after the
+parasitics are read every driver that drives a load must be annotated. A
+single miss of either kind stops the run. The top's SDC of the
+mode is then read after ``set ::clock_tree_built 1``, with every clock
+propagated. Its port budgets count from the mean arrival over all ``clk``
+registers, which here includes the partitions' registers, while the top's own
+sign-off run averages over the top's registers alone.
+
+6.3 Items
+---------
+
+Each item prints one line with its figure and target. The items are listed
+below. Arrivals are late arrivals of the rising edge with the 5% derates.
+
+=============================  ======  ======  ==========  ===================================================
+Item                           Corner  Mode    Target      Figure
+=============================  ======  ======  ==========  ===================================================
+``setup_wns_ns``               slow    both    >= 0        worst setup slack
+``hold_wns_ns``                both    both    >= 0        worst hold slack
+``boundary_setup_ns``          slow    both    >= 0        worst setup slack through a partition pin
+``boundary_hold_ns``           both    both    >= 0        worst hold slack through a partition pin
+``tap_spread_ns``              both    func    <= 0.100    spread of the arrivals at the cells that each
+                                                           partition's ``clk`` pin drives
+``insertion_olt_top_ns``       both    func    <= 4.6      latest arrival at a top register or SRAM clock pin
+``insertion_olt_corr_ns``      both    func    <= 4.6      latest arrival at a partition register
+``clock_skew_ns``              both    func    <= 0.6      spread of the arrivals over every ``clk`` sink of
+                                                           both levels, SRAM clock pins included
+``hold_share_olt_top_pct``     both    func    < 8         area of the ``hold*`` cells over the level's
+``hold_share_olt_corr_pct``                                standard-cell area, without SRAMs and fill
+=============================  ======  ======  ==========  ===================================================
+
+Clock gates pass the clock on and are not counted as sinks. The SRAM clock
+pins are clocked up to 0.5 ns early on purpose, so the run also gives the
+spread without them and each SRAM pin's lead on the mean register arrival
+(``clock.rpt``). OpenSTA's ``report_clock_skew`` figure is printed beside
+the items but not judged, because it adds the derates and the uncertainty
+between launch and capture.
+
+6.4 Running
+-----------
+
+The runs are started from the repository root::
+
+    make -f flow/flat.mk flat-timing          # both corners, both modes
+    make -f flow/flat.mk flat-timing-bad      # the failing cases
+
+Each session writes ``build/flat/<corner>/<mode>/`` with ``summary.txt``,
+the worst paths (``setup.rpt``, ``hold.rpt``, ``boundary_setup.rpt``,
+``boundary_hold.rpt``), the clock arrivals (``clock.rpt``), the parasitic
+annotation and the joined SPEF. ``build/flat/<corner>/summary.txt`` joins
+both modes. With three threads a session took about 3 minutes on 70,600 top
+cells and four partitions of 31,900 cells each, so both corners and modes
+take about 13 minutes. The exit codes are listed below.
+
+====  ========================================================================
+Exit  Meaning
+====  ========================================================================
+0     every item passes
+1     an item misses its target
+2     a session could not run: a missing or empty input, a SPEF name that
+      the netlists lack, an unannotated net, a partition pin without its port
+      net, or a crash
+3     development run on estimated top parasitics, which never passes
+====  ========================================================================
+
+Before the top is routed, ``FLAT_PLACED`` can name a placed top database.
+Its netlist and parasitics estimated from placement then stand in for the
+routed top, and every line is marked ``ESTIMATE``.
+
+6.5 Failing cases
+-----------------
+
+``flat-timing-bad`` runs the slow corner in functional mode on three bad
+inputs from ``tests/cases/flat_timing/`` and checks each result line.
+
+==========================  ================================================  ================================
+Case                        Input                                             Expected
+==========================  ================================================  ================================
+missing partition SPEF      the partition SPEF folder points at the case      exit 2, ``FAIL  inputs``
+                            folder, which holds none
+sparse partition SPEF       ``sparse_nets.awk`` keeps the partition SPEF's    exit 2, ``FAIL  parasitics``
+                            port nets and every tenth inner net
+impossible skew             ``impossible_skew.tcl`` sets a 1 ps skew target   exit 1, ``FAIL  clock_skew_ns``
+==========================  ================================================  ================================
