@@ -24,8 +24,8 @@ CORR_ODB     ?= $(CORR_RESULTS)/3_6_place_repaired.odb
 TOP_ODB      ?= $(TOP_RESULTS)/3_6_place_repaired.odb
 
 .PHONY: corr-synth corr-floorplan corr-place corr-repair corr-views pictures \
-        corr-cts corr-grt corr-grt-timing corr-route corr-final corr-views-routed corr-picture-routed \
-        top-synth top-floorplan top-place top-repair top-htree top-tree-repair top-grt top-route top-final corr-route-trial top-route-trial \
+        corr-cts corr-grt corr-grt-timing corr-route corr-final corr-views-spef corr-views-routed corr-picture-routed \
+        top-synth top-floorplan top-place top-repair top-htree top-tree-repair top-grt top-route top-final top-picture-routed corr-route-trial top-route-trial \
         ci ci-corr ci-top ci-checks-bad floorplan-check floorplan-check-bad clean-corr clean-top
 
 # ----------------------------------------------------------------------------
@@ -99,19 +99,32 @@ corr-final:
 # session. They go beside the placed views, which the top reads until it
 # changes over.
 CORR_VIEWS_ROUTED := $(BUILD)/olt_corr/views_routed
+CORR_FINAL        := $(BUILD)/olt_corr/results/ihp-sg13g2/olt_corr/eco
+CORR_FINAL_SPEF   := $(BUILD)/olt_corr/final_spef
+
+# The views are timed with sign-off's own extraction of the final partition
+# at each corner
+corr-views-spef:
+	cd $(ROOT) && signoff run signoff/olt_corr.toml --only parasitics -j $(NUM_CORES) --out $(CORR_FINAL_SPEF)
 
 corr-views-routed:
-	test -f $(CORR_RESULTS)/6_final.odb
-	for corner in slow typ fast; do \
-	  OLT_CORNER=$$corner OLT_ODB=$(CORR_RESULTS)/6_final.odb OLT_ROOT=$(ROOT) OLT_VIEWS=$(CORR_VIEWS_ROUTED) \
-	  OLT_SPEF=$(CORR_RESULTS)/6_final_$$corner.spef \
+	test -f $(CORR_FINAL)/6_final.odb
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  test -s $(CORR_FINAL_SPEF)/parasitics/$$corner.spef || exit 1; \
+	  OLT_CORNER=$${corner%%_*} OLT_ODB=$(CORR_FINAL)/6_final.odb OLT_ROOT=$(ROOT) OLT_VIEWS=$(CORR_VIEWS_ROUTED) \
+	  OLT_SPEF=$(CORR_FINAL_SPEF)/parasitics/$$corner.spef \
 	    openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/corr_views_routed.tcl \
-	    > $(BUILD)/olt_corr/views_routed_$$corner.log 2>&1 || exit 1; \
+	    > $(BUILD)/olt_corr/views_routed_$${corner%%_*}.log 2>&1 || exit 1; \
 	done
 
 corr-picture-routed:
-	OLT_ODB=$(CORR_RESULTS)/6_final.odb OLT_PICTURE=$(ROOT)/runs/olt_corr-route.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -gui $(ROOT)/flow/scripts/corr_picture.tcl > $(BUILD)/olt_corr/picture_route.log 2>&1
+	OLT_ODB=$(CORR_FINAL)/6_final.odb OLT_PICTURE=$(ROOT)/runs/olt_corr-route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui $(ROOT)/flow/scripts/route_picture.tcl > $(BUILD)/olt_corr/picture_route.log 2>&1
+
+top-picture-routed:
+	OLT_ODB=$(TOP_RESULTS)/6_final.odb OLT_PICTURE=$(ROOT)/runs/olt_top-route.png QT_QPA_PLATFORM=offscreen \
+	  OLT_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	  openroad -no_init -gui $(ROOT)/flow/scripts/route_picture.tcl > $(BUILD)/olt_top/picture_route.log 2>&1
 
 clean-corr:
 	rm -rf $(BUILD)/olt_corr
@@ -169,7 +182,14 @@ top-tree-repair: $(SRAM_COPIES)
 	  > $(BUILD)/olt_top/tree_repair.log 2>&1
 
 top-grt: $(SRAM_COPIES)
-	$(call orfs,olt_top) do-5_1_grt
+	test -f $(TOP_RESULTS)/4_cts.odb
+	mkdir -p $(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base
+	OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  OLT_IN=$(TOP_RESULTS)/4_cts.odb OLT_IN_SDC=$(TOP_RESULTS)/4_cts.sdc \
+	  OLT_REPORTS=$(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base OLT_GUIDES=$(TOP_RESULTS)/route.guide \
+	  OLT_OUT=$(TOP_RESULTS)/5_1_grt.odb OLT_OUT_SDC=$(TOP_RESULTS)/5_1_grt.sdc \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_grt.tcl \
+	  > $(BUILD)/olt_top/grt.log 2>&1
 
 top-route: $(SRAM_COPIES)
 	$(call orfs,olt_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -263,3 +283,10 @@ ci-corr:
 ci-top: $(SRAM_COPIES)
 	$(call orfs,olt_top) $(TOP_RESULTS)/1_2_yosys.v
 	cd $(ROOT) && signoff run signoff/olt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Partition ECO and flat timing
+# ----------------------------------------------------------------------------
+
+include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/flat.mk

@@ -5,10 +5,15 @@
 include = "signoff/olt_corr.limits.toml"
 design  = "designs/olt_corr.json"
 
+# The routed layout is the ECO variant; the ECO reads the base variant's
+# parasitics with -D variant=base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/olt_corr/results/ihp-sg13g2/olt_corr/base/1_2_yosys.v"
-odb   = "build/flow/olt_corr/results/ihp-sg13g2/olt_corr/base/6_final.odb"
-gds   = "build/flow/olt_corr/results/ihp-sg13g2/olt_corr/base/6_final.gds"
+odb   = "build/flow/olt_corr/results/ihp-sg13g2/olt_corr/$variant/6_final.odb"
+gds   = "build/flow/olt_corr/results/ihp-sg13g2/olt_corr/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,10 +23,7 @@ set ::clock_tree_built  1
 read_sdc $::env(OLT_ROOT)/constraints/olt_corr_func.sdc
 set_propagated_clock [all_clocks]
 
-# Extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $::env(OLT_SPEF)
+# Sign-off's extraction of the corner, with its max and min RC
 read_spef $::env(OLT_SPEF)
 
 report_worst_slack -max

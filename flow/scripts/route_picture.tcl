@@ -1,5 +1,5 @@
 # ============================================================================
-# corr_picture.tcl : small picture of the routed partition
+# route_picture.tcl : small picture of a routed level
 # ============================================================================
 
 # A failed read would leave the window open and the make waiting
@@ -10,7 +10,9 @@ if {[catch {read_db $::env(OLT_ODB)} message]} {
 
 # Signal routing over the cells, grid and fill hidden
 gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal2 Metal3 Metal4} {
+set layers {Metal2 Metal3 Metal4}
+if {[info exists ::env(OLT_LAYERS)]} { set layers $::env(OLT_LAYERS) }
+foreach layer $layers {
     gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Nets/*" visible false
