@@ -31,9 +31,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "olt_corr"
-lef  = "build/flow/olt_corr/views/olt_corr.lef"
-gds  = "build/flow/olt_corr/results/ihp-sg13g2/olt_corr/base/6_final.gds"
-lib  = { slow = "build/flow/olt_corr/views/olt_corr_slow.lib", typical = "build/flow/olt_corr/views/olt_corr_typ.lib", fast = "build/flow/olt_corr/views/olt_corr_fast.lib" }
+lef  = "build/flow/olt_corr/views_routed/olt_corr.lef"
+gds  = "build/flow/olt_corr/results/ihp-sg13g2/olt_corr/eco/6_final.gds"
+lib  = { slow = "build/flow/olt_corr/views_routed/olt_corr_slow.lib", typical = "build/flow/olt_corr/views_routed/olt_corr_typ.lib", fast = "build/flow/olt_corr/views_routed/olt_corr_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

@@ -42,6 +42,12 @@ ifneq ($(wildcard $(OLT_CORR)/olt_corr.lef),)
   ADDITIONAL_LEFS += $(OLT_CORR)/olt_corr.lef
 endif
 
+# The routed partition's GDS, after its ECO, is merged into the top's
+OLT_CORR_GDS ?= $(OLT_ROOT)/build/flow/olt_corr/results/ihp-sg13g2/olt_corr/eco/6_final.gds
+ifneq ($(wildcard $(OLT_CORR_GDS)),)
+  ADDITIONAL_GDS += $(OLT_CORR_GDS)
+endif
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -110,16 +116,15 @@ export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN  = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
-# Signals stay at or below TopMetal1 in detailed routing, since the global
-# router's range only reaches TopMetal2 to keep TopMetal1 open over the
-# partitions
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -drc_report_iter_step 5 -verbose 1
+export PRE_DETAIL_ROUTE_TCL = $(OLT_SCRIPTS)/top_route_layers.tcl
 export SKIP_REPORT_METRICS = 1
 
-# About 70 gcell edges stay one or two tracks over after the router's
+# Global routing is the project's top_grt.tcl (flow.mk's top-grt). About
+# 70 to 150 gcell edges stay one or two tracks over after the router's
 # iterations, most on Metal5 and Metal3 along the core's south margin, where
 # the south pins that lie beyond the channel's width run under the southern
-# partitions. Detailed routing is left to settle them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+# partitions. Detailed routing is left to settle them. ORFS's own step then
+# stops in its incremental routes, which refuse that congestion, so the top
+# has no repair at global route and is repaired by ECO once routed.
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
