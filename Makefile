@@ -9,7 +9,8 @@ FLOW      := $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES)
 CHECKS    := build/signoff
 
 .PHONY: all test model-test cases cases-check bench bench-corr bench-top \
-        coverage flow-ci place floorplan-check own-checks clean
+        coverage flow-ci place floorplan-check own-checks clean \
+        signoff signoff-corr signoff-top signoff-runs signoff-checks
 
 all: place
 
@@ -43,9 +44,12 @@ bench-corr:
 	$(SIGNOFF) run signoff/olt_corr.toml --only lock,design,bench \
 	  -j $(NUM_CORES) --out $(CHECKS)/olt_corr.bench
 
+# Line and branch coverage over every bench run, at both levels
 coverage:
-	$(SIGNOFF) run signoff/olt_top.toml --only coverage \
+	$(SIGNOFF) run signoff/olt_top.toml --only lock,coverage \
 	  -j $(NUM_CORES) --out $(CHECKS)/olt_top.coverage
+	$(SIGNOFF) run signoff/olt_corr.toml --only lock,coverage \
+	  -j $(NUM_CORES) --out $(CHECKS)/olt_corr.coverage
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -71,10 +75,43 @@ floorplan-check:
 own-checks: four-state four-state-bad scan-shift scan-shift-bad
 
 # ----------------------------------------------------------------------------
+# Both levels to GDS and their sign-off
+# ----------------------------------------------------------------------------
+
+ROUTED_VIEWS := CORR_VIEWS=$(CURDIR)/build/flow/olt_corr/views_routed
+
+# The partition is routed first, so that the top reads its routed views from
+# the floorplan on. Each level's sign-off runs whole and records its figures.
+signoff: signoff-corr signoff-top signoff-runs signoff-checks
+
+signoff-corr:
+	$(FLOW) corr-place
+	$(FLOW) corr-repair
+	$(FLOW) corr-cts corr-grt corr-route corr-final
+	$(FLOW) corr-eco-spef corr-eco corr-eco-final
+	$(FLOW) corr-views-spef corr-views-routed
+
+signoff-top:
+	$(FLOW) top-place $(ROUTED_VIEWS)
+	$(FLOW) top-repair $(ROUTED_VIEWS)
+	$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)
+	$(FLOW) top-grt top-route top-final $(ROUTED_VIEWS)
+
+signoff-runs:
+	$(SIGNOFF) run signoff/olt_corr.toml -j $(NUM_CORES) --record
+	$(SIGNOFF) run signoff/olt_top.toml -j $(NUM_CORES) --record
+
+signoff-checks:
+	$(FLOW) floorplan-check CORR_ODB=$(CURDIR)/build/flow/olt_corr/results/ihp-sg13g2/olt_corr/eco/6_final.odb \
+	  TOP_ODB=$(CURDIR)/build/flow/olt_top/results/ihp-sg13g2/olt_top/base/6_final.odb
+	$(FLOW) flat-timing
+	$(MAKE) own-checks
+
+# ----------------------------------------------------------------------------
 # Test entry point
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check bench flow-ci
+test: model-test cases-check bench coverage flow-ci
 
 clean:
 	rm -rf build/flow build/signoff

@@ -463,9 +463,12 @@ West and east columns       195.52 wide               spine ends
 Central column              431.36 wide               between the SRAM pairs
 ==========================  ========================  ===========================
 
-The planned outline of 3,420 by 1,710 um cannot hold this RTL. The outline
-is fixed again whenever the RTL's size moves by more than the check's
-tolerance, and joins the limits at RTL freeze.
+The planned outline of 3,420 by 1,710 um cannot hold this RTL. The RTL is
+frozen at commit c04b488, and with it the outline: a die of 4,140.48 by
+2,070.24 um (2:1) and partitions of 2,040.00 by 567.00 um, which their placed
+cells fill to 57.7% (58% planned). After freeze an RTL change needs a reason
+from a report, a review or a failing test, and the outline is derived again
+only if such a change moves the RTL's size.
 
 6.2 Partitions
 --------------
@@ -554,6 +557,17 @@ between a spine register and a partition port register therefore shares the
 tree down to the slot node. The subtrees are balanced to the partitions'
 inner latency. The SRAM clock pins get their own leaf, up to 0.5 ns early,
 and their read data is registered beside the macro.
+
+The spine's clock gates hang from a gate node of their own beside each
+register tap, because the tree builder does not balance a gated subtree
+against plain registers. The balance is built in three steps at the slow
+corner. Every gated subtree is first brought to the latest of them by
+buffers in front of its gate. The register target is then the partitions'
+mean register arrival (their tap arrival plus the mean of the clock-tree
+path that the partition's view gives), or the latest gated subtree where
+that comes later, in which case the four taps are delayed alike by buffers
+in front of the partitions' ``clk`` pins. Last, each subtree root is delayed
+to the target and the SRAM leaves to 0.3 ns before it.
 
 7.2 Targets
 -----------
