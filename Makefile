@@ -102,8 +102,7 @@ signoff-runs:
 	$(SIGNOFF) run signoff/olt_top.toml -j $(NUM_CORES) --record
 
 signoff-checks:
-	$(FLOW) floorplan-check CORR_ODB=$(CURDIR)/build/flow/olt_corr/results/ihp-sg13g2/olt_corr/eco/6_final.odb \
-	  TOP_ODB=$(CURDIR)/build/flow/olt_top/results/ihp-sg13g2/olt_top/base/6_final.odb
+	$(FLOW) floorplan-check
 	$(FLOW) flat-timing
 	$(MAKE) own-checks
 

@@ -14,7 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 TEMPLATE = ROOT / "tests" / "scan_shift_tb.sv"
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
-BUFFER = re.compile(r"sg13g2_buf_\d+$")
+# Hold repair puts delay cells into the chains of a routed level
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 CLOCK_GATE = "sg13g2_slgcp_1"
 
 # Q is delayed in the flop models. Zero-delay flops lose bits when a gated

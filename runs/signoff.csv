@@ -1,0 +1,16 @@
+name,figure,value
+olt_corr,bench_cycles,321468
+olt_corr,bench_records_per_ms,32
+olt_corr,bench_samples_lost,0
+olt_corr,cell_area_um2,807638
+olt_corr,core_area_um2,1.13589e+06
+olt_corr,die_area_um2,1.15668e+06
+olt_corr,excepted_endpoints,0
+olt_corr,exceptions,5
+olt_corr,hold_slack_ns,0.072651
+olt_corr,period_ns,7.518
+olt_corr,power_mw,42.0085
+olt_corr,setup_slack_ns,0.078889
+olt_corr,synth_cells,24815
+olt_corr,timed_endpoints,37914
+olt_corr,wire_length_um,2.02946e+06
