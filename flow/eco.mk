@@ -24,10 +24,11 @@ corr-eco-spef:
 	test -s $(ECO_SO)/parasitics/slow_1p08V_125C.spef
 	test -s $(ECO_SO)/parasitics/fast_1p32V_m40C.spef
 
+# The SPEFs must be newer than the database they were extracted from
 corr-eco:
 	test -f $(CORR_RESULTS)/6_final.odb
-	test -s $(ECO_SPEF)/slow_1p08V_125C.spef
-	test -s $(ECO_SPEF)/fast_1p32V_m40C.spef
+	test $(ECO_SPEF)/slow_1p08V_125C.spef -nt $(CORR_RESULTS)/6_final.odb
+	test $(ECO_SPEF)/fast_1p32V_m40C.spef -nt $(CORR_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	OLT_ROOT=$(ROOT) OLT_ODB=$(CORR_RESULTS)/6_final.odb OLT_SDC=$(ROOT)/constraints/olt_corr_func.sdc \

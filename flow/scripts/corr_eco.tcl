@@ -287,7 +287,7 @@ write_db $::env(OLT_OUT)
 write_sdc -no_timestamp $::env(OLT_OUT_SDC)
 elapsed "written"
 
-puts "corr_eco: routing violations $::violations, antenna violations $antennas"
+puts "corr_eco: routing violations $::violations, antenna violations $antennas, timing met [timing_met]"
 if {$::violations != 0 || $antennas != 0} {
     error "corr_eco: the routed result is not clean"
 }
