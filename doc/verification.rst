@@ -57,12 +57,14 @@ Run             Content                                                         
 ``reset_reg``   register reset cutting a model-memory write that waits for a busy       71,393
                 slice, cuts of a read and of a global write, reset at rest, an
                 access in the first cycle after each reset
-``strobes``     sample gaps, a missing strobe, an early strobe at the minimum           291,691
-                spacing, channels started later by epoch and by command, sample
-                phase shifted by 1, 2, 3 and 0 cycles after the strobes, four
-                channels (2, 15, 21, 30) whose frequency rate is near the 16-bit
-                limit, seven channels started on the coherent table at the missing
-                strobe whose saturated history entries are read back
+``strobes``     1,250 empty sample slots in one millisecond, whose deficit term sets    293,515
+                bit 19 of the next code rate (channel 4 among others), a missing
+                strobe, an early strobe at the minimum spacing, channels started
+                later by epoch and by command, sample phase shifted by 1, 2, 3 and
+                0 cycles after the strobes, four channels (2, 15, 21, 30) whose
+                frequency rate is near the 16-bit limit, seven channels started on
+                the coherent table at the missing strobe whose saturated history
+                entries are read back
 ``segments``    on-time, late, missing, overlapping and twice-committed segments        132,829
                 across a boundary, a stop, the release of expired slots, command
                 precedence, L2C and L1 C/A code wraps, code loads at L-2 and L-1,

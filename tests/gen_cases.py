@@ -875,6 +875,9 @@ def strobes():
         coherent.append(Plan(channel, 0, olt.ca_seed(COHERENT_PRN), 0, Fraction(2 * eighth + 1, 16),
                              0.0, start + 2, turns=rng.randrange(-4000, 4000)))
 
+    # Channel 4 of the first partition runs through the gaps below
+    restored = tracking_plan(4, 0, 3, start + 1, rng)
+
     trace.write(TIME, start)
     trace.configure(running[0], start + 1, start_phase=0x80000000)
     for plan in running[1:]:
@@ -886,6 +889,7 @@ def strobes():
         trace.configure(plan, start + 1)
     for plan in coherent:
         trace.configure(plan, start + 2)
+    trace.configure(restored, start + 1)
     trace.settle()
 
     # The sample phase moves by 1, 2, 3 and 0 cycles after successive strobes,
@@ -901,7 +905,10 @@ def strobes():
     trace.fill(QUIET_AFTER)
     trace.status_reads([6, 22])
     trace.fill(20_000 - 200)
-    trace.gaps(50)
+
+    # 1,250 empty slots in all, so that the deficit term sets bit 19 of the
+    # code rate that the next processing writes
+    trace.gaps(250)
     trace.table(0)
     trace.source(1)
     trace.strobe()
@@ -914,6 +921,7 @@ def strobes():
     trace.status_reads([1, 22])
     trace.millisecond(199_600)
     trace.source(0)
+    restored_rate = trace.tracker.channels[restored.channel].code_rate
 
     # Saturated history entries, early strobes at the minimum spacing
     trace.fill(QUIET_AFTER)
@@ -936,6 +944,7 @@ def strobes():
     for channel, group in ((6, 2), (22, 4), (27, 5)):
         trace.expect(trace.flags(trace.record(group, channel)) & olt.FLAG_FIRST,
                      f"channel {channel} first record")
+    trace.expect(restored_rate >> 19 & 1, f"channel 4 code rate {restored_rate:#010x} without bit 19")
     for plan in steep:
         rate = trace.tracker.channels[plan.channel].rate
         trace.expect(abs(rate) > 16_000, f"channel {plan.channel} rate {rate}")
