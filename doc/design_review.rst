@@ -10,8 +10,8 @@ Chenab-OLT design review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, by working concrete cases through it. A
+The plan was reviewed against the requirements before design work by
+working concrete cases through it. A
 second set of cases came from a later reading of the plan, and a few faults
 were found while the specification was written. Every finding that held is
 listed below with its fix and the test or run that covers it. The bench runs
@@ -179,3 +179,12 @@ checks are those of the sign-off configuration of each level.
        register to the end of its processing.
      - run ``reset_reg`` (requests waiting for a busy slice). No run places a
        code write in the strobe window itself, which is listed as a weakness.
+   * - S8
+     - Synthesis merges the four broadcast copies, whose flip-flops have
+       equal inputs, into one register that drives all four partitions
+       across the die.
+     - moderate
+     - The top's synthesis sets keep on the broadcast module's flip-flops
+       and stops if it finds fewer than 15 of them.
+     - synthesis of the top (four copies of 18 flip-flops), flat timing
+       across the partition edges

@@ -16,7 +16,10 @@ fast corner (1.32 V, -40 C). Its overflow is that of the flow's global route
 and its DRC count is the router's.
 
 The runs are listed below in the order they were made. RTL r1 is the source
-of 13:26, r2 is commit 74f831e.
+of 13:26, r2 is commit 74f831e, and r3 is the frozen RTL of commit c04b488
+(r2 with one sign extension written as a cast) synthesized with the four
+broadcast copies kept apart. The figures of runs olt_corr-e1 and olt_top-r1
+are those of their whole sign-off runs, recorded in ``signoff.csv``.
 
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 Run          Level     RTL  Stage reached        WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Cell area (um2)
@@ -31,10 +34,19 @@ olt_top-p2   olt_top   r2   placed, own repair   +0.11     0.00       -0.07     
 olt_top-p3   olt_top   r2   placed, own repair   -0.04     -0.04      -0.16      1,727     --   1,198,304
 olt_top-p4   olt_top   r2   placed, own repair   +0.06     0.00       +0.06      0         --   1,199,467
 olt_corr-r1  olt_corr  r2   routed, GDS          -0.66     -32.19     -0.004     0         0    795,063
+olt_corr-r2  olt_corr  r2   routed, GDS          -0.13     -0.26      +0.042     0         0    805,430
+olt_corr-e1  olt_corr  r2   ECO of r2, GDS       +0.079    0.00       +0.073     --        0    807,638
+olt_top-p5   olt_top   r2   tree, global route   -- (1)    --         --         77        --   1,402,399
+olt_top-r1   olt_top   r3   routed, GDS          -4.66     -354.30    -0.354     140       4    1,404,890
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
-The records are olt_corr-p1.rst to olt_corr-p5.rst, olt_corr-r1.rst and
-olt_top-p1.rst to olt_top-p4.rst. The pictures olt_corr-place.png and
-olt_top-place.png show runs olt_corr-p5 and olt_top-p4, the top as a heat map
-of cell density, and olt_corr-route.png shows the signal routing of run
-olt_corr-r1.
+(1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
+global route; the tree's own repair had left +0.09 ns setup and +0.08 ns
+hold with placement parasitics.
+
+The records are olt_corr-p1.rst to olt_corr-p5.rst, olt_corr-r1.rst,
+olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst and
+olt_top-r1.rst. The pictures olt_corr-place.png and olt_top-place.png show
+runs olt_corr-p5 and olt_top-p4, the top as a heat map of cell density.
+olt_corr-route.png shows the signal routing of run olt_corr-e1 and
+olt_top-route.png that of run olt_top-r1, with the partitions as blocks.

@@ -1,0 +1,95 @@
+..
+   ==========================================================================
+   olt_top-r1.rst : top routed to GDS with the balanced H-tree
+   ==========================================================================
+
+=============================================
+olt_top-r1: H-tree, routing and GDS of the top
+=============================================
+
+The top was synthesized again with the four broadcast copies kept apart
+(six cells in the merged run olt_top-p5 became 72 flip-flops), placed on
+the floorplan with both central channels blocked, and taken through
+``top-htree``, ``top-tree-repair``, ``top-grt``, ``top-route`` and
+``top-final`` with the routed partition's views (run olt_corr-r2). Global
+and detailed routing ran on 8 and 9 threads.
+
+1 Tree and repair
+=================
+
+The H-tree script found the taps at 1.32 ns and the latest gated subtree
+at 3.82 ns, so it delayed the taps to 1.91 ns and set the register target
+to 3.82 ns (slow corner, placement parasitics)::
+
+    htree: taps at 1.320 ns, partition inner latency 1.742 to 2.136 ns,
+           latest gated subtree 3.815 ns, register target 3.815 ns
+    htree: u_corr0/clk 1.912 ns ... u_corr3/clk 1.918 ns
+
+The top's own clock pins then arrived between 3.28 ns (an SRAM) and
+4.17 ns at the slow corner and between 1.56 and 2.22 ns at the fast one,
+with the taps within 6 ps at both. The tree's repair ended at +0.04 ns
+setup and +0.08 ns hold with 795 hold buffers, 2,102 buffers on the test
+pins and 1,016 boundary diodes.
+
+2 Global route
+==============
+
+The top's own global route step left 140 edges over, on the core's south
+margin and at the mouth of the south channel, and read the following with
+global-route parasitics::
+
+    Total          2509008        978357           38.99%             7 /  2 / 140
+    top_grt: after global route
+    worst slack max -1.61
+    worst slack min -0.80
+
+The worst hold path shows the cause: two branches of the west register
+subtree carry 0.35 and 0.42 pF of wire and add 0.63 and 0.55 ns at the
+fast corner, which the placement estimate that balanced the tree did not
+see::
+
+     2    0.348    0.026    0.125    1.220 ^ clkbuf_1_1_2_htree_tap_west_net/X (sg13g2_buf_16)
+     1    0.093    0.048    0.628    1.848 ^ clkbuf_2_2_0_htree_tap_west_net/X (sg13g2_buf_16)
+     3    0.030    0.038    0.545    2.788 ^ clkbuf_leaf_176_htree_tap_west_net/X (sg13g2_buf_16)
+
+Antenna repair at global route had not finished its first round after 20
+minutes and was left to detailed routing. Detailed routing was started
+regardless, so that the whole list of misses exists.
+
+3 Detailed route and GDS
+========================
+
+Detailed routing took 45 minutes. Each antenna round reran it, and the
+four rounds added 630, 58, 6 and 1 diodes before no antenna violation was
+left. Four markers remained on one net, ``reg_wdata[22]``, whose guide
+crosses the south-east partition's Metal5 and the top grid's TopMetal1 at
+the south margin::
+
+    violation type: Short
+        srcs: inst:u_corr3 net:reg_wdata[22]
+        bbox = (2090.4000, 99.4400) - (2101.6500, 99.6400) on Layer Metal5
+
+============================  =========================================
+Pass                          Violations after each iteration
+============================  =========================================
+First route                   25,835  3,835  2,950  111  39 ... 4
+After 630 diodes              6,918  516  300  13  4 ... 4
+After 58 diodes               621  63  22  4 ... 4
+After 6 and 1 diodes          68  15  11  4 ... 4
+============================  =========================================
+
+ORFS's finish merged the partition's ECO'd GDS and the SRAM's into
+``6_final.gds`` (149 MB).
+
+4 Sign-off
+==========
+
+The whole sign-off run and its figures are summarized in runs/runs.rst
+and the open items in ``signoff/pending``. Its main misses are the setup
+(-4.66 ns on 406 endpoints at the slow corner) and hold (-0.35 ns on 417
+endpoints at the fast corner) of a top that had no repair after global
+routing, 273 pins over their slew limit and 104 over their capacitance,
+among them the output port buffers that drive the south pins. The
+synthesized netlist fails six bench runs from two of its three random
+starts, where an idle channel's first record carries flags and a count;
+the final netlist passes all of them.
