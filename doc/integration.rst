@@ -17,10 +17,15 @@ with its supply pins on TopMetal2 and its signal pins on the west, east and
 south edges. Its signals use Metal1 to TopMetal1, so the receiver's routing
 over the block is limited to TopMetal2 outside the block's supply straps.
 
-The hand-off views (GDS, LEF, Liberty for the slow, typical and fast corners,
-netlist, SPEF and SDC) are not built yet, because the top has not been
-routed. The figures in this document come from placement with ideal clocks
-and are estimates until the block is routed and signed off.
+The block is routed to GDS but not signed off, so its own hand-off views
+(LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC)
+are not delivered yet. The partition's views, which the top reads, are
+built by ``make -f flow/flow.mk corr-views-spef corr-views-routed`` from the
+signed-off partition: an abstract LEF and one Liberty view per corner, each
+written in a session of its own from sign-off's extraction of that corner
+and from an SDC without a driving cell. The figures in this document come
+from placement with ideal clocks and are estimates until the block is
+signed off.
 
 2 Pins
 ======

@@ -84,12 +84,62 @@ ORFS's finish merged the partition's ECO'd GDS and the SRAM's into
 4 Sign-off
 ==========
 
-The whole sign-off run and its figures are summarized in runs/runs.rst
-and the open items in ``signoff/pending``. Its main misses are the setup
-(-4.66 ns on 406 endpoints at the slow corner) and hold (-0.35 ns on 417
-endpoints at the fast corner) of a top that had no repair after global
-routing, 273 pins over their slew limit and 104 over their capacitance,
-among them the output port buffers that drive the south pins. The
-synthesized netlist fails six bench runs from two of its three random
-starts, where an idle channel's first record carries flags and a count;
-the final netlist passes all of them.
+The whole sign-off run (``signoff run signoff/olt_top.toml -j 8
+--record``) ran on the routed top while the partition's second whole run
+was still going. Its checks ended as listed below. The items under
+"pass" failed in the run only because their pending rows, written before
+the top was routed, had nothing left under them; those rows are removed.
+
+=============================================  ==========================================
+Checks                                         State
+=============================================  ==========================================
+lock, design, bench, coverage, mutants         pass (mutants 26 of 30, 17 of 20)
+placement, antenna, structure, grid,           pass
+crossings, parasitics, equiv, rtl, corners,
+macros, constrained, sdc, exceptions, routing
+size                                           open: 55,320 cells (at most 39,000)
+slack                                          open: setup -4.66 ns slow (406 endpoints),
+                                               hold -0.354 ns fast (417), recovery
+                                               -0.78 ns
+electrical                                     open: 273 pins over slew, 104 over
+                                               capacitance (slow)
+clocks                                         open: one clock pin at 190 ps (typical)
+gatesim                                        open: synthesized netlist fails six runs
+                                               from random starts 2 and 3
+power, ir                                      open: the activity run fails on the final
+                                               netlist from all zeros
+lvs                                            open: the partition's own run had not
+                                               passed when the top was compared; a
+                                               later run of lvs and levels alone
+                                               passed both
+drc                                            see below
+=============================================  ==========================================
+
+The main misses come from a top that had no repair after global routing:
+setup paths through nets of up to 8 ns slew, and output port buffers
+driving 1.2 pF to the south pins. The flat timing of both levels with
+their extracted parasitics (``make -f flow/flat.mk flat-timing``) agrees
+with sign-off on the worst setup (-4.66 ns) and gives the clock figures
+below.
+
+==========================  ==========  ==========  ==========
+Item                        Slow        Fast        Target
+==========================  ==========  ==========  ==========
+Tap spread                  59 ps       41 ps       100 ps
+Insertion, top registers    4.62 ns     2.19 ns     4.6 ns
+Insertion, partition        4.08 ns     1.76 ns     4.6 ns
+Skew, clk domain            1.25 ns     0.79 ns     0.6 ns
+Skew without SRAM pins      1.13 ns     0.66 ns     --
+SRAM lead                   0.41-0.49   0.25-0.29   up to 0.5
+Hold buffers, top           0.92%       0.92%       8%
+Hold buffers, partition     1.65%       1.65%       8%
+==========================  ==========  ==========  ==========
+
+5 Next steps
+============
+
+The global-route congestion along the south margin blocks both the stock
+repair at global route and an ECO with incremental routing. The south pins
+must be placed within the channel's width or moved to the spine's ends, and
+the spine's subtrees balanced again with global-route parasitics before
+repair.

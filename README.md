@@ -11,48 +11,56 @@ either side of a spine (`olt_top`) that holds the sample broadcast, the
 register port, four control slices with eight 256x64 SRAMs, and the record
 output.
 
-![Placed top, cell density](runs/olt_top-place.png)
+![Routed top, signal layers, partitions drawn as blocks](runs/olt_top-route.png)
 
 ## Status
 
-The design is not signed off. The specification, the reference model, the
-RTL of both levels, the top-level testbench and both levels' placement on
-the designed floorplan are complete. The partition is routed to GDS, and its
-first whole sign-off run passed every check it reached but setup and hold
-slack and two output capacitances, and stopped before its DRC finished. The
-top is placed and routable at global route, and a first scripted H-tree is
-built but not balanced. Top routing, the top's GDS and hand-off views, flat
-timing across the levels and the top's drop are open, and so is the size of
-the top's own logic. Open items stand in `signoff/pending`.
+The partition `olt_corr` is signed off: its whole sign-off run ends in
+SIGNOFF PASS (run olt_corr-e1). The top `olt_top` is not. It is routed to
+GDS with the four partitions and eight SRAMs, and its first whole sign-off
+run lists its misses, which stand in `signoff/pending`: setup and hold of a
+top that had no repair after global routing, slew and capacitance, four
+router markers on one net, the clock tree's skew, its own cell count, and
+six bench runs that fail on the synthesized top from two of three random
+starts. The RTL is frozen (see below).
 
-The table gives each target against its measured figure and the run that
-made it. The RTL is that of commit 74f831e (the later RTL edit only changes
-how one sign extension is written), and the runs are recorded in `runs/`.
-Figures from placement rest on ideal clocks and estimated wires, and those
-of the H-tree on the placed partition's view, so they are estimates.
+Work on the first full pass is closed for the partition and open for the
+top. The figures below come from commit 61e438f and its successors up to
+the commit that adds this text, on the frozen RTL of c04b488; the runs are
+recorded in `runs/` and `runs/signoff.csv`. Figures from the H-tree script
+rest on placement estimates, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Records per millisecond | 32 | 32 | bench `workload` |
 | Samples lost | 0 | 0 | bench `workload` |
 | Sample latency, west port register to last accumulator | at most 8 cycles, equal in all partitions | 8 in all four | assertions in `olt_sample_broadcast` and `olt_corr`, every bench run |
-| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition -0.66 ns routed (+0.27 ns placed); top +0.06 ns placed | runs olt_corr-r1, olt_corr-p5, olt_top-p4 |
-| Hold, fast corner, 50 ps | slack of 0 or more | partition -0.004 ns routed; top not built | run olt_corr-r1 |
-| Partition utilization | 58% | 57.7% placed, 70.0% routed with the tree and repairs | runs olt_corr-p5, olt_corr-r1 |
-| Outline aspect | 2:1 | 4,140.48 x 2,070.24 um (2.000) | run olt_top-p4 |
-| Channel between partitions | at most 50 um | 40.32 um | run olt_top-p4 |
-| Top global route | no overflow | 0 tiles | run olt_top-p4 |
-| Partition routing, antennas, LVS | clean | 0 router markers, 0 antenna, LVS passes | run olt_corr-r1 |
-| Tap spread | at most 100 ps | 44 ps | H-tree of run olt_top-p4 |
-| Insertion delay | at most 4.6 ns | 8.68 ns slow (open) | H-tree of run olt_top-p4 |
-| Skew over the `clk` domain | at most 0.6 ns | 3.10 ns slow (open) | H-tree of run olt_top-p4 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.05%; top not analysed | run olt_corr-r1 |
-| Partition size | about 16,000 cells | 23,243 cells (`LAGS` = 3) | flow synthesis of 74f831e |
-| Top's own logic | about 13,000, at most 39,000 cells | 55,297 cells (open) | flow synthesis of 74f831e |
-| Scan chains | 4 per partition, 4 at the top | 4 and 4, none ending on a synchronizer, all 20 shift their length | floorplan check and `make scan-shift` on runs olt_corr-p5, olt_top-p3 |
-| Line and branch coverage | 90% | passed at both levels | sign-off `coverage` of olt_top and run olt_corr-r1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` of olt_top |
-| Hold buffers | under 8% of cell area | partition 95 hold buffers after the tree; share not measured at the top | run olt_corr-r1 |
+| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.079 ns; top -4.66 ns (406 endpoints, open) | sign-off of olt_corr-e1 and olt_top-r1 |
+| Hold, 50 ps | slack of 0 or more | partition +0.073 ns; top -0.354 ns fast (open) | sign-off of olt_corr-e1 and olt_top-r1 |
+| Flat setup and hold across both levels | slack of 0 or more | setup -4.66 ns slow, hold -0.354 ns fast; across partition edges setup -2.45 ns slow (partition scan outputs to the top's `scan_out` pins in functional mode) and hold -0.155 ns fast (open) | `make -f flow/flat.mk flat-timing` on olt_corr-e1 and olt_top-r1 |
+| Partition utilization | 58% | 57.7% placed | run olt_corr-p5 |
+| Outline aspect | 2:1 | 4,140.48 x 2,070.24 um (2.000) | floorplan check |
+| Channel between partitions | at most 50 um | 40.32 um | floorplan check |
+| Routing, antennas, DRC, LVS | clean | partition clean; top: 4 router markers on `reg_wdata[22]` (open) | olt_corr-e1, olt_top-r1 |
+| Tap spread | at most 100 ps | 59 ps slow, 41 ps fast | flat timing of olt_top-r1 |
+| Insertion delay | at most 4.6 ns | slow 4.62 ns (top registers, open) and 4.08 ns (partition registers); fast 2.19 and 1.76 ns | flat timing of olt_top-r1 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 1.25 ns slow and 0.79 ns fast, 1.13 and 0.66 ns without the SRAM pins (open) | flat timing of olt_top-r1 |
+| SRAM lead | up to 0.5 ns early | 0.41 to 0.49 ns slow, 0.25 to 0.29 ns fast | flat timing of olt_top-r1 |
+| Hold buffers | under 8% of cell area | top 0.92%, partition 1.65% | flat timing of olt_top-r1 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.053% (VSS) and 0.044% (VDD); top estimated at 1.31% (VSS) and 0.65% (VDD) by the flow's own analysis, because sign-off's activity run fails (open, see below) | olt_corr-e1, olt_top-r1 |
+| Partition size | about 16,000 cells | 24,815 cells (`LAGS` = 3) | sign-off `size` of olt_corr-e1 |
+| Top's own logic | about 13,000, at most 39,000 cells | 55,320 cells (open) | sign-off `size` of olt_top-r1 |
+| Scan chains | 4 per partition, 4 at the top | all 20 shift their length on the routed layouts | `make scan-shift` on olt_corr-e1 and olt_top-r1 |
+| Line and branch coverage | 90% | top 99.2% and 97.9%, partition 99.3% and 99.2% | `make coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 17 of 20 | sign-off `mutants` of olt_top-r1 and olt_corr-e1 |
+
+## RTL freeze
+
+The RTL is frozen at commit c04b488. The outline is fixed with it: a die of
+4,140.48 by 2,070.24 um (2:1) holding four partitions of 2,040.00 by
+567.00 um, which their placed cells fill to 57.7%. From freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and line
+and branch coverage is part of `make test`.
 
 ## Layout of the repository
 
@@ -63,7 +71,7 @@ of the H-tree on the placed partition's view, so they are estimates.
 | `model/` | bit-exact Python reference model and its self-tests |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | ORFS configurations and the project's floorplan, grid, scan and repair hooks |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan, scan, four-state and flat-timing checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
 | `doc/` | specification (`plan.rst`), interface, verification and review documents |
 | `runs/` | run table, run records and layout pictures |
@@ -72,10 +80,25 @@ of the H-tree on the placed partition's view, so they are estimates.
 
 The build needs Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`),
 the IHP SG13G2 kit (`PDK_ROOT`), Verilator, Icarus Verilog, KLayout, Python 3
-with numpy, and the sign-off command `signoff`, which judges every level. The
-flow reads run-time copies of the SRAM's Liberty files with the output pins'
-maximum capacitance written as 0.064 pF, because the kit's files give
-6.4e-14 pF, below any load that the pins' delay tables cover.
+with numpy, and the sign-off command `signoff`, which judges every level;
+only its SIGNOFF PASS counts as signed off. The flow reads run-time copies
+of the SRAM's Liberty files with the output pins' maximum capacitance
+written as 0.064 pF, because the kit's files give 6.4e-14 pF, below any
+load that the pins' delay tables cover.
+
+Where the sign-off command cannot serve the top, the pending row's reason
+starts with `tool:` and the project's smallest own check stands in. Its
+power check builds an instrumented copy of the final netlist whose workload
+run stops at cycle 192, while the gate-level build of the same netlist
+passes that run from every start, so the top's static drop is taken from
+the flow's own analysis and marked as an estimate.
+
+The project's own checks stand beside it: the floorplan check
+(`scripts/check_floorplan.py`), the scan shift through every chain
+(`make scan-shift`), the four-state run after reset (`make four-state`) and
+flat timing across both levels with the clock-tree figures
+(`make -f flow/flat.mk flat-timing`), each with a target that shows it
+failing on a bad input.
 
 ## Test command
 
@@ -83,8 +106,13 @@ maximum capacitance written as 0.064 pF, because the kit's files give
 
 It runs the model's self-tests, checks that the committed bench cases are the
 ones the model writes now, runs the bench of both levels and the mutants of
-the top through `signoff run --only lock,design,bench,mutants`, takes both
-levels through synthesis and the partition through global placement with the
-constraint, macro, supply, floorplan and scan checks (each also shown failing
-on a bad input), and runs `signoff run --early` at both levels. It takes
-about 17 minutes on 8 cores. `make` places both levels.
+the top through `signoff run --only lock,design,bench,mutants`, runs the
+coverage check of both levels, takes both levels through synthesis and the
+partition through global placement with the constraint, macro, supply,
+floorplan and scan checks (each also shown failing on a bad input), and runs
+`signoff run --early` at both levels. It takes about 20 minutes on 8 cores.
+
+`make` places both levels. `make signoff` rebuilds both levels from the RTL
+to GDS, with the partition's ECO and hand-off views, runs the whole sign-off
+of each level with `--record`, the floorplan check, flat timing and the own
+checks. It takes several hours.
