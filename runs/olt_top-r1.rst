@@ -105,7 +105,7 @@ electrical                                     open: 273 pins over slew, 104 ove
                                                capacitance (slow)
 clocks                                         open: one clock pin at 190 ps (typical)
 gatesim                                        open: synthesized netlist fails six runs
-                                               from random starts 2 and 3
+                                               from random starts 2 and 3 (see below)
 power, ir                                      open: the activity run fails on the final
                                                netlist from all zeros
 lvs                                            open: the partition's own run had not
@@ -134,6 +134,21 @@ SRAM lead                   0.41-0.49   0.25-0.29   up to 0.5
 Hold buffers, top           0.92%       0.92%       8%
 Hold buffers, partition     1.65%       1.65%       8%
 ==========================  ==========  ==========  ==========
+
+The gatesim misses were traced after the run. A channel's bank sits behind
+its clock gate, which is closed during reset, and its asynchronous reset
+acts in simulation only on an edge of ``rst_n``. When the top's reset
+synchronizer starts at 0 the partitions see no edge, and a bank that starts
+active keeps itself active, so the idle channel is recorded as active::
+
+    error: cycle 25343: record channel 8 millisecond 29, flags and count: got 011a101d, expected 00000000
+
+Which seeds fail depends only on that flop's random start: 7 of 16 seeds
+fail on the final netlist and 8 of 20 on the RTL bench when they start from
+random values. The reset pin is level-sensitive in silicon. Opening every
+clock gate while reset is asserted (``load | !rst_n`` and the like at the
+three gates) passed every run on patched copies of the RTL, and is the RTL
+change that this failing test calls for.
 
 5 Next steps
 ============

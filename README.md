@@ -21,8 +21,9 @@ GDS with the four partitions and eight SRAMs, and its first whole sign-off
 run lists its misses, which stand in `signoff/pending`: setup and hold of a
 top that had no repair after global routing, slew and capacitance, four
 router markers on one net, the clock tree's skew, its own cell count, and
-six bench runs that fail on the synthesized top from two of three random
-starts. The RTL is frozen (see below).
+bench runs that fail from random starts, because a channel's gated bank is
+not reset in simulation when the reset has no edge (an RTL fix is named in
+the pending list). The RTL is frozen (see below).
 
 Work on the first full pass is closed for the partition and open for the
 top. The figures below come from commit 61e438f and its successors up to
