@@ -188,3 +188,11 @@ checks are those of the sign-off configuration of each level.
        and stops if it finds fewer than 15 of them.
      - synthesis of the top (four copies of 18 flip-flops), flat timing
        across the partition edges
+   * - S9
+     - A channel's bank behind its closed clock gate misses an asynchronous
+       reset that has no edge in simulation, so a bank that starts active
+       keeps an idle channel active.
+     - moderate
+     - Open every clock gate while reset is asserted. Not yet made, since it
+       is an RTL change after freeze.
+     - sign-off ``gatesim`` from random starts (fails, listed as open)
