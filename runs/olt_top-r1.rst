@@ -112,7 +112,10 @@ lvs                                            open: the partition's own run had
                                                passed when the top was compared; a
                                                later run of lvs and levels alone
                                                passed both
-drc                                            see below
+drc                                            not finished: back-end, wells and four
+                                               extra decks found no marker; the main
+                                               deck and two extra decks were still
+                                               running after 90 minutes
 =============================================  ==========================================
 
 The main misses come from a top that had no repair after global routing:

@@ -18,7 +18,9 @@ output.
 The partition `olt_corr` is signed off: its whole sign-off run ends in
 SIGNOFF PASS (run olt_corr-e1). The top `olt_top` is not. It is routed to
 GDS with the four partitions and eight SRAMs, and its first whole sign-off
-run lists its misses, which stand in `signoff/pending`: setup and hold of a
+run has judged every check but DRC, whose decks on the 395 MB flattened GDS
+had not all finished (those that had found no marker). Its misses stand in
+`signoff/pending`: setup and hold of a
 top that had no repair after global routing, slew and capacitance, four
 router markers on one net, the clock tree's skew, its own cell count, and
 bench runs that fail from random starts, because a channel's gated bank is
@@ -28,7 +30,8 @@ the pending list). The RTL is frozen (see below).
 Work on the first full pass is closed for the partition and open for the
 top. The figures below come from commit 61e438f and its successors up to
 the commit that adds this text, on the frozen RTL of c04b488; the runs are
-recorded in `runs/` and `runs/signoff.csv`. Figures from the H-tree script
+recorded in `runs/`, and the partition's whole sign-off run in
+`runs/signoff.csv`. Figures from the H-tree script
 rest on placement estimates, so they are estimates.
 
 | Target | Specification | Measured | Run |
@@ -42,7 +45,7 @@ rest on placement estimates, so they are estimates.
 | Partition utilization | 58% | 57.7% placed | run olt_corr-p5 |
 | Outline aspect | 2:1 | 4,140.48 x 2,070.24 um (2.000) | floorplan check |
 | Channel between partitions | at most 50 um | 40.32 um | floorplan check |
-| Routing, antennas, DRC, LVS | clean | partition clean; top: 4 router markers on `reg_wdata[22]` (open) | olt_corr-e1, olt_top-r1 |
+| Routing, antennas, DRC, LVS | clean | partition clean; top: antenna and LVS pass, 4 router markers on `reg_wdata[22]`, DRC not finished (open) | olt_corr-e1, olt_top-r1 |
 | Tap spread | at most 100 ps | 59 ps slow, 41 ps fast | flat timing of olt_top-r1 |
 | Insertion delay | at most 4.6 ns | slow 4.62 ns (top registers, open) and 4.08 ns (partition registers); fast 2.19 and 1.76 ns | flat timing of olt_top-r1 |
 | Skew over the `clk` domain, both levels | at most 0.6 ns | 1.25 ns slow and 0.79 ns fast, 1.13 and 0.66 ns without the SRAM pins (open) | flat timing of olt_top-r1 |
