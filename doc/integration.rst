@@ -42,7 +42,11 @@ East       ``rec_data``, ``rec_valid``                  centred on the spine, Me
 South      ``clk``, resets, register port, test port    within 300 um of the centre line
 =========  ===========================================  ================================
 
-``clk`` lies on the block's vertical centre line. The front-end interface
+``clk`` lies on the block's vertical centre line, on TopMetal1. The register
+port's request, address, data and acknowledge pins sit within the 40 um in
+the middle of the south edge, alternately on Metal2 and Metal4, 0.48 um
+apart. The resets, test pins, ``reg_clk`` and the scan pins sit on
+TopMetal1, 6.84 um apart, to the west and east of them. The front-end interface
 drives the west pins and the science data recorder takes the east pins. The
 control processor's register port and the tester's scan pins come from the
 south.

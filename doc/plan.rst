@@ -525,17 +525,33 @@ Slot                     60 um      40 um of rows between the side keep-outs
 
 Samples (18 pins) enter on the west edge and records (33 pins) leave on the
 east edge, on Metal3 at a pitch of 2.52 um, centred on the spine. The other
-125 pins lie on the south edge on TopMetal1 at 4.56 um (two tracks), within
-291 um of the die's centre line (x = 2,070.24 um), with ``clk`` on the centre
-line, resets, test pins and the register request to the west, and the
-register answer and scan outputs to the east. They reach the spine through
-the central channel and on TopMetal1 over the southern partitions.
+125 pins lie on the south edge within 300 um of the die's centre line
+(x = 2,070.24 um), in three groups:
+
+* ``clk`` on the TopMetal1 track nearest the centre line, at the foot of the
+  H-tree's trunk;
+* the register port's 79 request, address, data and acknowledge pins in the
+  mouth of the central channel, 1.2 um in from the partitions, alternately
+  on Metal2 and Metal4 (0.48 um apart, 0.96 um on each layer), rising
+  straight up the channel, whose rows are blocked;
+* the resets, test pins, ``reg_clk`` and the 40 scan pins on TopMetal1,
+  three tracks (6.84 um) apart and clear of the grid's TopMetal1 pairs,
+  outward from the channel: chains 0, 1 and 4 to 11 to the west, 2, 3 and
+  12 to 19 to the east, each rising over a southern partition on its own
+  track.
 
 The global router closes the highest routing layer over any macro that
 blocks the layer below it, so with TopMetal1 as the highest layer it gave
 TopMetal1 no capacity over the partitions. The top's router therefore takes
 TopMetal2 into its range with no capacity of its own, which leaves
 TopMetal1 open over the partitions, and signals still end on TopMetal1.
+Over a partition the router counts about one free TopMetal1 track in each
+7.2 um gcell beside the grid's stripes, and TopMetal1 keeps no reserve. In
+run olt_top-r1 all 124 pins sat on TopMetal1 two tracks apart, more than
+that capacity holds, and the router sent their routes sideways along the
+core's 11 um south margin into the channel's mouth and, for some, around
+the south-west partition (140 edges over, nets of up to 4.6 mm). With the
+groups above the global route has no overflow (run olt_top-r2).
 
 7 Clock
 =======

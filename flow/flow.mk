@@ -25,7 +25,7 @@ TOP_ODB      ?= $(TOP_RESULTS)/3_6_place_repaired.odb
 
 .PHONY: corr-synth corr-floorplan corr-place corr-repair corr-views pictures \
         corr-cts corr-grt corr-grt-timing corr-route corr-final corr-views-spef corr-views-routed corr-picture-routed \
-        top-synth top-floorplan top-place top-repair top-htree top-tree-repair top-grt top-route top-final top-picture-routed corr-route-trial top-route-trial \
+        top-synth top-floorplan top-place top-repair top-htree top-tree-repair top-grt top-grt-timing top-route top-final top-picture-routed corr-route-trial top-route-trial \
         ci ci-corr ci-top ci-checks-bad floorplan-check floorplan-check-bad clean-corr clean-top
 
 # ----------------------------------------------------------------------------
@@ -181,15 +181,20 @@ top-tree-repair: $(SRAM_COPIES)
 	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_tree_repair.tcl \
 	  > $(BUILD)/olt_top/tree_repair.log 2>&1
 
+# ORFS's global route with repair on its parasitics. It stops on any
+# overflow left after its iterations, so detailed routing starts only from
+# an uncongested route.
 top-grt: $(SRAM_COPIES)
 	test -f $(TOP_RESULTS)/4_cts.odb
-	mkdir -p $(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base
+	$(call orfs,olt_top) do-5_1_grt
+
+# Slack of the top's global route at both corners, to judge it before
+# detailed routing
+top-grt-timing: $(SRAM_COPIES)
 	OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" \
-	  OLT_IN=$(TOP_RESULTS)/4_cts.odb OLT_IN_SDC=$(TOP_RESULTS)/4_cts.sdc \
-	  OLT_REPORTS=$(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base OLT_GUIDES=$(TOP_RESULTS)/route.guide \
-	  OLT_OUT=$(TOP_RESULTS)/5_1_grt.odb OLT_OUT_SDC=$(TOP_RESULTS)/5_1_grt.sdc \
-	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_grt.tcl \
-	  > $(BUILD)/olt_top/grt.log 2>&1
+	  OLT_ODB=$(TOP_RESULTS)/5_1_grt.odb OLT_SDC=$(TOP_RESULTS)/5_1_grt.sdc \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_timing.tcl \
+	  > $(BUILD)/olt_top/timing_grt.log 2>&1
 
 top-route: $(SRAM_COPIES)
 	$(call orfs,olt_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

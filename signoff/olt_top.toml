@@ -5,10 +5,19 @@
 include = "signoff/olt_top.limits.toml"
 design  = "designs/olt_top.json"
 
+# The whole run's DRC of the 4.1 x 2.1 mm top (flattened GDS near 400 MB)
+# takes over two hours with the extra rules
+patience = 4
+
+# The top's ORFS work folder; a run of another folder names it with
+# -D top=build/...
+[vars]
+top = "build/flow/olt_top"
+
 [files]
-synth = "build/flow/olt_top/results/ihp-sg13g2/olt_top/base/1_2_yosys.v"
-odb   = "build/flow/olt_top/results/ihp-sg13g2/olt_top/base/6_final.odb"
-gds   = "build/flow/olt_top/results/ihp-sg13g2/olt_top/base/6_final.gds"
+synth = "$top/results/ihp-sg13g2/olt_top/base/1_2_yosys.v"
+odb   = "$top/results/ihp-sg13g2/olt_top/base/6_final.odb"
+gds   = "$top/results/ihp-sg13g2/olt_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

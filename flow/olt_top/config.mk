@@ -119,12 +119,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export PRE_DETAIL_ROUTE_TCL = $(OLT_SCRIPTS)/top_route_layers.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Global routing is the project's top_grt.tcl (flow.mk's top-grt). About
-# 70 to 150 gcell edges stay one or two tracks over after the router's
-# iterations, most on Metal5 and Metal3 along the core's south margin, where
-# the south pins that lie beyond the channel's width run under the southern
-# partitions. Detailed routing is left to settle them. ORFS's own step then
-# stops in its incremental routes, which refuse that congestion, so the top
-# has no repair at global route and is repaired by ECO once routed.
+# Global routing is ORFS's own step, with repair on global-route parasitics.
+# Its adjustments come again from top_fastroute.tcl, since the region
+# adjustment of the channel is not kept in the database from the floorplan.
+export PRE_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/top_fastroute.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
