@@ -49,3 +49,48 @@ corr-eco-final:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call orfs,olt_corr) FLOW_VARIANT=eco do-6_report do-gds
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top's ECO is the variant eco of its ORFS work folder, made the same
+# way from the base variant's 6_final.odb with sign-off's extraction of it.
+# One round: the routed top takes about an hour a round.
+TOP_ECO_RESULTS := $(BUILD)/olt_top/results/ihp-sg13g2/olt_top/eco
+TOP_ECO_REPORTS := $(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/eco
+TOP_ECO_SO      := $(BUILD)/olt_top/eco_spef
+TOP_ECO_SPEF    ?= $(TOP_ECO_SO)/parasitics
+TOP_ECO_ROUNDS  ?= 1
+
+top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/olt_top/config.mk)
+
+.PHONY: top-eco-spef top-eco top-eco-final
+
+top-eco-spef:
+	cd $(ROOT) && signoff run signoff/olt_top.toml -D variant=base -D top=$(BUILD)/olt_top \
+	  --only parasitics --out $(TOP_ECO_SO)
+	test -s $(TOP_ECO_SPEF)/slow_1p08V_125C.spef
+	test -s $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef
+
+top-eco: $(SRAM_COPIES)
+	test -f $(TOP_RESULTS)/6_final.odb
+	test $(TOP_ECO_SPEF)/slow_1p08V_125C.spef -nt $(TOP_RESULTS)/6_final.odb
+	test $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef -nt $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	OLT_ROOT=$(ROOT) OLT_ODB=$(TOP_RESULTS)/6_final.odb OLT_SDC=$(ROOT)/constraints/olt_top_func.sdc \
+	  OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" OLT_DONT_USE="$(DONT_USE)" \
+	  OLT_SLOW_SPEF=$(TOP_ECO_SPEF)/slow_1p08V_125C.spef OLT_FAST_SPEF=$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef \
+	  OLT_SETUP_MARGIN=$(ECO_SETUP_MARGIN) OLT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OLT_ROUNDS=$(TOP_ECO_ROUNDS) \
+	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) OLT_CHANNEL=$(call top_setting,OLT_CHANNEL) \
+	  OLT_FILL_CELLS="$(call top_setting,FILL_CELLS)" OLT_REPORTS=$(TOP_ECO_REPORTS) \
+	  OLT_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb OLT_OUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc \
+	  /usr/bin/time -f "top_eco: wall %e s, peak %M kB" \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_eco.tcl \
+	  > $(BUILD)/olt_top/eco.log 2>&1
+
+top-eco-final: $(SRAM_COPIES)
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(call orfs,olt_top) FLOW_VARIANT=eco do-6_report do-gds

@@ -153,11 +153,44 @@ clock gate while reset is asserted (``load | !rst_n`` and the like at the
 three gates) passed every run on patched copies of the RTL, and is the RTL
 change that this failing test calls for.
 
-5 Next steps
+5 Second whole run
+==================
+
+The top's whole sign-off run was made again on this run's GDS, with
+``patience = 4`` in ``signoff/olt_top.toml``, and ran to its end this time
+(``signoff run signoff/olt_top.toml -j 6 --record``). Every check ran.
+DRC took 4,368 s and found no marker in any deck (main, back end, wells and
+the six extra decks; density was not checked). LVS passed with the
+partition's own run passed. Both checks were nonetheless marked FAIL,
+because the pending rows ``olt_top:lvs`` and ``olt_top:drc``, written
+while they had not passed or not finished, had nothing left under them; the
+rows were then removed. The other checks ended as in the first run:
+
+=================================  ========================================
+Checks                             State
+=================================  ========================================
+lock, design, bench, coverage,     pass (mutants 26 of 30, 17 of 20)
+mutants, placement, antenna,
+structure, crossings, equiv, grid,
+parasitics, corners, macros,
+constrained, exceptions, sdc,
+routing, rtl, levels, goals
+drc, lvs                           no marker, compared clean; FAIL only for
+                                   the stale pending rows
+size, slack, electrical, clocks,   open, as listed above
+gatesim, power, ir
+=================================  ========================================
+
+Its verdict was ``SIGNOFF FAIL`` (21 passed; failed: drc, lvs; open:
+gatesim, size, power, ir, slack, clocks, electrical). Its figures were
+written to ``signoff.csv`` and are replaced there by those of run
+olt_top-r2.
+
+6 Next steps
 ============
 
 The global-route congestion along the south margin blocks both the stock
 repair at global route and an ECO with incremental routing. The south pins
 must be placed within the channel's width or moved to the spine's ends, and
 the spine's subtrees balanced again with global-route parasitics before
-repair.
+repair. Run olt_top-r2 does the first.

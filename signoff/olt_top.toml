@@ -9,15 +9,16 @@ design  = "designs/olt_top.json"
 # takes over two hours with the extra rules
 patience = 4
 
-# The top's ORFS work folder; a run of another folder names it with
-# -D top=build/...
+# The top's ORFS work folder and the variant judged: base as routed, or eco
+# after the timing ECO (flow/eco.mk)
 [vars]
-top = "build/flow/olt_top"
+top     = "build/flow/olt_top"
+variant = "base"
 
 [files]
 synth = "$top/results/ihp-sg13g2/olt_top/base/1_2_yosys.v"
-odb   = "$top/results/ihp-sg13g2/olt_top/base/6_final.odb"
-gds   = "$top/results/ihp-sg13g2/olt_top/base/6_final.gds"
+odb   = "$top/results/ihp-sg13g2/olt_top/$variant/6_final.odb"
+gds   = "$top/results/ihp-sg13g2/olt_top/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -22,8 +22,11 @@ set_global_routing_layer_adjustment TopMetal1           0.00
 set_global_routing_layer_adjustment TopMetal2           1.00
 
 # The south part of the central channel has no rows and no Metal1 rails, and
-# carries the register port's pins up on Metal2 and Metal4 (top_pins.tcl):
-# Metal2 there keeps the reserve of an upper layer.
+# carries the register port's pins up on Metal2 and Metal4 (top_pins.tcl).
+# This region adjustment was meant to lower Metal2's reserve there to 15%,
+# but the router adds it to the layer's own: the derated Metal2 total fell
+# by 445 tracks (run olt_top-r2, no overflow either way). It stays as run r2
+# used it and goes at the next top run.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
@@ -35,4 +38,4 @@ set mouth  [list [expr {$centre - $::env(OLT_CHANNEL) / 2.0}] [expr {[$die yMin]
                  [expr {$centre + $::env(OLT_CHANNEL) / 2.0}] \
                  [expr {([$core yMin] + [$master getHeight]) / double($dbu)}]]
 set_global_routing_region_adjustment $mouth -layer Metal2 -adjustment 0.15
-puts "top_fastroute: Metal2 reserve 15% in the channel's south part, [lmap v $mouth {format %.2f $v}]"
+puts "top_fastroute: Metal2 region adjustment 15% in the channel's south part, [lmap v $mouth {format %.2f $v}]"
