@@ -95,7 +95,8 @@ signoff-top:
 	$(FLOW) top-place $(ROUTED_VIEWS)
 	$(FLOW) top-repair $(ROUTED_VIEWS)
 	$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)
-	$(FLOW) top-grt top-route top-final $(ROUTED_VIEWS)
+	$(FLOW) top-grt top-grt-timing top-route top-final $(ROUTED_VIEWS)
+	$(FLOW) top-eco-spef top-eco top-eco-final $(ROUTED_VIEWS)
 
 signoff-runs:
 	$(SIGNOFF) run signoff/olt_corr.toml -j $(NUM_CORES) --record

@@ -56,7 +56,7 @@ corr-eco-final:
 
 # The top's ECO is the variant eco of its ORFS work folder, made the same
 # way from the base variant's 6_final.odb with sign-off's extraction of it.
-# One round: the routed top takes about an hour a round.
+# It runs one round (top_eco.tcl says why), about 16 minutes on 8 threads.
 TOP_ECO_RESULTS := $(BUILD)/olt_top/results/ihp-sg13g2/olt_top/eco
 TOP_ECO_REPORTS := $(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/eco
 TOP_ECO_SO      := $(BUILD)/olt_top/eco_spef

@@ -43,11 +43,24 @@ Metal4 and 3 spacing markers, on nets that the ECO never touched, such as
     Min Area/Metal2: clk at 2079.840 591.780 um
     Min Area/Metal2: clknet_0_htree_tap_centre_net at 2124.960 1030.260 um
 
-The ECO's detailed route wrote every net back, not only the 332 it
-routed: in the variant's DEF the ``clk`` net is one path of vias and wires
-with none of the minimum-area patches (``RECT``, two of them) that the base
-variant's ``clk`` carries on its via stacks. The partition's ECO, made by
-the same commands, passed this check (run olt_corr-e1), and the cause of
-the difference was not found. The variant is therefore not kept: the
-top's whole sign-off run judges the base variant of run olt_top-r2, and
-``make signoff`` does not run the top's ECO.
+The cause was found after the run. In the variant's DEF the ``clk`` net
+has none of the minimum-area patches (``RECT``) that the base variant's
+``clk`` carries on its via stacks: 10 ``RECT`` lines were left of 145,082.
+Trials on run olt_top-r2's routed database, each writing a DEF afterwards,
+isolated the step:
+
+=========================================================  ==============
+Steps on the routed database                               ``RECT`` lines
+=========================================================  ==============
+detailed route again (one iteration), TopMetal1 on top     145,082
+incremental global route, then the same detailed route     145,082
+antenna check and repair with TopMetal2 in the range       145,082
+``extract_parasitics`` with the kit's rules                10
+=========================================================  ==============
+
+The ECO extracts the routed result in the same session to report its
+timing, and wrote its database after that extraction. The partition's ECO
+did the same and kept its patches (55,342 ``RECT`` lines before, 55,377
+after); why the extraction drops them at the top and not in the partition
+was not found. The top's ECO now writes its database before the
+extraction and runs one round only (run olt_top-e2).

@@ -126,3 +126,62 @@ SRAM's ``A_REN`` in slice 0; the recovery misses are on the core reset's
 tree into slice 2; the one hold miss is a scan path from slice 0's segment
 table into the first stage of the core reset synchronizer, whose clock
 branch is late.
+
+6 Whole sign-off run
+====================
+
+The whole run on this run's base variant (``signoff run
+signoff/olt_top.toml -D top=build/flow2/olt_top -D variant=base -j 6
+--record``, from a copy of the repository with the pending list of that
+moment) ran every check, DRC the longest at 4,393 s, and ended in
+``SIGNOFF OPEN``: 24 passed; open: gatesim, size, power, ir, slack,
+electrical; nothing failed.
+
+=====================================  ======================================
+Checks                                 State
+=====================================  ======================================
+lock, design, bench, coverage,         pass (mutants 26 of 30 and 17 of 20;
+mutants, placement, antenna,           DRC: every deck, no marker, density
+structure, crossings, equiv, grid,     not checked; LVS with the
+parasitics, corners, macros,           partition's own run passed)
+exceptions, clocks, constrained, sdc,
+routing, lvs, rtl, drc, levels, goals
+slack                                  open: setup -0.764 ns (145 endpoints),
+                                       recovery -0.262 ns (30), hold
+                                       -0.089 ns (1)
+electrical                             open: 18 pins over slew, 20 over
+                                       capacitance
+size                                   open: 55,320 cells (at most 39,000)
+gatesim                                open: the synthesized netlist fails
+                                       from random starts 2 and 3, the final
+                                       one from starts 1 and 3 (start-up
+                                       hazard of review row S9)
+power, ir                              open, ``tool:`` rows; ORFS's static
+                                       analysis reads 6.2 mV (0.52%) on VDD
+                                       and 5.9 mV (0.49%) on VSS, estimates
+=====================================  ======================================
+
+Flat timing of both levels (``make -f flow/flat.mk flat-timing
+FLAT_TOP_SIGNOFF=build/signoff/olt_top_r2base``) with the extracted
+parasitics of this run and of the partition's run olt_corr-e1:
+
+==========================  ==========  ==========  ==========
+Item                        Slow        Fast        Target
+==========================  ==========  ==========  ==========
+Setup (worst)               -0.764 ns   +5.741 ns   0
+Hold (worst)                -0.089 ns   -0.028 ns   0
+Across partition edges      +0.390 ns   +0.083 ns   0
+                            setup       hold
+Tap spread                  57 ps       38 ps       100 ps
+Insertion, top registers    3.92 ns     1.69 ns     4.6 ns
+Insertion, partition        4.00 ns     1.72 ns     4.6 ns
+Skew, clk domain            0.716 ns    0.362 ns    0.6 ns
+Skew without SRAM pins      0.652 ns    0.273 ns    --
+SRAM lead                   0.36-0.42   0.21-0.25   up to 0.5
+Hold buffers, top           2.36%       2.36%       8%
+Hold buffers, partition     1.65%       1.65%       8%
+==========================  ==========  ==========  ==========
+
+The skew misses by 0.116 ns at the slow corner; it was 1.25 ns in run r1,
+whose spine subtrees ran long detours. The spine's subtrees are still
+balanced on placement estimates.

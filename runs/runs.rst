@@ -18,8 +18,11 @@ and its DRC count is the router's.
 The runs are listed below in the order they were made. RTL r1 is the source
 of 13:26, r2 is commit 74f831e, and r3 is the frozen RTL of commit c04b488
 (r2 with one sign extension written as a cast) synthesized with the four
-broadcast copies kept apart. The figures of runs olt_corr-e1 and olt_top-r1
-are those of their whole sign-off runs, recorded in ``signoff.csv``.
+broadcast copies kept apart. The figures of runs olt_corr-e1, olt_top-r1,
+olt_top-r2 and olt_top-e2 are those of their whole sign-off runs, the top's
+recorded in ``signoff.csv`` in turn, last that of olt_top-e2; those of
+olt_top-e1 come from a sign-off run of its timing, electrical and routing
+checks alone.
 
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 Run          Level     RTL  Stage reached        WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Cell area (um2)
@@ -38,15 +41,26 @@ olt_corr-r2  olt_corr  r2   routed, GDS          -0.13     -0.26      +0.042    
 olt_corr-e1  olt_corr  r2   ECO of r2, GDS       +0.079    0.00       +0.073     --        0    807,638
 olt_top-p5   olt_top   r2   tree, global route   -- (1)    --         --         77        --   1,402,399
 olt_top-r1   olt_top   r3   routed, GDS          -4.66     -354.30    -0.354     140       4    1,404,890
+olt_top-r2   olt_top   r3   routed, GDS          -0.764    -39.27     -0.028     0         0    1,426,700
+olt_top-e1   olt_top   r3   ECO of r2 (2)        -0.161    -0.16      -0.018     --        0    1,429,200
+olt_top-e2   olt_top   r3   ECO of r2, GDS       -0.161    -0.16      -0.018     --        0    1,429,200
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
 global route; the tree's own repair had left +0.09 ns setup and +0.08 ns
 hold with placement parasitics.
 
+(2) Not kept: sign-off's routing check found 19,729 minimum-area markers
+on nets that the ECO had not touched, whose patches an extraction in the
+ECO's session had dropped; run olt_top-e2 writes the database before it.
+The worst hold of runs olt_top-r2 and olt_top-e2 is at the slow corner:
+-0.089 ns on one scan path and -0.037 ns on one SRAM input.
+
 The records are olt_corr-p1.rst to olt_corr-p5.rst, olt_corr-r1.rst,
-olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst and
-olt_top-r1.rst. The pictures olt_corr-place.png and olt_top-place.png show
-runs olt_corr-p5 and olt_top-p4, the top as a heat map of cell density.
-olt_corr-route.png shows the signal routing of run olt_corr-e1 and
-olt_top-route.png that of run olt_top-r1, with the partitions as blocks.
+olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst,
+olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst and olt_top-e2.rst. The
+pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
+olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
+the signal routing of run olt_corr-e1, olt_top-route.png that of run
+olt_top-r2 (before its ECO) and olt_top-r1-route.png that of run
+olt_top-r1, with the partitions as blocks.

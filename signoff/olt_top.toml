@@ -9,11 +9,11 @@ design  = "designs/olt_top.json"
 # takes over two hours with the extra rules
 patience = 4
 
-# The top's ORFS work folder and the variant judged: base as routed, or eco
-# after the timing ECO (flow/eco.mk)
+# The top's ORFS work folder and the variant judged: eco after the timing
+# ECO (flow/eco.mk), or base as routed
 [vars]
 top     = "build/flow/olt_top"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$top/results/ihp-sg13g2/olt_top/base/1_2_yosys.v"

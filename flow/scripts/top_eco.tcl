@@ -242,6 +242,27 @@ proc grt_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
 }
 
+# On the routed top, extract_parasitics rewrites every net's wire and drops
+# the router's minimum-area patches (145,082 RECT patches in run olt_top-r2's
+# DEF, 10 after an extraction; run olt_top-e1 failed sign-off's routing check
+# on them). The round's database is therefore written, with its fill,
+# before the round's extraction, which then serves the report alone.
+proc write_routed {} {
+    remove_fillers
+    filler_placement $::env(OLT_FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $::env(OLT_OUT)
+    set ::routed_written 1
+    puts "top_eco: routed database written before the extraction"
+}
+
+# A second round would start from a database whose extraction has dropped
+# the patches, so the top's ECO runs one round
+if {$::env(OLT_ROUNDS) != 1} {
+    error "top_eco: one round only (OLT_ROUNDS = $::env(OLT_ROUNDS))"
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -273,6 +294,7 @@ for {set round 1} {$round <= $::env(OLT_ROUNDS)} {incr round} {
         elapsed "round $round antennas $attempt"
     }
 
+    write_routed
     extract $round
     set slow_spef $::env(OLT_REPORTS)/eco_${round}_slow.spef
     set fast_spef $::env(OLT_REPORTS)/eco_${round}_fast.spef
@@ -291,12 +313,10 @@ set antennas [check_antennas -report_file $::env(OLT_REPORTS)/eco_antennas.log]
 # Fill and result
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(OLT_FILL_CELLS)
-global_connect
-check_placement
+# The database was written before the extraction (write_routed); a top
+# that met timing before any repair is written as it came
+if {![info exists ::routed_written]} { write_routed }
 report_design_area
-
-write_db $::env(OLT_OUT)
 write_sdc -no_timestamp $::env(OLT_OUT_SDC)
 elapsed "written"
 

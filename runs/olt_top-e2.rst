@@ -1,0 +1,35 @@
+..
+   ==========================================================================
+   olt_top-e2.rst : timing ECO of the routed top
+   ==========================================================================
+
+===========================================
+olt_top-e2: timing ECO of run olt_top-r2
+===========================================
+
+Run olt_top-e1 again, with ``top_eco.tcl`` writing the routed database,
+with its fill, before its own extraction, and running one round only (run
+olt_top-e1 says why). Inputs, settings and threads are those of run e1:
+run olt_top-r2's base variant and sign-off's extraction of it, 8 threads.
+The round took 952 s and made the same repair::
+
+    top_eco: before 1 slow  setup  -0.764  tns  -43.518  hold  -0.089  tns   -0.089
+    top_eco: repair   slow  setup  -0.053  tns   -0.053  hold  +0.083  tns    0.000
+    top_eco: round 1, 160 new or resized cells
+    top_eco: round 1, 332 nets to reroute
+    top_eco: round 1 detailed route     524 s
+    top_eco: routed database written before the extraction
+    top_eco: after 1  slow  setup  -0.161  tns   -0.161  hold  -0.037  tns   -0.037
+    top_eco: after 1  fast  setup  +2.886  tns    0.000  hold  -0.018  tns   -0.018
+    top_eco: after 1 capacitance violations 8, slew violations 9
+
+The variant's DEF keeps 145,033 ``RECT`` patch lines (145,082 before the
+ECO), and ORFS's finishing steps merged the partition's and SRAM's GDS
+into ``eco/6_final.gds`` (147 MB).
+
+The ECO repairs the nets it changes on placement estimates scaled to the
+extraction, so it leaves what the estimate cannot see: a register output
+(``u_record_out/rec_data[20]``, 357 fF) that it keeps at its size so that
+no clock net is rerouted, SRAM inputs whose slew reads 0.60 to 0.75 ns
+against 0.60 ns, and the one setup path from ``u_reg_core/rq_space[1]`` to
+``core_rdata[10]`` (-0.161 ns) whose estimate read -0.053 ns.
