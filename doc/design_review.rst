@@ -196,3 +196,23 @@ checks are those of the sign-off configuration of each level.
      - Open every clock gate while reset is asserted. Not yet made, since it
        is an RTL change after freeze.
      - sign-off ``gatesim`` from random starts (fails, listed as open)
+   * - S10
+     - The 124 south pins on TopMetal1 two tracks apart ask for more
+       tracks than the global router gives TopMetal1 over a partition, so
+       their routes ran along the core's south margin into the channel's
+       mouth and the top's global route stayed congested.
+     - major
+     - The register port's pins sit in the channel's mouth on Metal2 and
+       Metal4, the other south pins on TopMetal1 three tracks apart clear
+       of the grid, and TopMetal1 keeps no routing reserve.
+     - global route of the top with no overflow (run olt_top-r2),
+       floorplan check
+   * - S11
+     - An extraction in the top's ECO session drops the router's
+       minimum-area patches from every net, and the database written after
+       it fails the routing check.
+     - moderate
+     - The ECO writes its database before its own extraction and runs one
+       round.
+     - sign-off ``routing`` on the ECO's result (runs olt_top-e1, failing,
+       and olt_top-e2)

@@ -3,9 +3,9 @@
    olt_top-e1.rst : timing ECO of the routed top (not kept)
    ==========================================================================
 
-==================================================
+===================================================
 olt_top-e1: timing ECO of run olt_top-r2 (not kept)
-==================================================
+===================================================
 
 The top's ECO stage (``top-eco`` in ``flow/eco.mk``, script
 ``flow/scripts/top_eco.tcl``) is the partition's ECO with the top's

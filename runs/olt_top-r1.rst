@@ -3,9 +3,9 @@
    olt_top-r1.rst : top routed to GDS with the balanced H-tree
    ==========================================================================
 
-=============================================
+==============================================
 olt_top-r1: H-tree, routing and GDS of the top
-=============================================
+==============================================
 
 The top was synthesized again with the four broadcast copies kept apart
 (six cells in the merged run olt_top-p5 became 72 flip-flops), placed on
@@ -166,20 +166,20 @@ because the pending rows ``olt_top:lvs`` and ``olt_top:drc``, written
 while they had not passed or not finished, had nothing left under them; the
 rows were then removed. The other checks ended as in the first run:
 
-=================================  ========================================
-Checks                             State
-=================================  ========================================
-lock, design, bench, coverage,     pass (mutants 26 of 30, 17 of 20)
+=====================================  ====================================
+Checks                                 State
+=====================================  ====================================
+lock, design, bench, coverage,         pass (mutants 26 of 30, 17 of 20)
 mutants, placement, antenna,
 structure, crossings, equiv, grid,
 parasitics, corners, macros,
 constrained, exceptions, sdc,
 routing, rtl, levels, goals
-drc, lvs                           no marker, compared clean; FAIL only for
-                                   the stale pending rows
-size, slack, electrical, clocks,   open, as listed above
+drc, lvs                               no marker, compared clean; FAIL only
+                                       for the stale pending rows
+size, slack, electrical, clocks,       open, as listed above
 gatesim, power, ir
-=================================  ========================================
+=====================================  ====================================
 
 Its verdict was ``SIGNOFF FAIL`` (21 passed; failed: drc, lvs; open:
 gatesim, size, power, ir, slack, clocks, electrical). Its figures were

@@ -3,9 +3,9 @@
    olt_top-r2.rst : top routed with the south pins regrouped
    ==========================================================================
 
-======================================================
+========================================================
 olt_top-r2: south pins regrouped, repair at global route
-======================================================
+========================================================
 
 Run olt_top-r1 left 140 gcell edges over after global routing, which kept
 ORFS's incremental route, and with it every repair after global routing,

@@ -17,46 +17,47 @@ output.
 
 The partition `olt_corr` is signed off: its whole sign-off run ends in
 SIGNOFF PASS (run olt_corr-e1). The top `olt_top` is not. It is routed to
-GDS with the four partitions and eight SRAMs, and its first whole sign-off
-run has judged every check but DRC, whose decks on the 395 MB flattened GDS
-had not all finished (those that had found no marker). Its misses stand in
-`signoff/pending`: setup and hold of a
-top that had no repair after global routing, slew and capacitance, four
-router markers on one net, the clock tree's skew, its own cell count, and
-bench runs that fail from random starts, because a channel's gated bank is
-not reset in simulation when the reset has no edge (an RTL fix is named in
-the pending list). The RTL is frozen (see below).
+GDS with the four partitions and eight SRAMs, repaired at global route and
+by a timing ECO on the routed database (runs olt_top-r2 and olt_top-e2),
+and its whole sign-off run has judged every check, DRC and LVS included,
+and ends in SIGNOFF OPEN: every miss stands in `signoff/pending`. They are
+setup of one path (-0.161 ns) and hold of one path (-0.037 ns), 9 pins over
+slew and 8 over capacitance, the clock tree's skew at the slow corner
+(0.713 ns against 0.6 ns), the top's own cell count, and bench runs that
+fail from random starts because a channel's gated bank is not reset in
+simulation when the reset has no edge (an RTL fix is named in the pending
+list and review row S9). The power and drop checks stand as `tool:` rows
+(see Tools). The RTL is frozen (see below).
 
-Work on the first full pass is closed for the partition and open for the
-top. The figures below come from commit 61e438f and its successors up to
-the commit that adds this text, on the frozen RTL of c04b488; the runs are
-recorded in `runs/`, and the partition's whole sign-off run in
-`runs/signoff.csv`. Figures from the H-tree script
-rest on placement estimates, so they are estimates.
+The first full pass through both levels is complete. The figures below
+come from the frozen RTL of c04b488, the partition's runs up to commit
+61e438f and the top's flow of commit b7eda8e, whose runs are recorded in
+`runs/` with their whole sign-off runs in `runs/signoff.csv`. Figures from
+the H-tree script rest on placement estimates, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Records per millisecond | 32 | 32 | bench `workload` |
 | Samples lost | 0 | 0 | bench `workload` |
 | Sample latency, west port register to last accumulator | at most 8 cycles, equal in all partitions | 8 in all four | assertions in `olt_sample_broadcast` and `olt_corr`, every bench run |
-| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.079 ns; top -4.66 ns (406 endpoints, open) | sign-off of olt_corr-e1 and olt_top-r1 |
-| Hold, 50 ps | slack of 0 or more | partition +0.073 ns; top -0.354 ns fast (open) | sign-off of olt_corr-e1 and olt_top-r1 |
-| Flat setup and hold across both levels | slack of 0 or more | setup -4.66 ns slow, hold -0.354 ns fast; across partition edges setup -2.45 ns slow (partition scan outputs to the top's `scan_out` pins in functional mode) and hold -0.155 ns fast (open) | `make -f flow/flat.mk flat-timing` on olt_corr-e1 and olt_top-r1 |
+| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.079 ns; top -0.161 ns on one endpoint (open; -0.764 ns on 145 before the ECO) | sign-off of olt_corr-e1 and olt_top-e2 |
+| Hold, 50 ps | slack of 0 or more | partition +0.073 ns; top -0.037 ns slow and -0.018 ns fast on one endpoint (open) | sign-off of olt_corr-e1 and olt_top-e2 |
+| Flat setup and hold across both levels | slack of 0 or more | setup -0.161 ns slow and hold -0.037 ns slow (open, the top's own paths above); across partition edges setup +0.390 ns slow and hold +0.083 ns fast | `make -f flow/flat.mk flat-timing` on olt_corr-e1 and olt_top-e2 |
 | Partition utilization | 58% | 57.7% placed | run olt_corr-p5 |
 | Outline aspect | 2:1 | 4,140.48 x 2,070.24 um (2.000) | floorplan check |
 | Channel between partitions | at most 50 um | 40.32 um | floorplan check |
-| Routing, antennas, DRC, LVS | clean | partition clean; top: antenna and LVS pass, 4 router markers on `reg_wdata[22]`, DRC not finished (open) | olt_corr-e1, olt_top-r1 |
-| Tap spread | at most 100 ps | 59 ps slow, 41 ps fast | flat timing of olt_top-r1 |
-| Insertion delay | at most 4.6 ns | slow 4.62 ns (top registers, open) and 4.08 ns (partition registers); fast 2.19 and 1.76 ns | flat timing of olt_top-r1 |
-| Skew over the `clk` domain, both levels | at most 0.6 ns | 1.25 ns slow and 0.79 ns fast, 1.13 and 0.66 ns without the SRAM pins (open) | flat timing of olt_top-r1 |
-| SRAM lead | up to 0.5 ns early | 0.41 to 0.49 ns slow, 0.25 to 0.29 ns fast | flat timing of olt_top-r1 |
-| Hold buffers | under 8% of cell area | top 0.92%, partition 1.65% | flat timing of olt_top-r1 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.053% (VSS) and 0.044% (VDD); top estimated at 1.31% (VSS) and 0.65% (VDD) by the flow's own analysis, because sign-off's activity run fails (open, see below) | olt_corr-e1, olt_top-r1 |
+| Routing, antennas, DRC, LVS | clean | clean at both levels (DRC without density) | sign-off of olt_corr-e1 and olt_top-r2 (olt_top-e2 running when written) |
+| Tap spread | at most 100 ps | 58 ps slow, 38 ps fast | flat timing of olt_top-e2 |
+| Insertion delay | at most 4.6 ns | slow 3.92 ns (top registers) and 4.00 ns (partition registers); fast 1.69 and 1.72 ns | flat timing of olt_top-e2 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.713 ns slow (open) and 0.362 ns fast, 0.652 and 0.273 ns without the SRAM pins | flat timing of olt_top-e2 |
+| SRAM lead | up to 0.5 ns early | 0.36 to 0.42 ns slow, 0.21 to 0.25 ns fast | flat timing of olt_top-r2 |
+| Hold buffers | under 8% of cell area | top 2.43%, partition 1.65% | flat timing of olt_top-e2 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.053% (VSS) and 0.044% (VDD); top estimated at 0.52% (VDD) and 0.49% (VSS) by the flow's own analysis, because sign-off's activity run fails (open, see below) | olt_corr-e1, olt_top-r2 |
 | Partition size | about 16,000 cells | 24,815 cells (`LAGS` = 3) | sign-off `size` of olt_corr-e1 |
-| Top's own logic | about 13,000, at most 39,000 cells | 55,320 cells (open) | sign-off `size` of olt_top-r1 |
-| Scan chains | 4 per partition, 4 at the top | all 20 shift their length on the routed layouts | `make scan-shift` on olt_corr-e1 and olt_top-r1 |
+| Top's own logic | about 13,000, at most 39,000 cells | 55,320 cells (open) | sign-off `size` of olt_top-r2 |
+| Scan chains | 4 per partition, 4 at the top | all 20 shift their length on the routed layouts | `make scan-shift` on olt_corr-e1 and olt_top-e2 |
 | Line and branch coverage | 90% | top 99.2% and 97.9%, partition 99.3% and 99.2% | `make coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 17 of 20 | sign-off `mutants` of olt_top-r1 and olt_corr-e1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 17 of 20 | sign-off `mutants` of olt_top-r2 and olt_corr-e1 |
 
 ## RTL freeze
 
@@ -93,9 +94,11 @@ load that the pins' delay tables cover.
 Where the sign-off command cannot serve the top, the pending row's reason
 starts with `tool:` and the project's smallest own check stands in. Its
 power check builds an instrumented copy of the final netlist whose workload
-run stops at cycle 192, while the gate-level build of the same netlist
-passes that run from every start, so the top's static drop is taken from
-the flow's own analysis and marked as an estimate.
+run stops at cycle 192 from every start tried (all zeros, all ones and
+three random starts, tried again on run olt_top-r2), while the gate-level
+build of the same netlist without the instrumentation runs past it, so the
+top's static drop is taken from the flow's own analysis and marked as an
+estimate.
 
 The project's own checks stand beside it: the floorplan check
 (`scripts/check_floorplan.py`), the scan shift through every chain
@@ -117,6 +120,7 @@ floorplan and scan checks (each also shown failing on a bad input), and runs
 `signoff run --early` at both levels. It takes about 20 minutes on 8 cores.
 
 `make` places both levels. `make signoff` rebuilds both levels from the RTL
-to GDS, with the partition's ECO and hand-off views, runs the whole sign-off
-of each level with `--record`, the floorplan check, flat timing and the own
-checks. It takes several hours.
+to GDS, with the partition's ECO and hand-off views and the top's ECO, runs
+the whole sign-off of each level with `--record`, the floorplan check, flat
+timing and the own checks. It takes several hours, and has not yet been run
+end to end in one piece: each of its stages has been run on its own.
