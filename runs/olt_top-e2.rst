@@ -33,3 +33,32 @@ extraction, so it leaves what the estimate cannot see: a register output
 no clock net is rerouted, SRAM inputs whose slew reads 0.60 to 0.75 ns
 against 0.60 ns, and the one setup path from ``u_reg_core/rq_space[1]`` to
 ``core_rdata[10]`` (-0.161 ns) whose estimate read -0.053 ns.
+
+Flat timing of both levels (``make -f flow/flat.mk flat-timing
+FLAT_TOP_SIGNOFF=build/signoff/olt_top_r2eco``) with the extracted
+parasitics of this run's whole sign-off run and of the partition's run
+olt_corr-e1:
+
+==========================  ==========  ==========  ==========
+Item                        Slow        Fast        Target
+==========================  ==========  ==========  ==========
+Setup (worst)               -0.161 ns   +5.741 ns   0
+Hold (worst)                -0.037 ns   -0.018 ns   0
+Across partition edges      +0.390 ns   +0.084 ns   0
+                            setup       hold
+Tap spread                  58 ps       38 ps       100 ps
+Insertion, top registers    3.92 ns     1.69 ns     4.6 ns
+Insertion, partition        4.00 ns     1.72 ns     4.6 ns
+Skew, clk domain            0.713 ns    0.361 ns    0.6 ns
+Skew without SRAM pins      0.652 ns    0.273 ns    --
+SRAM lead                   0.36-0.41   0.21-0.25   up to 0.5
+Hold buffers, top           2.43%       2.43%       8%
+Hold buffers, partition     1.65%       1.65%       8%
+==========================  ==========  ==========  ==========
+
+The scan shift simulation (``make scan-shift-top`` with
+``CHECKS_TOP_ODB`` and ``CHECKS_CORR_ODB`` naming this run's routed
+database and that of the partition's run olt_corr-e1) shifted all 20
+chains, 41,773 scan flops, their full length::
+
+    SCAN SHIFT PASS

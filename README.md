@@ -42,15 +42,15 @@ the H-tree script rest on placement estimates, so they are estimates.
 | Sample latency, west port register to last accumulator | at most 8 cycles, equal in all partitions | 8 in all four | assertions in `olt_sample_broadcast` and `olt_corr`, every bench run |
 | Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.079 ns; top -0.161 ns on one endpoint (open; -0.764 ns on 145 before the ECO) | sign-off of olt_corr-e1 and olt_top-e2 |
 | Hold, 50 ps | slack of 0 or more | partition +0.073 ns; top -0.037 ns slow and -0.018 ns fast on one endpoint (open) | sign-off of olt_corr-e1 and olt_top-e2 |
-| Flat setup and hold across both levels | slack of 0 or more | setup -0.161 ns slow and hold -0.037 ns slow (open, the top's own paths above); across partition edges setup +0.390 ns slow and hold +0.083 ns fast | `make -f flow/flat.mk flat-timing` on olt_corr-e1 and olt_top-e2 |
+| Flat setup and hold across both levels | slack of 0 or more | setup -0.161 ns slow and hold -0.037 ns slow (open, the top's own paths above); across partition edges setup +0.390 ns slow and hold +0.084 ns fast | `make -f flow/flat.mk flat-timing` on olt_corr-e1 and olt_top-e2 |
 | Partition utilization | 58% | 57.7% placed | run olt_corr-p5 |
 | Outline aspect | 2:1 | 4,140.48 x 2,070.24 um (2.000) | floorplan check |
 | Channel between partitions | at most 50 um | 40.32 um | floorplan check |
 | Routing, antennas, DRC, LVS | clean | clean at both levels (DRC without density) | sign-off of olt_corr-e1 and olt_top-r2 (olt_top-e2 running when written) |
 | Tap spread | at most 100 ps | 58 ps slow, 38 ps fast | flat timing of olt_top-e2 |
 | Insertion delay | at most 4.6 ns | slow 3.92 ns (top registers) and 4.00 ns (partition registers); fast 1.69 and 1.72 ns | flat timing of olt_top-e2 |
-| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.713 ns slow (open) and 0.362 ns fast, 0.652 and 0.273 ns without the SRAM pins | flat timing of olt_top-e2 |
-| SRAM lead | up to 0.5 ns early | 0.36 to 0.42 ns slow, 0.21 to 0.25 ns fast | flat timing of olt_top-r2 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.713 ns slow (open) and 0.361 ns fast, 0.652 and 0.273 ns without the SRAM pins | flat timing of olt_top-e2 |
+| SRAM lead | up to 0.5 ns early | 0.36 to 0.41 ns slow, 0.21 to 0.25 ns fast | flat timing of olt_top-e2 |
 | Hold buffers | under 8% of cell area | top 2.43%, partition 1.65% | flat timing of olt_top-e2 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.053% (VSS) and 0.044% (VDD); top estimated at 0.52% (VDD) and 0.49% (VSS) by the flow's own analysis, because sign-off's activity run fails (open, see below) | olt_corr-e1, olt_top-r2 |
 | Partition size | about 16,000 cells | 24,815 cells (`LAGS` = 3) | sign-off `size` of olt_corr-e1 |
