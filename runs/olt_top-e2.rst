@@ -62,3 +62,33 @@ database and that of the partition's run olt_corr-e1) shifted all 20
 chains, 41,773 scan flops, their full length::
 
     SCAN SHIFT PASS
+
+Whole sign-off run
+==================
+
+The whole run on the variant (``signoff run signoff/olt_top.toml
+-D top=build/flow2/olt_top -D variant=eco -j 6 --record``, from a copy of
+the repository with this record's pending list) ran every check, DRC the
+longest at 4,611 s, and ended in ``SIGNOFF OPEN``: 24 passed; open:
+gatesim, size, power, ir, slack, electrical; nothing failed. Its figures
+are those in ``signoff.csv``.
+
+=====================================  ======================================
+Checks                                 State
+=====================================  ======================================
+lock, design, bench, coverage,         pass (mutants 26 of 30 and 17 of 20;
+mutants, placement, antenna,           DRC: every deck, no marker, density
+structure, crossings, equiv, grid,     not checked; routing with every
+parasitics, corners, macros,           patch; LVS with the partition's own
+exceptions, clocks, constrained, sdc,  run passed)
+routing, lvs, rtl, drc, levels, goals
+slack                                  open: setup -0.161 ns (1 endpoint),
+                                       hold -0.037 ns slow and -0.018 ns
+                                       fast (1), no recovery miss
+electrical                             open: 9 pins over slew, 8 over
+                                       capacitance
+size                                   open: 55,320 cells (at most 39,000)
+gatesim                                open: start-up hazard of review row
+                                       S9 from random starts
+power, ir                              open, ``tool:`` rows
+=====================================  ======================================

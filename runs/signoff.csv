@@ -17,15 +17,15 @@ olt_corr,wire_length_um,2.02946e+06
 olt_top,bench_cycles,321468
 olt_top,bench_records_per_ms,32
 olt_top,bench_samples_lost,0
-olt_top,cell_area_um2,1.42672e+06
+olt_top,cell_area_um2,1.42922e+06
 olt_top,core_area_um2,8.42597e+06
 olt_top,die_area_um2,8.57179e+06
 olt_top,excepted_endpoints,332
 olt_top,exceptions,16
-olt_top,hold_slack_ns,-0.089112
+olt_top,hold_slack_ns,-0.036672
 olt_top,max_delays_ns,7.5
 olt_top,period_ns,7.518
-olt_top,setup_slack_ns,-0.764426
+olt_top,setup_slack_ns,-0.161311
 olt_top,synth_cells,60124
 olt_top,timed_endpoints,60048
-olt_top,wire_length_um,6.44537e+06
+olt_top,wire_length_um,6.45568e+06

@@ -18,11 +18,12 @@ output.
 The partition `olt_corr` is signed off: its whole sign-off run ends in
 SIGNOFF PASS (run olt_corr-e1). The top `olt_top` is not. It is routed to
 GDS with the four partitions and eight SRAMs, repaired at global route and
-by a timing ECO on the routed database (runs olt_top-r2 and olt_top-e2),
-and its whole sign-off run has judged every check, DRC and LVS included,
-and ends in SIGNOFF OPEN: every miss stands in `signoff/pending`. They are
-setup of one path (-0.161 ns) and hold of one path (-0.037 ns), 9 pins over
-slew and 8 over capacitance, the clock tree's skew at the slow corner
+by a timing ECO on the routed database (runs olt_top-r2 and olt_top-e2).
+Its whole sign-off run has judged every check, DRC and LVS included, and
+ends in SIGNOFF OPEN with nothing failed (run olt_top-e2; run olt_top-r2
+before the ECO ended the same way): every miss stands in
+`signoff/pending`. They are setup of one path (-0.161 ns) and hold of one
+path (-0.037 ns), 9 pins over slew and 8 over capacitance, the clock tree's skew at the slow corner
 (0.713 ns against 0.6 ns), the top's own cell count, and bench runs that
 fail from random starts because a channel's gated bank is not reset in
 simulation when the reset has no edge (an RTL fix is named in the pending
@@ -46,18 +47,18 @@ the H-tree script rest on placement estimates, so they are estimates.
 | Partition utilization | 58% | 57.7% placed | run olt_corr-p5 |
 | Outline aspect | 2:1 | 4,140.48 x 2,070.24 um (2.000) | floorplan check |
 | Channel between partitions | at most 50 um | 40.32 um | floorplan check |
-| Routing, antennas, DRC, LVS | clean | clean at both levels (DRC without density) | sign-off of olt_corr-e1 and olt_top-r2 (olt_top-e2 running when written) |
+| Routing, antennas, DRC, LVS | clean | clean at both levels (DRC without density) | sign-off of olt_corr-e1 and olt_top-e2 |
 | Tap spread | at most 100 ps | 58 ps slow, 38 ps fast | flat timing of olt_top-e2 |
 | Insertion delay | at most 4.6 ns | slow 3.92 ns (top registers) and 4.00 ns (partition registers); fast 1.69 and 1.72 ns | flat timing of olt_top-e2 |
 | Skew over the `clk` domain, both levels | at most 0.6 ns | 0.713 ns slow (open) and 0.361 ns fast, 0.652 and 0.273 ns without the SRAM pins | flat timing of olt_top-e2 |
 | SRAM lead | up to 0.5 ns early | 0.36 to 0.41 ns slow, 0.21 to 0.25 ns fast | flat timing of olt_top-e2 |
 | Hold buffers | under 8% of cell area | top 2.43%, partition 1.65% | flat timing of olt_top-e2 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.053% (VSS) and 0.044% (VDD); top estimated at 0.52% (VDD) and 0.49% (VSS) by the flow's own analysis, because sign-off's activity run fails (open, see below) | olt_corr-e1, olt_top-r2 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.053% (VSS) and 0.044% (VDD); top estimated at 0.52% (VDD) and 0.49% (VSS) by the flow's own analysis, because sign-off's activity run fails (open, see below) | olt_corr-e1, olt_top-e2 |
 | Partition size | about 16,000 cells | 24,815 cells (`LAGS` = 3) | sign-off `size` of olt_corr-e1 |
-| Top's own logic | about 13,000, at most 39,000 cells | 55,320 cells (open) | sign-off `size` of olt_top-r2 |
+| Top's own logic | about 13,000, at most 39,000 cells | 55,320 cells (open) | sign-off `size` of olt_top-e2 |
 | Scan chains | 4 per partition, 4 at the top | all 20 shift their length on the routed layouts | `make scan-shift` on olt_corr-e1 and olt_top-e2 |
 | Line and branch coverage | 90% | top 99.2% and 97.9%, partition 99.3% and 99.2% | `make coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 17 of 20 | sign-off `mutants` of olt_top-r2 and olt_corr-e1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 26 of 30 and 17 of 20 | sign-off `mutants` of olt_top-e2 and olt_corr-e1 |
 
 ## RTL freeze
 
