@@ -114,7 +114,15 @@ export CTS_BUF_DISTANCE = 100
 # The H-tree script builds the tree and top_tree_repair.tcl repairs on it,
 # so routing starts from their 4_cts.odb
 export HOLD_SLACK_MARGIN  = 0.08
-export SETUP_SLACK_MARGIN = 0.05
+
+# Repair at global route reaches for margin. In run olt_top-c1 the routed and
+# extracted top read setup 0.48 ns below its global-route figure on one path
+# class (slice 2's sequencer into its multiplier), and SRAM inputs and the
+# register core's request data, clean at global route, came out over the
+# macro's slew limit and at 376 fF against 300.
+export SETUP_SLACK_MARGIN = 0.20
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 export PRE_DETAIL_ROUTE_TCL = $(OLT_SCRIPTS)/top_route_layers.tcl
 export SKIP_REPORT_METRICS = 1

@@ -327,40 +327,39 @@ proc stages {difference} {
     return [expr {int(round($difference / $::stage_delay))}]
 }
 
+# A stage in front of a root's node buffer, so that the node itself, a
+# sg13g2_buf_16, always drives the root's sinks. With the stages behind the
+# node, a sg13g2_buf_4 drove the four SRAM clock pins of a side along the
+# spine, 0.687 ns of slew against the macro's 0.595 ns (run olt_top-c1).
 proc add_stage {root name} {
     set block [ord::get_db_block]
-    foreach iterm [$root getITerms] { if {[$iterm isOutputSignal]} { set node $iterm } }
-    set box   [[$node getInst] getBBox]
+    set node  [[$root getFirstOutput] getInst]
+    set input [$node findITerm A]
+    set net   [$input getNet]
+    set box   [$node getBBox]
     set inst  [odb::dbInst_create $block $::chain_master $name]
     $inst setLocation [$box xMin] [expr {[$box yMin] - 3780}]
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$inst findITerm A] connect $root
+    $input disconnect
+    [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output
+    $input connect $output
 }
 
 proc drop_stage {root} {
-    set stage ""
-    foreach iterm [$root getITerms] {
-        if {![$iterm isOutputSignal] && [string match htree_chain_* [[$iterm getInst] getName]]} {
-            set stage [$iterm getInst]
-        }
-    }
-    if {$stage eq ""} { return 0 }
-    set output [[$stage findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $stage} continue
-        $iterm disconnect
-        $iterm connect $root
-    }
+    set node   [[$root getFirstOutput] getInst]
+    set input  [$node findITerm A]
+    set output [$input getNet]
+    set driver [$output getFirstOutput]
+    if {$driver eq "NULL" || ![string match htree_chain_* [[$driver getInst] getName]]} { return 0 }
+    set stage [$driver getInst]
+    set net   [[$stage findITerm A] getNet]
+    $input disconnect
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $output
+    $input connect $net
     return 1
 }
 
