@@ -31,11 +31,11 @@ estimate_parasitics -placement
 # Sign-off holds every clock pin to 150 ps at the typical corner, which the
 # flow, timing slow and fast only, never reads: in run olt_top-c1 eight of a
 # ring group's gated registers in slice 3 read 160 ps. The tree is held to
-# OLT_CLOCK_SLEW at the slow corner on the placement estimate (0.20 ns, about
-# 120 ps typical). A weak driver is sized up, and a clock gate or a full-size
+# OLT_CLOCK_SLEW at the slow corner on the placement estimate (0.15 ns; the
+# partition's tree, which passes, reads at most 0.096 ns there). A weak driver is sized up, and a clock gate or a full-size
 # buffer that still drives too slow an edge gets a buffer of its own in front
 # of its loads.
-set clock_slew [expr {[info exists ::env(OLT_CLOCK_SLEW)] ? $::env(OLT_CLOCK_SLEW) : 0.20}]
+set clock_slew [expr {[info exists ::env(OLT_CLOCK_SLEW)] ? $::env(OLT_CLOCK_SLEW) : 0.15}]
 proc clock_slew_round {limit} {
     set upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     set drivers [dict create]
