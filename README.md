@@ -64,14 +64,11 @@ of the SRAM's Liberty files with the output pins' maximum capacitance
 written as 0.064 pF, because the kit's files give 6.4e-14 pF, below any
 load that the pins' delay tables cover.
 
-Where the sign-off command cannot serve the top, the pending row's reason
-starts with `tool:` and the project's smallest own check stands in. Its
-power check builds an instrumented copy of the final netlist whose workload
-run stops at cycle 192 from every start tried (all zeros, all ones and
-three random starts, tried again on run olt_top-r2), while the gate-level
-build of the same netlist without the instrumentation runs past it, so the
-top's static drop is taken from the flow's own analysis and marked as an
-estimate.
+Where the sign-off command cannot serve a level, the pending row's reason
+starts with `tool:` and the project's smallest own check stands in. No such
+row stands now: the power and drop checks of the top, which once stopped in
+the bench's race at the register port, pass since the bench drives and
+samples away from the active edges.
 
 The project's own checks stand beside it: the floorplan check
 (`scripts/check_floorplan.py`), the scan shift through every chain
