@@ -239,14 +239,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Clock slew at the register pins before any balance, so that the buffers it
-# adds are in the subtrees' latency (run olt_top-c2 added them after the
-# balance, and skew on global route rose from 0.530 to 0.661 ns)
-source [file join [file dirname [info script]] clock_slew.tcl]
-clock_slew_repair [expr {[info exists ::env(OLT_CLOCK_SLEW)] ? $::env(OLT_CLOCK_SLEW) : 0.15}]
-detailed_placement
-estimate_parasitics -placement
-
 proc arrival {pin} {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} { return "" }

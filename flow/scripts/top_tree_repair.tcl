@@ -27,9 +27,7 @@ read_sdc $::env(OLT_SDC_SOURCE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock slew at the register pins, again after the tree (clock_slew.tcl):
-# the H-tree script holds it before it balances the subtrees, so this round
-# should find nothing left.
+# Clock slew at the register pins (clock_slew.tcl)
 source [file join [file dirname [info script]] clock_slew.tcl]
 set clock_slew [expr {[info exists ::env(OLT_CLOCK_SLEW)] ? $::env(OLT_CLOCK_SLEW) : 0.15}]
 clock_slew_repair $clock_slew
