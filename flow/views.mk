@@ -22,7 +22,9 @@ VIEWS_TOP_RUN   ?=
 VIEWS_FLAT ?= build/flat
 
 VIEWS_CORR_FINAL  := $(VIEWS_CORR_WORK)/results/ihp-sg13g2/olt_corr/eco
-VIEWS_TOP_FINAL   := $(VIEWS_TOP_WORK)/results/ihp-sg13g2/olt_top/eco
+# The top's variant is the one that its sign-off judges
+VIEWS_TOP_VARIANT := $(shell sed -n 's/^variant *= *"\(.*\)"/\1/p' signoff/olt_top.toml)
+VIEWS_TOP_FINAL   := $(VIEWS_TOP_WORK)/results/ihp-sg13g2/olt_top/$(VIEWS_TOP_VARIANT)
 VIEWS_CORR_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 VIEWS_TOP_LAYERS  := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 

@@ -9,7 +9,7 @@ foreach library $::env(OLT_SLOW_LIBS) { read_liberty -corner slow $library }
 foreach library $::env(OLT_FAST_LIBS) { read_liberty -corner fast $library }
 read_db $::env(OLT_IN)
 read_sdc $::env(OLT_SDC)
-source $kit/setRC.tcl
+source [file join [file dirname [info script]] top_rc.tcl]
 set_dont_use $::env(OLT_DONT_USE)
 
 # Test pins
@@ -25,7 +25,16 @@ repair_design -verbose
 set ::clock_tree_built 1
 read_sdc $::env(OLT_SDC_SOURCE)
 set_propagated_clock [all_clocks]
+
+# Slew target of the flow
+# In run olt_top-c2 minimum-size cells drove up to 209 fF at slews of 1.2 to
+# 1.8 ns, inside the kit's limits, and such a path lost 2 ns between its
+# estimate and sign-off's extraction. The flow repairs to 0.75 ns (a tenth
+# of the period), and the SDC written below carries the target on to the
+# repair at global route. Sign-off keeps the SDC's own limits.
+set_max_transition 0.75 [current_design]
 estimate_parasitics -placement
+repair_design -verbose
 
 # Clock slew at the register pins (clock_slew.tcl)
 source [file join [file dirname [info script]] clock_slew.tcl]
