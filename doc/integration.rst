@@ -23,15 +23,19 @@ The outline is a rectangle of 4,140.48 by 2,070.24 um with its origin at
 the lower left corner. The core starts 10.08 um inside the west and east
 edges, 11.34 um inside the south edge and 13.92 um inside the north edge.
 The block is not signed off (section 11), and every figure below names the
-run that it comes from. Figures of run olt_top-e2 rest on run olt_corr-e1
-for the partitions.
+run that it comes from. The top's figures are those of run olt_top-c2, its
+routed database before the ECO, which rests on the partitions of run
+olt_corr-c3 (signed off).
 
 1.1 Views
 ---------
 
 ``make views`` writes the hand-off views of both levels into
-``build/views/olt_top`` and ``build/views/olt_corr`` from the final (ECO)
-databases, and ``make views-check`` reads each of them back (section 5.3).
+``build/views/olt_top`` and ``build/views/olt_corr`` from the databases that
+sign-off judges, and ``make views-check`` reads each of them back (section
+5.3). The partition's views of run olt_corr-c3 come from its ECO database,
+and the top's views of run olt_top-c2 from its routed database before the
+ECO.
 The files of each level are listed below.
 
 ==============================  ===============================================================
@@ -122,16 +126,15 @@ receiver may still spend on the block's supply is the 3% less what the
 block drops itself, as listed below.
 
 =====  ===========  ====================  ========================  ==========  ==============
-Rail   Limit        Partition             Top (estimate)            Block       Receiver share
+Rail   Limit        Partition             Top                       Block       Receiver share
 =====  ===========  ====================  ========================  ==========  ==============
-VDD    3% (36 mV)   0.044% (olt_corr-e1)  0.52% (olt_top-e2)        0.56%       2.44%
-VSS    3% (36 mV)   0.053% (olt_corr-e1)  0.49% (olt_top-e2)        0.54%       2.46%
+VDD    3% (36 mV)   0.05% (olt_corr-c3)   0.18% (olt_top-c2)        0.23%       2.77%
+VSS    3% (36 mV)   0.05% (olt_corr-c3)   0.21% (olt_top-c2)        0.26%       2.74%
 =====  ===========  ====================  ========================  ==========  ==============
 
-The partition's figures are sign-off's, from the workload's activity. The
-top's are ORFS's own static analysis with its default activity, because
-sign-off's activity run of the top fails (section 11), so they are
-estimates.
+Both levels are measured by sign-off's static analysis, with the activity of
+the workload bench and ideal supplies at the level's own supply pins. The
+ir and power checks of run olt_top-c2 pass.
 
 5 Timing at the pins
 ====================
@@ -163,26 +166,49 @@ Pins                                  Clock     ``func`` max, min  ``shift`` max
 5.2 Slack
 ---------
 
-The worst slack at each group of pins in mode ``func`` is listed below,
-with the budgets above, from the views of run olt_top-e2. Setup and hold
-are given at every corner.
+The worst slack in ns at each group of pins in mode ``func`` is listed
+below, with the budgets above, from the views of run olt_top-c2 (the
+``olt_top_CORNER_ports.txt`` files). Setup and hold are given at every
+corner.
 
 ======================  ==========  =========  ==========  =========  ==========  =========
 Pins                    Setup slow  Hold slow  Setup typ   Hold typ   Setup fast  Hold fast
 ======================  ==========  =========  ==========  =========  ==========  =========
-``smp_*``               +1.268      +0.593     +2.535      +0.341     +3.233      +0.191
-``rec_*``               +0.877      +0.996     +2.182      +0.530     +2.889      +0.301
-register port inputs    +6.228      +0.530     +7.667      +0.303     +8.468      +0.172
-register port outputs   +8.283      +0.672     +8.892      +0.379     +9.242      +0.221
-scan chains 0 to 2      +2.222      +0.289     +3.537      +0.155     +4.262      +0.068
-scan chain 3            +13.488     +0.438     +14.020     +0.240     +14.319     +0.128
-partition chains        +2.146      +0.671     +3.490      +0.414     +4.271      +0.264
+``smp_*``               +2.446      +0.310     +3.540      -0.191     +3.833      -0.188
+``rec_*``               +2.941      +0.227     +2.892      +0.492     +3.183      +0.350
+register port inputs    +6.234      +0.581     +7.666      +0.333     +8.461      +0.191
+register port outputs   +8.012      +0.798     +8.736      +0.448     +9.150      +0.263
+scan chains 0 to 2      +3.160      +0.684     +3.916      -0.007     +4.400      -0.090
+scan chain 3            +13.655     +0.579     +14.114     +0.308     +14.371     +0.163
+partition chains        +2.807      +0.932     +3.438      +0.199     +4.153      +0.066
 ======================  ==========  =========  ==========  =========  ==========  =========
 
+The hold misses at the typical and fast corners fall on ``smp_data[15:10]``,
+``smp_data[8:7]``, ``smp_epoch``, ``smp_valid``, ``scan_in[1]`` and
+``scan_in[2]``. They are
+not confirmed by the other timing of the same run. Sign-off's own timing
+of the top gives ``smp_data[8]`` +0.030 ns of hold at the fast corner, and
+flat timing gives it -0.002 ns. The views of these two corners have not been
+read back (section 5.3), so their figures must be treated with care.
+
+Flat timing joins both levels with sign-off's netlists and extractions of
+runs olt_top-c2 and olt_corr-c3. Its worst slack in ns is listed below.
+Setup is judged at the slow corner only.
+
+==================================  ==========  ==========  ==========  ==========
+Check                               Slow func   Slow shift  Fast func   Fast shift
+==================================  ==========  ==========  ==========  ==========
+setup                               -1.075      +5.917      +3.383      +6.925
+hold                                +0.097      +0.097      -0.028      -0.028
+setup across the partition edges    +1.084      +26.787     +4.247      +28.609
+hold across the partition edges     +0.495      +0.495      +0.135      +0.135
+==================================  ==========  ==========  ==========  ==========
+
 In mode ``shift`` the ports keep their functional budgets and the scan
-ports take 10 ns. Sign-off of run olt_top-e2 gives the whole block +5.741 ns
-of setup at the slow corner in that mode, and its only hold miss is the
-block's own SRAM input path of section 11.
+ports take 10 ns. Sign-off of run olt_top-c2 gives the whole block
++5.917 ns of setup at the slow corner in that mode, and its only hold misses
+are the scan-data inputs of section 11. Hold buffers take 3.74% of the top's
+cell area and 2.15% of the partitions', against a limit of 8%.
 
 5.3 Read-back of the views
 --------------------------
@@ -193,30 +219,32 @@ and compares the slack at every pin with the level's own timing of the
 same database and extraction, and at the slow and fast corners with the
 ports that flat timing lists. It also holds the LEF to the GDS (outline,
 each pin's shapes and label, obstructions, supply layer, merged layouts).
-The results of runs olt_corr-e1 and olt_top-e2 are listed below.
+The results of runs olt_corr-c3 and olt_top-c2 are listed below.
 
-==============  ======  ==========================  ===================================  ======
-Level           Corner  View less own timing        View less flat timing                Layout
-==============  ======  ==========================  ===================================  ======
-``olt_corr``    slow    +0.050 ns (``dmp_data``)    not compared                         pass
-``olt_corr``    typ     -0.036 ns (``scan_out``)    not compared                         pass
-``olt_corr``    fast    -0.032 ns (``scan_out``)    not compared                         pass
-``olt_top``     slow    +0.065 ns (``reg_addr``)    +0.087 ns over 6 pins                pass
-                                                    (``reg_rdata[1]``)
-``olt_top``     typ     +0.045 ns (``reg_addr``)    not compared                         pass
-``olt_top``     fast    -0.037 ns (``scan_out``)    +0.142 ns over 44 pins               pass
-                                                    (``scan_out[14]``)
-==============  ======  ==========================  ===================================  ======
+==============  ======  ===============================  ===================================  ======
+Level           Corner  View less own timing             View less flat timing                Layout
+==============  ======  ===============================  ===================================  ======
+``olt_corr``    slow    +0.057 ns (``dmp_data[14]``      not compared                         pass
+                        max), pass
+``olt_corr``    typ     -0.033 ns (``scan_out[0]``       not compared                         pass
+                        max), pass
+``olt_corr``    fast    -0.030 ns (``scan_out[0]``       not compared                         pass
+                        max), pass
+``olt_top``     slow    +0.097 ns (``reg_addr[2]``       +0.234 ns over 9 port checks         pass
+                        min), fail                       (``smp_data[15]`` min), fail
+``olt_top``     typ     not run                          not compared                         pass
+``olt_top``     fast    not run                          not run                              pass
+==============  ======  ===============================  ===================================  ======
 
-The tolerance is 0.07 ns against the level's own timing. The view is
+The tolerance is 0.07 ns against the level's own timing and 0.15 ns against
+flat timing. The top's slow view reads the hold of these inputs more
+optimistically than both, so it fails, and the typical and fast views of
+the top were not read back because the check stops at the first failing
+corner. The layout check covers the whole level and passes. The view is
 written from the bare clock pin, so the slew that the port's driver gives
-the first clock buffer, up to 0.065 ns at the slow corner, is not in it.
-Against flat timing the tolerance is 0.15 ns. Flat timing reads the top's
-own port paths 0.08 to 0.09 ns tighter than the top's session of the same
-netlist and extraction, which is not yet explained, and the partition
-chains up to 0.14 ns tighter, where the top's view rests on the partitions'
-views. The clk budgets of flat timing count from the mean over both levels,
-which the comparison allows for (0.111 ns slow, 0.044 ns fast).
+the first clock buffer is not in it. The clk budgets of flat timing count
+from the mean over both levels, which the comparison allows for (0.040 ns
+at the slow corner).
 
 6 Clock
 =======
@@ -230,22 +258,41 @@ count are listed below.
 Corner  Insertion, top          Insertion, partition    Mean arrival,      Mean arrival,
         registers               registers               top registers      both levels
 ======  ======================  ======================  =================  ===============
-slow    3.34 to 3.92 ns         3.51 to 4.00 ns         3.38 ns            3.70 ns
-typ     not measured            not measured            2.15 ns            not measured
-fast    1.45 to 1.69 ns         1.52 to 1.72 ns         1.47 ns            1.61 ns
+slow    3.520 to 4.308 ns       3.612 to 4.076 ns       3.67 ns            3.85 ns
+typ     not measured            not measured            2.35 ns            not measured
+fast    1.468 to 1.915 ns       1.559 to 1.762 ns       1.62 ns            1.68 ns
 ======  ======================  ======================  =================  ===============
 
 The insertion figures and the both-level means are flat timing of run
-olt_top-e2, and the top's means are its views' sessions, with the
-``sg13g2_buf_4`` driver on the pin. The receiver balances its own registers
-that talk with the block against these figures, or times the paths with
-the Liberty views, which contain them. The skew over the whole ``clk``
-domain is 0.713 ns at the slow corner (0.6 ns is the target) and 0.361 ns at
-the fast corner.
+olt_top-c2, which is run at the slow and fast corners only. The top's means
+are its views' sessions of the same run, with the ``sg13g2_buf_4`` driver on
+the pin. The receiver balances its own registers that talk with the block
+against these figures, or times the paths with the Liberty views, which
+contain them. Inside a partition the registers' mean arrival is 2.11 ns
+(slow), 1.34 ns (typ) and 0.92 ns (fast) after its ``clk`` pin, from the
+views of run olt_corr-c3.
 
-``reg_clk`` reaches only the register port's registers, 0.59 to 0.66 ns
-after its pin at the slow corner and 0.24 to 0.27 ns at the fast corner. It
-has no phase relation to ``clk`` and runs at up to 50 MHz.
+The tree's figures in flat timing are listed below.
+
+======================================  ==================  ==================  ========
+Figure                                  Slow                Fast                Limit
+======================================  ==================  ==================  ========
+partition ``clk`` pins (taps)           1.733 to 1.752 ns   0.745 to 0.756 ns
+tap spread                              0.019 ns            0.011 ns            0.100 ns
+insertion, top registers                4.308 ns            1.915 ns            4.6 ns
+insertion, partition registers          4.076 ns            1.762 ns            4.6 ns
+skew over the ``clk`` domain            0.788 ns            0.447 ns            0.6 ns
+skew without the SRAM clock pins        0.788 ns            0.447 ns
+SRAM lead on the register mean          -0.003 to 0.245 ns  0.005 to 0.155 ns
+======================================  ==================  ==================  ========
+
+The skew misses its target at the slow corner (section 11). The SRAM clock
+pins do not set it, and the SRAMs of slices 0 and 1 lead by the most.
+
+``reg_clk`` reaches only the register port's registers, with a mean arrival
+of 0.67 ns after its pin at the slow corner, 0.42 ns at the typical corner
+and 0.27 ns at the fast corner (views of run olt_top-c2). It has no phase
+relation to ``clk`` and runs at up to 50 MHz.
 
 6.1 Rebuilding the H-tree
 -------------------------
@@ -264,14 +311,19 @@ following:
   ``reg_clk`` net
 * the partition's slow Liberty view, whose clock-tree paths give the
   partitions' register window
-* ``OLT_SRAM_LEAD``, the SRAM leaves' lead (0.25 ns unless set)
+* ``OLT_SRAM_LEAD``, the SRAM leaves' lead (0.10 ns unless set)
 
 It writes the node buffers (``htree_trunk``, ``htree_centre``,
 ``htree_slot_*``, ``htree_tap_*``, ``htree_sram_*``, ``htree_gates_*``,
-``htree_branch_*``), the balancing chains (``htree_chain_*``), the subtrees
-of the spine, a routing rule of double width and spacing on the tree's own
-nets with clock nets held to Metal5 and TopMetal1, and the database
-``4_1_htree.odb``. Its log gives each subtree's window and each tap's
+``htree_riser_*``, ``htree_branch_*``), the balancing chains
+(``htree_chain_*``), the subtrees of the spine and the database
+``4_1_htree.odb``. A chain sits in front of its node buffer, so the node's
+``sg13g2_buf_16`` always drives the sinks, and chains also sit in front of
+the clock gates' and the partitions' ``clk`` pins. The tree takes no wider
+routing rule (``-apply_ndr none``). Every clock net that drives no
+register's clock pin is held to Metal5 and TopMetal1 by
+``set_routing_layers -clock``, while the leaf nets stay on the signal
+layers. Its log gives each subtree's window and each tap's
 arrival on global-route parasitics, and the clock report of each corner
 follows it.
 
@@ -320,31 +372,34 @@ same way. The processor must follow these rules.
   after a strobe while that slice processes it. The processor's bus timeout
   must allow for both.
 
-An access that reaches a slice will take one more ``clk`` cycle in the next
-release of the RTL, because the slices then register their read data before
-the central select, and the SRAM inputs are launched from registers in each
-slice. Neither change moves a pin or a budget.
+An access that reaches a slice takes one more ``clk`` cycle than an access
+to the global registers, because each slice registers its read data before
+the central select and launches its SRAM inputs from registers of its own.
+The cycle falls within the acknowledge time of 64 ``reg_clk`` cycles that
+the interface document gives (section 4.1), and no pin or budget depends on
+it.
 
 9 Scan
 ======
 
 The block has 20 full-scan chains, shifted at 25 MHz in mode ``shift``
 (``scan_en`` and ``test_mode`` at 1, ``rst_n`` and ``reg_rst_n`` held high).
-The chains are listed below, with their lengths in run olt_top-e2.
+The chains are listed below, with their lengths in runs olt_top-c2 and
+olt_corr-c3.
 
 ========  ===========================  ========  ======================================
 Chains    Registers                    Clock     Length
 ========  ===========================  ========  ======================================
-0 to 2    the top's ``clk`` registers  clk       3,853, 3,855 and 3,853
-3         the top's ``reg_clk``        reg_clk   92
+0 to 2    the top's ``clk`` registers  clk       4,037 each
+3         the top's ``reg_clk``        reg_clk   89
           registers
 4 to 19   partition m's chains 0 to 3  clk       1,883, 1,883, 1,883 and 1,881 in each
           at 4m + 4 to 4m + 7                    partition
 ========  ===========================  ========  ======================================
 
-The longest chain takes 3,855 shift cycles, and all 20 have been shifted
-their full length on the routed databases. The registers below have no
-reset, so their bits are unknown until the tester's first load, and a
+The longest chain takes 4,037 shift cycles. There is no scan shift
+simulation of run olt_top-c2's databases, so the chains' shift at their full
+length is not yet confirmed on this run. The registers below have no reset, so their bits are unknown until the tester's first load, and a
 tester must mask them on an unload that precedes it. Bits that capture an
 SRAM output are unknown until the SRAM has been written, and must be masked
 on capture as well.
@@ -358,6 +413,8 @@ Chains   Registers                                                            Bi
          ``rq_write``, ``request_write``
 0 to 2   ``u_timebase``: ``pending_value``                                    32
 0 to 2   ``u_broadcast``: ``west_data`` and the four copies of the samples    80
+0 to 2   ``u_slice0`` to ``u_slice3``, each slice's ``u_sequencer``:          292
+         ``model_write_data``, ``memory_index``, ``memory_write``
 =======  ===================================================================  ======
 
 The position of each bit in its chain is in the scan stitcher's log of the
@@ -366,35 +423,45 @@ run.
 10 Power
 ========
 
-Each partition draws 42.0 mW at the typical corner under the sustained
+Each partition draws 40.7 mW at the typical corner under the sustained
 workload (one sample epoch every four cycles, 32 records per millisecond),
-of which 16.5 mW is its clock tree (sign-off of run olt_corr-e1), so the
-four draw 168 mW. The top's own share is not measured, because sign-off's
-activity run of the top fails (section 11), so no figure is given for the
-whole block.
+from sign-off of run olt_corr-c3, so the four draw 163 mW. Sign-off's power
+check of run olt_top-c2 passes and counts each partition with this figure.
+The whole block's power of run olt_top-c2 is not yet recorded, so no figure
+is given for it. The partition's clock tree share is not measured in run
+olt_corr-c3.
 
 11 Known limits
 ===============
 
-The block is not signed off. The open items of run olt_top-e2 that a
-receiver can see are the following.
+The block is not signed off. The open items of run olt_top-c2, the top's
+routed database before its ECO, are the following. Its clocks, antenna, ir
+and power checks pass, and its DRC result is not part of these figures.
 
-* Setup misses by 0.161 ns at the slow corner on one path inside the
-  register core, and hold by 0.037 ns (slow) and 0.018 ns (fast) on one
-  SRAM input of slice 2. Neither touches a pin.
-* 9 pins are over their slew limit and 8 over 300 fF at the slow corner.
-* The skew over the ``clk`` domain is 0.713 ns at the slow corner against
-  0.6 ns.
-* A channel's gated bank is not reset in simulation when ``rst_n`` starts
-  low without an edge. The reset pin is level-sensitive in silicon, and an
-  RTL fix is planned.
-* The top's static drop and power are not measured by sign-off (sections 4
-  and 10).
+* Setup misses by 1.0755 ns at the slow corner on 69 endpoints, worst from
+  ``u_record_out/owner[3]`` to ``u_record_out/rec_data[28]``. Weak cells
+  drive long wires whose extracted capacitance is above the flow's
+  estimate. None of these paths touches a pin.
+* Hold misses by 0.028 ns at the fast corner on 5 scan-data inputs inside
+  slices 0 and 1, in both modes.
+* 2 SRAM ``A_DIN`` pins are over their slew limit at the slow corner
+  (0.650 ns against 0.595 ns). 10 pins are over their capacitance limit at
+  the slow corner, 6 drivers up to 376.3 fF against 300 fF and 4 SRAM
+  ``A_DOUT`` pins up to 80.7 fF against 64 fF.
+* One TopMetal1 spacing violation is left by the router, at (2,832.08,
+  944.16) um.
+* Flat timing reads the skew over the ``clk`` domain at 0.788 ns at the
+  slow corner against 0.6 ns, and the hold of ``smp_data[7]`` and
+  ``smp_data[8]`` at -0.002 ns at the fast corner.
+* The whole block's power is not yet recorded (section 10).
 
 The views have limits of their own.
 
 * The Liberty views cover mode ``func`` only.
-* The top's views give no usable insertion delay in their clock-tree path
-  arcs (the minimum reads above the maximum), so section 6 gives it.
+* The top's slow view fails its read-back, and its typical and fast views
+  have not been read back (section 5.3).
+* The top's views count their clock-tree path arcs from the bare pin
+  (3.07 to 3.82 ns at the slow corner), so section 6 gives the insertion
+  delay with the driver.
 * The top's views rest on the partitions' views for the partition chains,
   and these figures are estimates.

@@ -179,8 +179,9 @@ proc repair {round} {
 
     # After the first round only sizes and pin swaps are made. Buffering on
     # a nearly met block strung 37 rebuffers on one side path, which read
-    # -1.12 ns once routed.
-    set buffering [expr {$round == 1 ? {} : {-skip_buffering}}]
+    # -1.12 ns once routed. Buffer removal is left out as well, since it
+    # crashed in a second round (signal 11 in UnbufferMove, run olt_top-c2).
+    set buffering [expr {$round == 1 ? {} : {-skip_buffering -skip_buffer_removal}}]
     repair_timing -setup -setup_margin $::env(OLT_SETUP_MARGIN) {*}$buffering -verbose
     repair_timing -hold -hold_margin $::env(OLT_HOLD_MARGIN) -verbose
     report_corners repair
