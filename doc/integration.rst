@@ -183,13 +183,13 @@ scan chain 3            +13.655     +0.579     +14.114     +0.308     +14.371   
 partition chains        +2.807      +0.932     +3.438      +0.199     +4.153      +0.066
 ======================  ==========  =========  ==========  =========  ==========  =========
 
-The hold misses at the typical and fast corners fall on ``smp_data[15:10]``,
-``smp_data[8:7]``, ``smp_epoch``, ``smp_valid``, ``scan_in[1]`` and
-``scan_in[2]``. They are
-not confirmed by the other timing of the same run. Sign-off's own timing
-of the top gives ``smp_data[8]`` +0.030 ns of hold at the fast corner, and
-flat timing gives it -0.002 ns. The views of these two corners have not been
-read back (section 5.3), so their figures must be treated with care.
+The hold misses at the typical and fast corners fall on
+``smp_data[15:10]``, ``smp_data[8:7]``, ``smp_epoch``, ``smp_valid``,
+``scan_in[1]`` and ``scan_in[2]``. The other timing of the same run does not
+confirm them. Sign-off's own timing of the top gives ``smp_data[8]``
++0.030 ns of hold at the fast corner, and flat timing gives it -0.002 ns.
+The views of these two corners have not been read back (section 5.3), and
+their figures are unconfirmed.
 
 Flat timing joins both levels with sign-off's netlists and extractions of
 runs olt_top-c2 and olt_corr-c3. Its worst slack in ns is listed below.
@@ -237,8 +237,8 @@ Level           Corner  View less own timing             View less flat timing  
 ==============  ======  ===============================  ===================================  ======
 
 The tolerance is 0.07 ns against the level's own timing and 0.15 ns against
-flat timing. The top's slow view reads the hold of these inputs more
-optimistically than both, so it fails, and the typical and fast views of
+flat timing. The top's slow view reads the hold at ``reg_addr[2]`` and
+``smp_data[15]`` more optimistically than both, so it fails, and the typical and fast views of
 the top were not read back because the check stops at the first failing
 corner. The layout check covers the whole level and passes. The view is
 written from the bare clock pin, so the slew that the port's driver gives
@@ -398,8 +398,9 @@ Chains    Registers                    Clock     Length
 ========  ===========================  ========  ======================================
 
 The longest chain takes 4,037 shift cycles. There is no scan shift
-simulation of run olt_top-c2's databases, so the chains' shift at their full
-length is not yet confirmed on this run. The registers below have no reset, so their bits are unknown until the tester's first load, and a
+simulation of run olt_top-c2's databases, and the shift of the chains at
+their full length is not yet confirmed on this run. The registers below have
+no reset, so their bits are unknown until the tester's first load, and a
 tester must mask them on an unload that precedes it. Bits that capture an
 SRAM output are unknown until the SRAM has been written, and must be masked
 on capture as well.

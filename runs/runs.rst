@@ -49,6 +49,8 @@ olt_corr-c1  olt_corr  r4   routed, ECO, GDS     +0.056    0.00       +0.080    
 olt_corr-c2  olt_corr  r4   ECO again, GDS       +0.056    0.00       +0.080     0         0    795,994
 olt_top-t1   olt_top   r4   tree, global route   -0.26     -5.51      +0.07      0         --   -- (5)
 olt_top-c1   olt_top   r4   routed, GDS          -0.472    -4.80      -0.000     0         0    1,488,500
+olt_corr-c3  olt_corr  r4   empty build, ECO     +0.056    0.00       +0.080     0         0    795,990
+olt_top-c2   olt_top   r4   routed, GDS (6)      -1.076    -13.94     -0.028     0         0    1,509,786
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -69,17 +71,24 @@ a database whose minimum-area patches an extraction had dropped.
 (5) A trial of the changed top RTL and floorplan against the partition
 views of run olt_corr-e1, taken to global route and timed there.
 
+(6) Sign-off's routing check found one TopMetal1 spacing marker that the
+router's own check had not reported.
+
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
-registers). Runs olt_corr-c2 and olt_top-c1 are the closing runs: the
-partition from ``make signoff-corr`` with its ECO made again, the top from
-``make signoff-top`` at commit d473ad0 with the change of commit 005a79f,
-judged as routed (base), because its one-round ECO left setup worse.
+registers). Runs olt_corr-c2 and olt_top-c1 were the closing runs of the
+first closure pass: the partition from ``make signoff-corr`` with its ECO
+made again, the top from ``make signoff-top`` at commit d473ad0 with the
+change of commit 005a79f, judged as routed (base), because its one-round
+ECO left setup worse. Runs olt_corr-c3 and olt_top-c2 start from an empty
+build folder: the partition by ``make signoff-corr`` at commit e405531,
+the top by its flow stages at commit 301f18f.
 
 The records are olt_corr-p1.rst to olt_corr-p5.rst, olt_corr-r1.rst,
 olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst,
 olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
-olt_corr-c1.rst, olt_corr-c2.rst and olt_top-c1.rst. The
+olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst and
+olt_top-c2.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2, olt_top-route.png that of run

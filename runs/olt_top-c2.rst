@@ -1,0 +1,85 @@
+..
+   ==========================================================================
+   olt_top-c2.rst : top from an empty build with run c1's fixes
+   ==========================================================================
+
+==========================================================
+olt_top-c2: top with the fixes read from run olt_top-c1
+==========================================================
+
+The top was taken from synthesis to GDS against the views of run
+olt_corr-c3, from an empty build folder, by the flow's top stages
+(``top-place`` to ``top-final``) on 8 threads at commit 301f18f. Against
+run olt_top-c1 it carries four changes: the H-tree's delay stages stand in
+front of each node buffer, a clock-slew repair at the slow corner follows
+the tree, a diode stands beside each gate that a top input reaches, and
+repair at global route works to margins of 0.20 ns setup, 20% slew and 20%
+capacitance. Placement to GDS took 75 minutes.
+
+1 Result
+========
+
+Global routing had no overflow and read setup -0.06 ns and hold +0.04 ns on
+its own estimate. Detailed routing ended with no violation and no antenna.
+Sign-off's whole run (``signoff run signoff/olt_top.toml -j 8 --record``)
+gave the following, among 30 checks::
+
+    PASS  antenna, clocks, power, ir (0.18% VDD, 0.21% VSS), lvs, gatesim
+    OPEN  slack        setup -1.0755 ns, u_record_out/owner[3] to rec_data[28], 69 endpoints
+                       hold -0.028 ns at the fast corner, 5 scan-data inputs
+    OPEN  electrical   2 SRAM A_DIN pins over slew, 10 pins over capacitance
+    FAIL  routing      rules/Metal_Spacing/TopMetal1: 1 (net u_reg_core/_1320_)
+
+==========================  ============  ============
+Figure                      olt_top-c1    olt_top-c2
+==========================  ============  ============
+Setup, slow (ns)            -0.472        -1.076
+Hold (ns)                   -0.0001       -0.028
+Antenna nets                1             0
+Clock pins over 150 ps      8             0
+Pins over slew              10            2
+Pins over capacitance       20            10
+Skew, flat, slow (ns)       0.735         0.788
+Tap spread, slow (ns)       0.111         0.019
+Insertion, slow (ns)        4.10          4.31
+==========================  ============  ============
+
+2 Cause
+=======
+
+The worst path is a chain of minimum-size cells from a register in the
+central column to the record register beside its east pin::
+
+    u_record_out/owner[3]/Q   sdfrbpq_1   189 fF   slew 1.191 ns
+    u_record_out/_167_/Y      nand2_1     185 fF   slew 1.792 ns
+    u_record_out/_183_/Y      a22oi_1     153 fF   slew 1.482 ns
+    data arrival 11.379 ns, required 10.304 ns, slack -1.0755 ns
+
+On the global-route estimate the same path read +0.665 ns, with 155 fF on
+the register's output. Sign-off's extraction holds 13% more wire
+capacitance than the estimate at the slow corner overall (22% on this net),
+and at these slews every cell on the path is slowed further. Repair at
+global route never saw the path, and the ECO keeps registers at their size.
+
+The clock-slew buffers were added after the H-tree's balance, so the
+subtrees they sit in came later: skew on global route rose from 0.530 ns
+after the H-tree script to 0.661 ns after repair. A trial that moved the
+repair into the H-tree script stopped in its balance, on a gated subtree
+without timed sinks, and was dropped.
+
+3 ECO
+=====
+
+The ECO's first round (548 new or resized cells, 947 nets rerouted) read
+setup -0.978 ns and hold +0.058 ns on its own extraction, with 12 pins over
+limits. Its second round crashed in ``repair_timing`` (signal 11 in the
+resizer's buffer removal). The stage now leaves buffer removal out after
+the first round.
+
+4 Changes for the next run
+==========================
+
+The top's estimates are scaled per corner to sign-off's extraction (1.13
+slow, 0.89 fast) wherever the flow repairs, and the flow repairs to a slew
+target of 0.75 ns after the tree. On run olt_top-c2's global route the
+scaled estimate reads the worst path at +0.01 ns instead of +0.665 ns.
