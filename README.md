@@ -15,22 +15,45 @@ output.
 
 ## Status
 
-Figures come from the closing runs olt_corr-c2 and olt_top-c1 (flow of
-commit d473ad0 with 005a79f, sign-off records in `runs/signoff.csv`).
+Figures come from runs olt_corr-c3 (commit e405531) and olt_top-c2 (commit
+301f18f), with sign-off records in `runs/signoff.csv` and run records in
+`runs/`.
 
 The partition `olt_corr` is signed off: its whole sign-off run ends in
-SIGNOFF PASS (run olt_corr-c2) and its `--release` run passes. The top
-`olt_top` is not signed off: its whole run ends in SIGNOFF FAIL with 25
-checks passed, DRC, LVS, routing, gatesim, power (236 mW) and IR drop
-(0.20% top, 0.05% partition) among them. It fails antenna (one net) and
-clock slew at the typical corner (8 pins, 160 ps against 150 ps), and
-leaves setup (-0.472 ns) and electrical (slew and capacitance) open. Flat
-timing misses setup on the top's own path, skew (0.735 ns slow) and tap
-spread (0.111 ns); the H-tree layer check fails on 6 of 9 nets. Every miss
-stands in `signoff/pending`. The top's `--release` run was not made.
-Hand-off views are built by `make views` and read back by `make
-views-check` (one item over tolerance). No `v1.0` tag is set, because the
-top is not signed off.
+SIGNOFF PASS with 28 checks passed, and its `--release` run passes. The top
+`olt_top` is not signed off. Its whole run passes antenna, clocks, LVS,
+gatesim, power and IR drop (0.18% VDD and 0.21% VSS at the top, 0.05% in a
+partition), and leaves setup (-1.076 ns at the slow corner, a chain of
+minimum-size cells from the record port's owner register to the east
+record registers), hold (-0.028 ns at the fast corner on five scan-data
+inputs) and electrical (2 SRAM inputs over slew, 10 pins over capacitance)
+open. Its routing check fails on one TopMetal1 spacing marker. Flat timing
+misses skew (0.788 ns slow against 0.6 ns) with tap spread and insertion
+met, and the H-tree layer check fails on 7 of 9 nets. Every miss stands in
+`signoff/pending` with its cause. The top's `--release` run was not made,
+and no `v1.0` tag is set, because the top is not signed off. Hand-off views
+are built by `make views` and read back by `make views-check`, where the
+top's slow view is over its tolerance.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Records per millisecond | 32 | 32 | bench `workload` |
+| Samples lost | 0 | 0 | bench `workload` |
+| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top -1.076 ns on 69 endpoints (open) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top -0.028 ns at the fast corner on 5 endpoints (open) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Flat setup and hold across both levels | slack of 0 or more | top's own paths as above (open); across partition edges setup +1.084 ns slow and hold +0.495 ns | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2 |
+| Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
+| Routing, antennas, DRC, LVS | clean | partition clean; top clean but for one TopMetal1 spacing marker (open) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Tap spread | at most 100 ps | 19 ps slow, 11 ps fast | flat timing of olt_top-c2 |
+| Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns | flat timing of olt_top-c2 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.788 ns slow (open) and 0.447 ns fast | flat timing of olt_top-c2 |
+| Hold buffers | under 8% of cell area | top 3.74%, partition 2.15% | flat timing of olt_top-c2 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.21% (VSS) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c3 |
+| Top's own logic | about 60,000, at most 90,000 cells | sign-off `size` passes | sign-off `size` of olt_top-c2 |
+| Scan chains | 4 per partition, 4 at the top | 1,883 to 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top | scan stitcher of olt_corr-c3 and olt_top-c2 |
+| Line and branch coverage | 90% | top 99.2% and 98.0%, partition 99.3% and 99.2% | `make coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 26 of 30 and 18 of 20 | `make bench` |
 
 ## RTL freeze
 
@@ -92,5 +115,7 @@ floorplan and scan checks (each also shown failing on a bad input), and runs
 `make` places both levels. `make signoff` rebuilds both levels from the RTL
 to GDS, with the partition's ECO and hand-off views and the top's ECO, runs
 the whole sign-off of each level with `--record`, the floorplan check, flat
-timing and the own checks. It takes several hours, and has not yet been run
-end to end in one piece: each of its stages has been run on its own.
+timing and the own checks. It takes several hours. It has not yet been run
+end to end in one piece: the partition's part (`make signoff-corr`) ran in
+one piece from an empty build (run olt_corr-c3), and the top's stages and
+both sign-off runs were started one by one.
