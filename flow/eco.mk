@@ -65,13 +65,18 @@ TOP_ECO_SO      := $(BUILD)/olt_top/eco_spef
 TOP_ECO_SPEF    ?= $(TOP_ECO_SO)/parasitics
 TOP_ECO_ROUNDS  ?= 3
 
+# Sign-off's routing markers on the routed base, whose nets the ECO routes again
+TOP_ECO_MARKERS ?= $(TOP_ECO_SO)/routing/violations.txt
+
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/olt_top/config.mk)
 
 .PHONY: top-eco-spef top-eco top-eco-final
 
+# The routing check fails on any marker, which the ECO then mends, so only a
+# missing extraction stops the stage here
 top-eco-spef:
 	cd $(ROOT) && signoff run signoff/olt_top.toml -D variant=base -D top=$(BUILD)/olt_top \
-	  --only parasitics --out $(TOP_ECO_SO)
+	  --only parasitics,routing --out $(TOP_ECO_SO) || test -s $(TOP_ECO_SPEF)/slow_1p08V_125C.spef
 	test -s $(TOP_ECO_SPEF)/slow_1p08V_125C.spef
 	test -s $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef
 
@@ -87,6 +92,7 @@ top-eco: $(SRAM_COPIES)
 	  OLT_SETUP_MARGIN=$(ECO_SETUP_MARGIN) OLT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OLT_ROUNDS=$(TOP_ECO_ROUNDS) \
 	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) OLT_CHANNEL=$(call top_setting,OLT_CHANNEL) \
 	  OLT_FILL_CELLS="$(call top_setting,FILL_CELLS)" OLT_REPORTS=$(TOP_ECO_REPORTS) \
+	  OLT_ROUTING_MARKERS=$(TOP_ECO_MARKERS) \
 	  OLT_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb OLT_OUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc \
 	  /usr/bin/time -f "top_eco: wall %e s, peak %M kB" \
 	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_eco.tcl \

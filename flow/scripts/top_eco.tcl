@@ -78,6 +78,17 @@ set_dont_use $::env(OLT_DONT_USE)
 set block [ord::get_db_block]
 source $::env(OLT_ROOT)/flow/scripts/top_eco_patches.tcl
 set input_patches [patch_count]
+
+# Nets named in sign-off's routing markers of the input ("RULE: NET at X Y um")
+set marked_nets {}
+if {[info exists ::env(OLT_ROUTING_MARKERS)] && [file exists $::env(OLT_ROUTING_MARKERS)]} {
+    set markers [open $::env(OLT_ROUTING_MARKERS)]
+    foreach line [split [read $markers] \n] {
+        if {[regexp {^[^:]+: (\S+) at [-0-9.]+ [-0-9.]+ um$} $line -> name]} { lappend marked_nets $name }
+    }
+    close $markers
+}
+puts "top_eco: [llength $marked_nets] nets with sign-off routing markers"
 puts "top_eco: input minimum-area patches $input_patches"
 
 remove_fillers
@@ -227,6 +238,15 @@ proc repair {round} {
         set name [$net getName]
         if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
             dict set touched $name $net
+        }
+    }
+    # Nets that sign-off's routing check marked on the input are routed
+    # again in the first round. Run olt_top-c2 kept a TopMetal1 notch that
+    # the router's own check had not reported.
+    if {$round == 1} {
+        foreach name $::marked_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} { dict set touched $name $net }
         }
     }
     unroute [dict values $touched]
