@@ -22,13 +22,17 @@ capacitance. Placement to GDS took 75 minutes.
 Global routing had no overflow and read setup -0.06 ns and hold +0.04 ns on
 its own estimate. Detailed routing ended with no violation and no antenna.
 Sign-off's whole run (``signoff run signoff/olt_top.toml -j 8 --record``)
-gave the following, among 30 checks::
+ended in SIGNOFF FAIL with 24 checks passed (DRC took 86 minutes)::
 
-    PASS  antenna, clocks, power, ir (0.18% VDD, 0.21% VSS), lvs, gatesim
+    PASS  antenna, clocks, power (236.5 mW), ir (0.18% VDD, 0.21% VSS), lvs, gatesim
     OPEN  slack        setup -1.0755 ns, u_record_out/owner[3] to rec_data[28], 69 endpoints
                        hold -0.028 ns at the fast corner, 5 scan-data inputs
     OPEN  electrical   2 SRAM A_DIN pins over slew, 10 pins over capacitance
     FAIL  routing      rules/Metal_Spacing/TopMetal1: 1 (net u_reg_core/_1320_)
+    FAIL  drc          TM1.b: 2 at (2832.08, 944.16), the same notch
+
+Antenna and clocks also failed, only because their pending rows of run
+olt_top-c1 were still listed with nothing failing under them.
 
 ==========================  ============  ============
 Figure                      olt_top-c1    olt_top-c2

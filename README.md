@@ -27,7 +27,7 @@ partition), and leaves setup (-1.076 ns at the slow corner, a chain of
 minimum-size cells from the record port's owner register to the east
 record registers), hold (-0.028 ns at the fast corner on five scan-data
 inputs) and electrical (2 SRAM inputs over slew, 10 pins over capacitance)
-open. Its routing check fails on one TopMetal1 spacing marker. Flat timing
+open. Its routing and DRC checks fail on one TopMetal1 notch. Flat timing
 misses skew (0.788 ns slow against 0.6 ns) with tap spread and insertion
 met, and the H-tree layer check fails on 7 of 9 nets. Every miss stands in
 `signoff/pending` with its cause. The top's `--release` run was not made,
@@ -43,7 +43,7 @@ top's slow view is over its tolerance.
 | Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top -0.028 ns at the fast corner on 5 endpoints (open) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Flat setup and hold across both levels | slack of 0 or more | top's own paths as above (open); across partition edges setup +1.084 ns slow and hold +0.495 ns | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2 |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
-| Routing, antennas, DRC, LVS | clean | partition clean; top clean but for one TopMetal1 spacing marker (open) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Routing, antennas, DRC, LVS | clean | partition clean; top clean but for one TopMetal1 notch (open) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Tap spread | at most 100 ps | 19 ps slow, 11 ps fast | flat timing of olt_top-c2 |
 | Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns | flat timing of olt_top-c2 |
 | Skew over the `clk` domain, both levels | at most 0.6 ns | 0.788 ns slow (open) and 0.447 ns fast | flat timing of olt_top-c2 |
