@@ -91,6 +91,6 @@ olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst and
 olt_top-c2.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
-the signal routing of run olt_corr-c2, olt_top-route.png that of run
-olt_top-c1 and olt_top-r1-route.png that of run
+the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),
+olt_top-route.png that of run olt_top-c2 and olt_top-r1-route.png that of run
 olt_top-r1, with the partitions as blocks.
