@@ -428,8 +428,9 @@ Each partition draws 40.7 mW at the typical corner under the sustained
 workload (one sample epoch every four cycles, 32 records per millisecond),
 from sign-off of run olt_corr-c3, so the four draw 163 mW. Sign-off's power
 check of run olt_top-c2 passes and counts each partition with this figure.
-The whole block's power of run olt_top-c2 is not yet recorded, so no figure
-is given for it. The partition's clock tree share is not measured in run
+The whole block draws 236.5 mW (sign-off of run olt_top-c2, routed
+database), of which the top's own logic, clock tree and SRAMs take about
+73 mW. The partition's clock tree share is not measured in run
 olt_corr-c3.
 
 11 Known limits
@@ -437,7 +438,7 @@ olt_corr-c3.
 
 The block is not signed off. The open items of run olt_top-c2, the top's
 routed database before its ECO, are the following. Its clocks, antenna, ir
-and power checks pass, and its DRC result is not part of these figures.
+and power checks pass, and its DRC fails on the TopMetal1 notch below.
 
 * Setup misses by 1.0755 ns at the slow corner on 69 endpoints, worst from
   ``u_record_out/owner[3]`` to ``u_record_out/rec_data[28]``. Weak cells
@@ -449,12 +450,18 @@ and power checks pass, and its DRC result is not part of these figures.
   (0.650 ns against 0.595 ns). 10 pins are over their capacitance limit at
   the slow corner, 6 drivers up to 376.3 fF against 300 fF and 4 SRAM
   ``A_DOUT`` pins up to 80.7 fF against 64 fF.
-* One TopMetal1 spacing violation is left by the router, at (2,832.08,
-  944.16) um.
+* One TopMetal1 notch is left by the router, at (2,832.08, 944.16) um,
+  which sign-off's routing and DRC checks both report.
 * Flat timing reads the skew over the ``clk`` domain at 0.788 ns at the
   slow corner against 0.6 ns, and the hold of ``smp_data[7]`` and
   ``smp_data[8]`` at -0.002 ns at the fast corner.
-* The whole block's power is not yet recorded (section 10).
+
+The ECO of run olt_top-c2, whose database sign-off now judges, leaves setup
+0.783 ns short on 6 endpoints inside slice 0, meets hold at both corners,
+removes the TopMetal1 violation and leaves 11 pins over their slew or
+capacitance limits, among them two history SRAMs' ``A_CLK`` just over their
+typical and fast limits. Its DRC, LVS, flat timing and views have not been
+made yet, so the figures above stay those of the routed database.
 
 The views have limits of their own.
 

@@ -74,11 +74,39 @@ without timed sinks, and was dropped.
 3 ECO
 =====
 
-The ECO's first round (548 new or resized cells, 947 nets rerouted) read
-setup -0.978 ns and hold +0.058 ns on its own extraction, with 12 pins over
-limits. Its second round crashed in ``repair_timing`` (signal 11 in the
-resizer's buffer removal). The stage now leaves buffer removal out after
-the first round.
+The ECO stage ran three rounds on sign-off's extraction (6 threads, 53
+minutes). A first attempt crashed in its second round in ``repair_timing``
+(signal 11 in the resizer's buffer removal), so the stage now leaves buffer
+removal out after the first round, and the rounds were run again::
+
+    top_eco: round 1 slack sum -0.978 ns, 12 pins over limits (before -1.103 ns, 12)
+    top_eco: round 2 slack sum -0.811 ns, 13 pins over limits (before -0.978 ns, 12)
+    top_eco: round 3 slack sum -0.783 ns, 12 pins over limits (before -0.811 ns, 13)
+    top_eco: round 3 kept, routing violations 0, antenna violations 0
+
+After the ECO's finishing steps, sign-off's slack, electrical, routing,
+antenna and clocks checks (``-D variant=eco --only ...``) gave setup
+-0.783 ns on 6 endpoints (u_slice0/u_sequencer/state[2] to
+segment_reference[1]), hold met at both corners, no routing marker (the
+TopMetal1 notch went with the rerouted nets), antenna and clocks passing,
+and 11 electrical misses: 3 SRAM inputs over slew at the slow corner, the
+history SRAMs' A_CLK of slices 2 and 3 just over their typical and fast
+limits (0.484 ns against 0.476 ns), and 8 pins over capacitance. DRC, LVS,
+power, drop, gatesim, flat timing and views were not run on the ECO's
+database. The ECO stage's process ended with an error after it had written
+its database, because its script was edited while it ran. Sign-off now
+judges the ECO's database (variant eco).
+
+=============================  ============  ============
+Figure                         Routed base   After ECO
+=============================  ============  ============
+Setup, slow (ns)               -1.076        -0.783
+Setup endpoints missing        69            6
+Hold (ns)                      -0.028        +0.029
+Pins over slew                 2             5
+Pins over capacitance          10            8
+Routing markers                1             0
+=============================  ============  ============
 
 4 Changes for the next run
 ==========================

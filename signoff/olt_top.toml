@@ -10,11 +10,12 @@ design  = "designs/olt_top.json"
 patience = 4
 
 # The top's ORFS work folder and the variant judged: base as routed, or eco
-# after the timing ECO (flow/eco.mk). The ECO of run olt_top-c1 left setup
-# worse than the routed top and one antenna violation, so base is judged.
+# after the timing ECO (flow/eco.mk). The ECO of run olt_top-c2 mended its
+# hold and routing misses and took setup from -1.076 to -0.783 ns, so eco is
+# judged.
 [vars]
 top     = "build/flow/olt_top"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$top/results/ihp-sg13g2/olt_top/base/1_2_yosys.v"

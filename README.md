@@ -16,34 +16,35 @@ output.
 ## Status
 
 Figures come from runs olt_corr-c3 (commit e405531) and olt_top-c2 (commit
-301f18f), with sign-off records in `runs/signoff.csv` and run records in
-`runs/`.
+301f18f, its ECO at commit e006111), with sign-off records in
+`runs/signoff.csv` and run records in `runs/`.
 
 The partition `olt_corr` is signed off: its whole sign-off run ends in
 SIGNOFF PASS with 28 checks passed, and its `--release` run passes. The top
-`olt_top` is not signed off. Its whole run passes antenna, clocks, LVS,
-gatesim, power and IR drop (0.18% VDD and 0.21% VSS at the top, 0.05% in a
-partition), and leaves setup (-1.076 ns at the slow corner, a chain of
-minimum-size cells from the record port's owner register to the east
-record registers), hold (-0.028 ns at the fast corner on five scan-data
-inputs) and electrical (2 SRAM inputs over slew, 10 pins over capacitance)
-open. Its routing and DRC checks fail on one TopMetal1 notch. Flat timing
-misses skew (0.788 ns slow against 0.6 ns) with tap spread and insertion
-met, and the H-tree layer check fails on 7 of 9 nets. Every miss stands in
-`signoff/pending` with its cause. The top's `--release` run was not made,
-and no `v1.0` tag is set, because the top is not signed off. Hand-off views
-are built by `make views` and read back by `make views-check`, where the
-top's slow view is over its tolerance.
+`olt_top` is not signed off. The whole sign-off run of its routed database
+passes antenna, clocks, LVS, gatesim, power (236.5 mW) and IR drop (0.18%
+VDD and 0.21% VSS at the top, 0.05% in a partition), and fails routing and
+DRC on one TopMetal1 notch. After its ECO, which sign-off now judges,
+setup misses by 0.783 ns on 6 endpoints at the slow corner, hold is met,
+the routing check finds no marker, and 11 pins stay over their slew or
+capacitance limits (SRAM inputs and clock pins, long record and read-data
+wires); DRC, LVS and the rest were not run again on it. Flat timing of the
+routed database misses skew (0.788 ns slow against 0.6 ns) with tap spread
+and insertion met, and the H-tree layer check fails on 7 of 9 nets. Every
+miss stands in `signoff/pending` with its cause. The top's `--release` run
+was not made, and no `v1.0` tag is set, because the top is not signed off.
+Hand-off views are built by `make views` and read back by `make
+views-check`, where the top's slow view is over its tolerance.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Records per millisecond | 32 | 32 | bench `workload` |
 | Samples lost | 0 | 0 | bench `workload` |
-| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top -1.076 ns on 69 endpoints (open) | sign-off of olt_corr-c3 and olt_top-c2 |
-| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top -0.028 ns at the fast corner on 5 endpoints (open) | sign-off of olt_corr-c3 and olt_top-c2 |
-| Flat setup and hold across both levels | slack of 0 or more | top's own paths as above (open); across partition edges setup +1.084 ns slow and hold +0.495 ns | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2 |
+| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top -0.783 ns on 6 endpoints after the ECO, -1.076 ns on 69 before it (open) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.029 ns after the ECO (-0.028 ns before it) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Flat setup and hold across both levels | slack of 0 or more | routed base: top's own paths as above (open); across partition edges setup +1.084 ns slow and hold +0.495 ns | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2 |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
-| Routing, antennas, DRC, LVS | clean | partition clean; top clean but for one TopMetal1 notch (open) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Routing, antennas, DRC, LVS | clean | partition clean; top routed base clean but for one TopMetal1 notch, no routing marker after the ECO, whose DRC was not run (open) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Tap spread | at most 100 ps | 19 ps slow, 11 ps fast | flat timing of olt_top-c2 |
 | Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns | flat timing of olt_top-c2 |
 | Skew over the `clk` domain, both levels | at most 0.6 ns | 0.788 ns slow (open) and 0.447 ns fast | flat timing of olt_top-c2 |
