@@ -115,3 +115,11 @@ The top's estimates are scaled per corner to sign-off's extraction (1.13
 slow, 0.89 fast) wherever the flow repairs, and the flow repairs to a slew
 target of 0.75 ns after the tree. On run olt_top-c2's global route the
 scaled estimate reads the worst path at +0.01 ns instead of +0.665 ns.
+
+A trial of these changes from run olt_top-c2's placement (olt_top-t2, 6
+threads, commit 30a86f6) reached global route with no overflow and setup
+-0.35 ns on the scaled estimate (slice 3's multiplier), hold +0.06 ns.
+Detailed routing did not converge: after 13 iterations 424 markers were
+left, shorts and spacing on Metal4, Metal5 and TopMetal1 between x = 2,700
+and 2,800 um and y = 1,000 and 1,100 um in the spine. The run was stopped
+there and not judged; the cause of the crowding was not read.

@@ -52,6 +52,7 @@ olt_top-c1   olt_top   r4   routed, GDS          -0.472    -4.80      -0.000    
 olt_corr-c3  olt_corr  r4   empty build, ECO     +0.056    0.00       +0.080     0         0    795,990
 olt_top-c2   olt_top   r4   routed, GDS (6)      -1.076    -13.94     -0.028     0         0    1,509,786
 olt_top-c2e  olt_top   r4   ECO of c2, GDS (7)   -0.783    -2.47      +0.029     --        0    --
+olt_top-t2   olt_top   r4   tree, global route   -0.35 (8) -3.04      +0.06      0         --   --
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -77,6 +78,10 @@ router's own check had not reported.
 
 (7) Sign-off's slack, electrical, routing, antenna and clocks checks only;
 hold is the worst of both corners.
+
+(8) On global-route estimates scaled to sign-off's extraction (1.13 slow,
+0.89 fast). Detailed routing did not converge (424 markers after 13
+iterations) and the run was stopped.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
