@@ -91,9 +91,16 @@ segment_reference[1]), hold met at both corners, no routing marker (the
 TopMetal1 notch went with the rerouted nets), antenna and clocks passing,
 and 11 electrical misses: 3 SRAM inputs over slew at the slow corner, the
 history SRAMs' A_CLK of slices 2 and 3 just over their typical and fast
-limits (0.484 ns against 0.476 ns), and 8 pins over capacitance. DRC, LVS,
-power, drop, gatesim, flat timing and views were not run on the ECO's
-database. The ECO stage's process ended with an error after it had written
+limits (0.484 ns against 0.476 ns), and 8 pins over capacitance.
+
+On the ECO's database, flat timing reads setup -0.783 ns at the slow corner
+and hold -0.003 ns at the fast corner on ``smp_data[8]`` (a port budget
+counted from the mean over both levels), skew 0.788 ns slow and 0.447 ns
+fast, and across partition edges setup +1.107 ns and hold +0.136 ns. The
+scan shift passes on all 20 chains of the routed ECO databases, and the
+views' read-back gives the same two misses as on the routed base (0.097 ns
+and 0.239 ns, top's slow view). The whole sign-off run of the ECO's
+database is recorded in ``signoff.csv`` (section 5). The ECO stage's process ended with an error after it had written
 its database, because its script was edited while it ran. Sign-off now
 judges the ECO's database (variant eco).
 

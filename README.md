@@ -28,8 +28,7 @@ DRC on one TopMetal1 notch. After its ECO, which sign-off now judges,
 setup misses by 0.783 ns on 6 endpoints at the slow corner, hold is met,
 the routing check finds no marker, and 11 pins stay over their slew or
 capacitance limits (SRAM inputs and clock pins, long record and read-data
-wires); DRC, LVS and the rest were not run again on it. Flat timing of the
-routed database misses skew (0.788 ns slow against 0.6 ns) with tap spread
+wires). Flat timing after the ECO misses skew (0.788 ns slow against 0.6 ns) with tap spread
 and insertion met, and the H-tree layer check fails on 7 of 9 nets. Every
 miss stands in `signoff/pending` with its cause. The top's `--release` run
 was not made, and no `v1.0` tag is set, because the top is not signed off.
@@ -42,7 +41,7 @@ views-check`, where the top's slow view is over its tolerance.
 | Samples lost | 0 | 0 | bench `workload` |
 | Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top -0.783 ns on 6 endpoints after the ECO, -1.076 ns on 69 before it (open) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.029 ns after the ECO (-0.028 ns before it) | sign-off of olt_corr-c3 and olt_top-c2 |
-| Flat setup and hold across both levels | slack of 0 or more | routed base: top's own paths as above (open); across partition edges setup +1.084 ns slow and hold +0.495 ns | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2 |
+| Flat setup and hold across both levels | slack of 0 or more | after the ECO: setup -0.783 ns slow on the top's own path above, hold -0.003 ns fast on smp_data[8] against the both-level mean (open); across partition edges setup +1.107 ns slow and hold +0.136 ns fast | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2 after its ECO |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
 | Routing, antennas, DRC, LVS | clean | partition clean; top routed base clean but for one TopMetal1 notch, no routing marker after the ECO, whose DRC was not run (open) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Tap spread | at most 100 ps | 19 ps slow, 11 ps fast | flat timing of olt_top-c2 |
@@ -52,7 +51,7 @@ views-check`, where the top's slow view is over its tolerance.
 | Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.21% (VSS) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c3 |
 | Top's own logic | about 60,000, at most 90,000 cells | sign-off `size` passes | sign-off `size` of olt_top-c2 |
-| Scan chains | 4 per partition, 4 at the top | 1,883 to 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top | scan stitcher of olt_corr-c3 and olt_top-c2 |
+| Scan chains | 4 per partition, 4 at the top | 1,883, 1,883, 1,883 and 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top; all 20 shift their length on the routed ECO databases | `make own-checks` on olt_corr-c3 and olt_top-c2 |
 | Line and branch coverage | 90% | top 99.2% and 98.0%, partition 99.3% and 99.2% | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 26 of 30 and 18 of 20 | `make bench` |
 
