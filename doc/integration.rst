@@ -460,8 +460,11 @@ The ECO of run olt_top-c2, whose database sign-off now judges, leaves setup
 0.783 ns short on 6 endpoints inside slice 0, meets hold at both corners,
 removes the TopMetal1 violation and leaves 11 pins over their slew or
 capacitance limits, among them two history SRAMs' ``A_CLK`` just over their
-typical and fast limits. Its DRC, LVS, flat timing and views have not been
-made yet, so the figures above stay those of the routed database.
+typical and fast limits. Its whole sign-off run passes DRC, LVS, routing,
+antenna, clocks, power and drop. Flat timing of it reads setup -0.783 ns
+and a hold of -0.003 ns on ``smp_data[8]`` at the fast corner, and its
+views read back with the same misses as above. The tables of this document
+stay those of the routed database.
 
 The views have limits of their own.
 

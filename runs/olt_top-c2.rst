@@ -100,7 +100,11 @@ fast, and across partition edges setup +1.107 ns and hold +0.136 ns. The
 scan shift passes on all 20 chains of the routed ECO databases, and the
 views' read-back gives the same two misses as on the routed base (0.097 ns
 and 0.239 ns, top's slow view). The whole sign-off run of the ECO's
-database is recorded in ``signoff.csv`` (section 5). The ECO stage's process ended with an error after it had written
+database (``signoff run signoff/olt_top.toml -j 8 --record``, variant eco)
+ended in SIGNOFF FAIL with 27 checks passed, DRC and LVS among them, slack
+and electrical open as above. DRC failed only because the pending row of
+the routed database's notch was still listed with nothing failing under
+it, and the row is removed. The ECO stage's process ended with an error after it had written
 its database, because its script was edited while it ran. Sign-off now
 judges the ECO's database (variant eco).
 

@@ -51,7 +51,7 @@ olt_top-t1   olt_top   r4   tree, global route   -0.26     -5.51      +0.07     
 olt_top-c1   olt_top   r4   routed, GDS          -0.472    -4.80      -0.000     0         0    1,488,500
 olt_corr-c3  olt_corr  r4   empty build, ECO     +0.056    0.00       +0.080     0         0    795,990
 olt_top-c2   olt_top   r4   routed, GDS (6)      -1.076    -13.94     -0.028     0         0    1,509,786
-olt_top-c2e  olt_top   r4   ECO of c2, GDS (7)   -0.783    -2.47      +0.029     --        0    --
+olt_top-c2e  olt_top   r4   ECO of c2, GDS (7)   -0.783    -2.47      +0.029     --        0    1,517,600
 olt_top-t2   olt_top   r4   tree, global route   -0.35 (8) -3.04      +0.06      0         --   --
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
@@ -76,8 +76,8 @@ views of run olt_corr-e1, taken to global route and timed there.
 (6) Sign-off's routing check found one TopMetal1 spacing marker that the
 router's own check had not reported.
 
-(7) Sign-off's slack, electrical, routing, antenna and clocks checks only;
-hold is the worst of both corners.
+(7) Its whole sign-off run, recorded last in ``signoff.csv``. Hold is the
+worst of both corners.
 
 (8) On global-route estimates scaled to sign-off's extraction (1.13 slow,
 0.89 fast). Detailed routing did not converge (424 markers after 13

@@ -21,15 +21,17 @@ Figures come from runs olt_corr-c3 (commit e405531) and olt_top-c2 (commit
 
 The partition `olt_corr` is signed off: its whole sign-off run ends in
 SIGNOFF PASS with 28 checks passed, and its `--release` run passes. The top
-`olt_top` is not signed off. The whole sign-off run of its routed database
-passes antenna, clocks, LVS, gatesim, power (236.5 mW) and IR drop (0.18%
-VDD and 0.21% VSS at the top, 0.05% in a partition), and fails routing and
-DRC on one TopMetal1 notch. After its ECO, which sign-off now judges,
-setup misses by 0.783 ns on 6 endpoints at the slow corner, hold is met,
-the routing check finds no marker, and 11 pins stay over their slew or
+`olt_top` is not signed off. Sign-off judges it after its ECO, and the whole
+run of that database ends in SIGNOFF FAIL with 27 checks passed, DRC, LVS,
+routing, antenna, clocks, gatesim, power (236.5 mW) and IR drop (0.18% VDD
+and 0.21% VSS at the top, 0.05% in a partition) among them. Its DRC failed
+only on a pending row left from the routed database's TopMetal1 notch,
+which the ECO removed, and the row is gone. Setup misses by 0.783 ns on 6
+endpoints at the slow corner, and 11 pins stay over their slew or
 capacitance limits (SRAM inputs and clock pins, long record and read-data
-wires). Flat timing after the ECO misses skew (0.788 ns slow against 0.6 ns) with tap spread
-and insertion met, and the H-tree layer check fails on 7 of 9 nets. Every
+wires). Flat timing after the ECO misses skew (0.788 ns slow against
+0.6 ns) with tap spread and insertion met, and the H-tree layer check fails
+on 7 of 9 nets. Every
 miss stands in `signoff/pending` with its cause. The top's `--release` run
 was not made, and no `v1.0` tag is set, because the top is not signed off.
 Hand-off views are built by `make views` and read back by `make
@@ -43,7 +45,7 @@ views-check`, where the top's slow view is over its tolerance.
 | Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.029 ns after the ECO (-0.028 ns before it) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Flat setup and hold across both levels | slack of 0 or more | after the ECO: setup -0.783 ns slow on the top's own path above, hold -0.003 ns fast on smp_data[8] against the both-level mean (open); across partition edges setup +1.107 ns slow and hold +0.136 ns fast | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2 after its ECO |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
-| Routing, antennas, DRC, LVS | clean | partition clean; top routed base clean but for one TopMetal1 notch, no routing marker after the ECO, whose DRC was not run (open) | sign-off of olt_corr-c3 and olt_top-c2 |
+| Routing, antennas, DRC, LVS | clean | clean at both levels after the top's ECO (the routed top had one TopMetal1 notch) | sign-off of olt_corr-c3 and olt_top-c2 |
 | Tap spread | at most 100 ps | 19 ps slow, 11 ps fast | flat timing of olt_top-c2 |
 | Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns | flat timing of olt_top-c2 |
 | Skew over the `clk` domain, both levels | at most 0.6 ns | 0.788 ns slow (open) and 0.447 ns fast | flat timing of olt_top-c2 |
