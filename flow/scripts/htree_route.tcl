@@ -53,10 +53,29 @@ proc htree_route_layers {block names} {
     }
 }
 
+# The layer ranges are kept in the database, and a later session's global
+# route estimate reads its guides within them: left at Metal5 and above, it
+# found no route to 1,001 pins on the lower layers (trial olt_top-t3). They
+# are put back once the tree's nets are routed.
+proc htree_layer_name {level} {
+    return [[[ord::get_db_tech] findRoutingLayer $level] getName]
+}
+set signal_layers "[htree_layer_name [$block getMinRoutingLayer]]-[htree_layer_name [$block getMaxRoutingLayer]]"
+set clock_layers ""
+if {[$block getMinLayerForClock] > 0 && [$block getMaxLayerForClock] > 0} {
+    set clock_layers "[htree_layer_name [$block getMinLayerForClock]]-[htree_layer_name [$block getMaxLayerForClock]]"
+}
+
 # TopMetal2 stays in the range with no capacity, as in the main route, so
 # that TopMetal1 over the partitions stays open to the router
 set_routing_layers -signal Metal5-TopMetal2 -clock Metal5-TopMetal2
 set_nets_to_route $htree_nets
 global_route -verbose
+if {$clock_layers ne ""} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+    set_routing_layers -signal $signal_layers
+}
+puts "htree_route: layer ranges put back, signal $signal_layers, clock [expr {$clock_layers eq "" ? "unset" : $clock_layers}]"
 htree_route_layers $block $htree_nets
 puts "htree_route: [llength $htree_nets] H-tree nets routed again on Metal5 and TopMetal1"
