@@ -70,7 +70,17 @@ TOP_ECO_MARKERS ?= $(TOP_ECO_SO)/routing/violations.txt
 
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/olt_top/config.mk)
 
-.PHONY: top-eco-spef top-eco top-eco-final
+.PHONY: top-eco-spef top-clock-eco top-eco top-eco-final
+
+# The clk tree is balanced on sign-off's extraction of the routed base before
+# the timing ECO (top_clock_eco.tcl), into a window of TOP_CLOCK_WINDOW ns
+# that ends at the latest sink. The timing ECO then starts from its database
+# and its own extraction.
+TOP_CLOCK_RESULTS := $(BUILD)/olt_top/results/ihp-sg13g2/olt_top/clock
+TOP_CLOCK_REPORTS := $(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/clock
+TOP_CLOCK_WINDOW  ?= 0.45
+TOP_ECO_INPUT     := $(TOP_CLOCK_RESULTS)/6_1_fill.odb
+TOP_ECO_INPUT_SPEF = $(TOP_CLOCK_REPORTS)/clock_eco_$(1).spef
 
 # The routing check fails on any marker, which the ECO then mends, so only a
 # missing extraction stops the stage here
@@ -80,15 +90,32 @@ top-eco-spef:
 	test -s $(TOP_ECO_SPEF)/slow_1p08V_125C.spef
 	test -s $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef
 
-top-eco: $(SRAM_COPIES)
+top-clock-eco: $(SRAM_COPIES)
 	test -f $(TOP_RESULTS)/6_final.odb
 	test $(TOP_ECO_SPEF)/slow_1p08V_125C.spef -nt $(TOP_RESULTS)/6_final.odb
 	test $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef -nt $(TOP_RESULTS)/6_final.odb
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_round_*.odb
+	mkdir -p $(TOP_CLOCK_RESULTS) $(TOP_CLOCK_REPORTS)
+	rm -f $(TOP_CLOCK_RESULTS)/6_1_fill.odb $(TOP_CLOCK_RESULTS)/6_1_fill.sdc $(TOP_CLOCK_REPORTS)/clock_eco_*.spef
 	OLT_ROOT=$(ROOT) OLT_ODB=$(TOP_RESULTS)/6_final.odb OLT_SDC=$(ROOT)/constraints/olt_top_func.sdc \
 	  OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" OLT_DONT_USE="$(DONT_USE)" \
 	  OLT_SLOW_SPEF=$(TOP_ECO_SPEF)/slow_1p08V_125C.spef OLT_FAST_SPEF=$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef \
+	  OLT_CLOCK_WINDOW=$(TOP_CLOCK_WINDOW) \
+	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) OLT_CHANNEL=$(call top_setting,OLT_CHANNEL) \
+	  OLT_FILL_CELLS="$(call top_setting,FILL_CELLS)" OLT_REPORTS=$(TOP_CLOCK_REPORTS) \
+	  OLT_OUT=$(TOP_CLOCK_RESULTS)/6_1_fill.odb OLT_OUT_SDC=$(TOP_CLOCK_RESULTS)/6_1_fill.sdc \
+	  /usr/bin/time -f "top_clock_eco: wall %e s, peak %M kB" \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_clock_eco.tcl \
+	  > $(BUILD)/olt_top/clock_eco.log 2>&1
+
+top-eco: $(SRAM_COPIES)
+	test -f $(TOP_ECO_INPUT)
+	test $(call TOP_ECO_INPUT_SPEF,slow) -nt $(TOP_ECO_INPUT)
+	test $(call TOP_ECO_INPUT_SPEF,fast) -nt $(TOP_ECO_INPUT)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_round_*.odb
+	OLT_ROOT=$(ROOT) OLT_ODB=$(TOP_ECO_INPUT) OLT_SDC=$(ROOT)/constraints/olt_top_func.sdc \
+	  OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" OLT_DONT_USE="$(DONT_USE)" \
+	  OLT_SLOW_SPEF=$(call TOP_ECO_INPUT_SPEF,slow) OLT_FAST_SPEF=$(call TOP_ECO_INPUT_SPEF,fast) \
 	  OLT_SETUP_MARGIN=$(ECO_SETUP_MARGIN) OLT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OLT_ROUNDS=$(TOP_ECO_ROUNDS) \
 	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) OLT_CHANNEL=$(call top_setting,OLT_CHANNEL) \
 	  OLT_FILL_CELLS="$(call top_setting,FILL_CELLS)" OLT_REPORTS=$(TOP_ECO_REPORTS) \
