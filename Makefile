@@ -99,58 +99,75 @@ ECO_TOP_ODB  := build/flow/olt_top/results/ihp-sg13g2/olt_top/eco/6_final.odb
 # the top's views and the project's own checks; every check runs and the
 # make fails at the end if any failed. The stages call their sub-makes with
 # -j1, since each stage runs its own threads.
-signoff: signoff-runs signoff-checks signoff-pictures
+#
+# Each stage leaves a stamp in build/stamps when it ends. A make that stops
+# (a check that fails, or the machine) takes up again at the first stage
+# without a stamp when it is run again, and a stage is made again only when
+# the content of the files that the flow reads changes (build/stamps/inputs,
+# a digest of them), not their dates. Every stage is redone after any such
+# change, since the stages read each other's results.
+STAMPS       := build/stamps
+STAGE_INPUTS := Makefile constraints designs flow model rtl scripts signoff tb tests
 
-signoff-corr:
-	$(FLOW) corr-place
-	$(FLOW) corr-repair
-	$(FLOW) corr-cts corr-grt corr-route corr-final
-	$(FLOW) corr-eco-spef corr-eco corr-eco-final
-	$(FLOW) corr-views-spef
-	$(MAKE) -j1 views-corr
+.PHONY: FORCE
+$(STAMPS)/inputs: FORCE
+	@mkdir -p $(STAMPS)
+	@find $(STAGE_INPUTS) -type f | LC_ALL=C sort | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: inputs changed, every stage is made again"; fi
 
-signoff-top: signoff-corr
-	$(FLOW) top-place $(ROUTED_VIEWS)
-	$(FLOW) top-repair $(ROUTED_VIEWS)
-	$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)
-	$(FLOW) top-grt top-grt-timing top-route top-final $(ROUTED_VIEWS)
-	$(FLOW) top-eco-spef top-eco top-eco-final $(ROUTED_VIEWS)
+# $(call stage,NAME,PREREQUISITE STAGES,COMMAND): one stage and its stamp
+define stage
+$(STAMPS)/$(1): $(STAMPS)/inputs $(addprefix $(STAMPS)/,$(2))
+	$(3)
+	touch $$@
+endef
+
+$(eval $(call stage,corr-place,,$(FLOW) corr-place))
+$(eval $(call stage,corr-repair,corr-place,$(FLOW) corr-repair))
+$(eval $(call stage,corr-route,corr-repair,$(FLOW) corr-cts corr-grt corr-route corr-final))
+$(eval $(call stage,corr-eco-spef,corr-route,$(FLOW) corr-eco-spef))
+$(eval $(call stage,corr-eco,corr-eco-spef,$(FLOW) corr-eco corr-eco-final))
+$(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 views-corr))
+$(eval $(call stage,top-place,corr-views,$(FLOW) top-place $(ROUTED_VIEWS)))
+$(eval $(call stage,top-repair,top-place,$(FLOW) top-repair $(ROUTED_VIEWS)))
+$(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)))
+$(eval $(call stage,top-grt,top-tree,$(FLOW) top-grt top-grt-timing $(ROUTED_VIEWS)))
+$(eval $(call stage,top-route,top-grt,$(FLOW) top-route top-final $(ROUTED_VIEWS)))
+$(eval $(call stage,top-eco-spef,top-route,$(FLOW) top-eco-spef $(ROUTED_VIEWS)))
+$(eval $(call stage,top-clock-eco,top-eco-spef,$(FLOW) top-clock-eco $(ROUTED_VIEWS)))
+$(eval $(call stage,top-eco,top-clock-eco,$(FLOW) top-eco top-eco-final $(ROUTED_VIEWS)))
 
 # Whole sign-off of each level, recorded in runs/signoff.csv
-signoff-runs: signoff-run-corr signoff-run-top
-
-signoff-run-corr: signoff-corr
-	$(SIGNOFF) run signoff/olt_corr.toml -j $(SIGNOFF_JOBS) --record
-
-signoff-run-top: signoff-top
-	$(SIGNOFF) run signoff/olt_top.toml -j $(NUM_CORES) --record
+$(eval $(call stage,run-corr,corr-views,$(SIGNOFF) run signoff/olt_corr.toml -j $(SIGNOFF_JOBS) --record))
+$(eval $(call stage,run-top,top-eco,$(SIGNOFF) run signoff/olt_top.toml -j $(NUM_CORES) --record))
 
 # The project's own checks on the databases that sign-off judges. Flat timing
 # reads the partition's whole sign-off run and the top's views' extraction
 # (the same extraction of the same database as the top's sign-off run).
-signoff-checks: check-floorplan check-flat check-htree-layers check-own check-views
-
-check-floorplan: signoff-top
-	$(FLOW) floorplan-check
-
-views-top-signoff: signoff-top
-	$(MAKE) -j1 views-top
-
-check-flat: views-top-signoff signoff-run-corr
-	$(FLOW) flat-timing FLAT_TOP_SIGNOFF=$(CURDIR)/build/views/olt_top/work/extraction
-
-check-htree-layers: signoff-top
-	$(FLOW) top-htree-layers htree-layers-bad
-
-check-own: signoff-top
-	$(MAKE) -j1 own-checks CHECKS_CORR_ODB=$(ECO_CORR_ODB) CHECKS_TOP_ODB=$(ECO_TOP_ODB)
-
-check-views: check-flat
-	$(MAKE) -j1 views-check views-check-bad
+$(eval $(call stage,check-floorplan,top-eco,$(FLOW) floorplan-check))
+$(eval $(call stage,views-top,top-eco,$(MAKE) -j1 views-top))
+$(eval $(call stage,check-flat,views-top run-corr,$(FLOW) flat-timing FLAT_TOP_SIGNOFF=$(CURDIR)/build/views/olt_top/work/extraction))
+$(eval $(call stage,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad))
+$(eval $(call stage,check-own,top-eco,$(MAKE) -j1 own-checks CHECKS_CORR_ODB=$(ECO_CORR_ODB) CHECKS_TOP_ODB=$(ECO_TOP_ODB)))
+$(eval $(call stage,check-views,check-flat,$(MAKE) -j1 views-check views-check-bad))
 
 # Routed pictures of both levels, into runs/
-signoff-pictures: signoff-top
-	$(FLOW) corr-picture-routed top-picture-routed
+$(eval $(call stage,pictures,top-eco,$(FLOW) corr-picture-routed top-picture-routed))
+
+signoff: signoff-runs signoff-checks signoff-pictures
+signoff-corr:       $(STAMPS)/corr-views
+signoff-top:        $(STAMPS)/top-eco
+signoff-runs:       $(STAMPS)/run-corr $(STAMPS)/run-top
+signoff-run-corr:   $(STAMPS)/run-corr
+signoff-run-top:    $(STAMPS)/run-top
+signoff-checks:     check-floorplan check-flat check-htree-layers check-own check-views
+check-floorplan:    $(STAMPS)/check-floorplan
+views-top-signoff:  $(STAMPS)/views-top
+check-flat:         $(STAMPS)/check-flat
+check-htree-layers: $(STAMPS)/check-htree-layers
+check-own:          $(STAMPS)/check-own
+check-views:        $(STAMPS)/check-views
+signoff-pictures:   $(STAMPS)/pictures
 
 # The H-tree again from the placed top, after a change of placement
 htree:
@@ -163,4 +180,4 @@ htree:
 test: model-test cases-check bench coverage flow-ci
 
 clean:
-	rm -rf build/flow build/signoff build/views
+	rm -rf build/flow build/signoff build/views build/stamps
