@@ -367,6 +367,22 @@ layers. Its log gives each subtree's window and each tap's
 arrival on global-route parasitics, and the clock report of each corner
 follows it.
 
+The subtrees spread once routed, so the routed top's tree is balanced once
+more on sign-off's extraction, by the stage ``top-clock-eco`` of ``make
+signoff`` (``flow/scripts/top_clock_eco.tcl`` with
+``top_clock_balance.tcl``), before the timing ECO. It reads the routed
+database, its extraction at both corners and the partition's slow view, and
+walks the clk tree from the port by query (buffers, inverters and clock
+gates). It writes ``sg13g2_buf_4`` stages named ``clock_balance_*`` in front
+of the highest nodes whose sinks all arrive early, until every register,
+SRAM and partition register window lies within ``TOP_CLOCK_WINDOW`` (0.45
+ns) of the latest sink at the slow corner; it adds delay only, and leaves
+the H-tree's own nine nets with their pins. It routes the changed nets
+again, writes the database and extracts it in a session of its own, and the
+timing ECO starts from that database and extraction. After a new placement
+the tree is rebuilt by ``make htree`` and the routing stages, and this
+stage balances the new route again.
+
 7 Resets
 ========
 

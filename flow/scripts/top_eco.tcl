@@ -75,6 +75,13 @@ set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_dont_use $::env(OLT_DONT_USE)
 
+# The SRAM outputs are held 3% under the SDC's 0.064 pF for the ECO's own
+# rounds. In the closing run olt_top-c3 the ECO's extraction of its last
+# round read every A_DOUT pin within the limit and stopped, while sign-off's
+# extraction of the same database read 64.0013 fF on slice 0's history SRAM
+# A_DOUT[18] and failed its electrical check.
+set_max_capacitance [expr {0.97 * 0.064}] [get_pins u_slice*/u_*_sram/u_macro/A_DOUT*]
+
 set block [ord::get_db_block]
 source $::env(OLT_ROOT)/flow/scripts/top_eco_patches.tcl
 set input_patches [patch_count]
