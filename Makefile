@@ -122,6 +122,16 @@ $(STAMPS)/$(1): $(STAMPS)/inputs $(addprefix $(STAMPS)/,$(2))
 	touch $$@
 endef
 
+# $(call check,NAME,PREREQUISITE STAGES,COMMAND): a check whose verdict is
+# kept in NAME.status, so that the stages that read its results (the views'
+# read-back reads flat timing's) still run when it fails. make signoff fails
+# at its end on any check that failed.
+define check
+$(STAMPS)/$(1): $(STAMPS)/inputs $(addprefix $(STAMPS)/,$(2))
+	$(3); echo $$$$? > $(STAMPS)/$(1).status
+	touch $$@
+endef
+
 $(eval $(call stage,corr-place,,$(FLOW) corr-place))
 $(eval $(call stage,corr-repair,corr-place,$(FLOW) corr-repair))
 $(eval $(call stage,corr-route,corr-repair,$(FLOW) corr-cts corr-grt corr-route corr-final))
@@ -144,17 +154,22 @@ $(eval $(call stage,run-top,top-eco,$(SIGNOFF) run signoff/olt_top.toml -j $(NUM
 # The project's own checks on the databases that sign-off judges. Flat timing
 # reads the partition's whole sign-off run and the top's views' extraction
 # (the same extraction of the same database as the top's sign-off run).
-$(eval $(call stage,check-floorplan,top-eco,$(FLOW) floorplan-check))
+$(eval $(call check,check-floorplan,top-eco,$(FLOW) floorplan-check))
 $(eval $(call stage,views-top,top-eco,$(MAKE) -j1 views-top))
-$(eval $(call stage,check-flat,views-top run-corr,$(FLOW) flat-timing FLAT_TOP_SIGNOFF=$(CURDIR)/build/views/olt_top/work/extraction))
-$(eval $(call stage,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad))
-$(eval $(call stage,check-own,top-eco,$(MAKE) -j1 own-checks CHECKS_CORR_ODB=$(ECO_CORR_ODB) CHECKS_TOP_ODB=$(ECO_TOP_ODB)))
-$(eval $(call stage,check-views,check-flat,$(MAKE) -j1 views-check views-check-bad))
+$(eval $(call check,check-flat,views-top run-corr,$(FLOW) flat-timing FLAT_TOP_SIGNOFF=$(CURDIR)/build/views/olt_top/work/extraction))
+$(eval $(call check,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad))
+$(eval $(call check,check-own,top-eco,$(MAKE) -j1 own-checks CHECKS_CORR_ODB=$(ECO_CORR_ODB) CHECKS_TOP_ODB=$(ECO_TOP_ODB)))
+$(eval $(call check,check-views,check-flat,$(MAKE) -j1 views-check views-check-bad))
 
 # Routed pictures of both levels, into runs/
 $(eval $(call stage,pictures,top-eco,$(FLOW) corr-picture-routed top-picture-routed))
 
+CHECK_STAGES := check-floorplan check-flat check-htree-layers check-own check-views
+
 signoff: signoff-runs signoff-checks signoff-pictures
+	@failed=""; for name in $(CHECK_STAGES); do \
+	  test "`cat $(STAMPS)/$$name.status 2>/dev/null`" = 0 || failed="$$failed $$name"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed checks:$$failed"; exit 1; fi
 signoff-corr:       $(STAMPS)/corr-views
 signoff-top:        $(STAMPS)/top-eco
 signoff-runs:       $(STAMPS)/run-corr $(STAMPS)/run-top
