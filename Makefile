@@ -157,7 +157,7 @@ $(eval $(call stage,run-top,top-eco,$(SIGNOFF) run signoff/olt_top.toml -j $(NUM
 $(eval $(call check,check-floorplan,top-eco,$(FLOW) floorplan-check))
 $(eval $(call stage,views-top,top-eco,$(MAKE) -j1 views-top))
 $(eval $(call check,check-flat,views-top run-corr,$(FLOW) flat-timing FLAT_TOP_SIGNOFF=$(CURDIR)/build/views/olt_top/work/extraction))
-$(eval $(call check,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad))
+$(eval $(call check,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad $(ROUTED_VIEWS)))
 $(eval $(call check,check-own,top-eco,$(MAKE) -j1 own-checks CHECKS_CORR_ODB=$(ECO_CORR_ODB) CHECKS_TOP_ODB=$(ECO_TOP_ODB)))
 $(eval $(call check,check-views,check-flat,$(MAKE) -j1 views-check views-check-bad))
 
