@@ -58,6 +58,8 @@ olt_top-c2g  olt_top   r4   ECO of c2, GDS (10)  +0.124    0.00       +0.030    
 olt_corr-c4  olt_corr  r4   make signoff, ECO    +0.056    0.00       +0.080     0         0    795,990 (11)
 olt_top-c3   olt_top   r4   make signoff, GDS    -1.076    -13.94     -0.028     0         0    -- (12)
 olt_top-t3   olt_top   r4   tree, global route   -- (13)   --         --         0         --   --
+olt_top-t4   olt_top   r4   tree, GDS (14)       -0.06     -0.06      +0.04      0         0    --
+olt_top-t5   olt_top   r4   ECO of c3 (15)       +0.015    0.00       +0.062     --        0    --
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -108,6 +110,18 @@ and TopMetal1 (option ``OLT_HTREE_ROUTE=1``, commit 12f514e). Its timing
 estimate at global route missed the routes to over 1,000 pins and was not
 judged; detailed routing converged and was stopped in its antenna round.
 
+(14) Trial olt_top-t3 with the layer ranges put back after the H-tree's
+route (commit 82fdff5); timing is the global-route estimate, which now
+reads every pin. Routed clean, but the layer check still fails on 5 of
+the 9 tree nets.
+
+(15) The clk tree balanced on the extraction of run olt_top-c3's routed
+base (commit 82fdff5 with the balance scripts as first written), then the
+timing ECO; figures from sign-off's slack check, which passed, while its
+electrical check failed on one SRAM output (64.28 fF against 64 fF). Skew
+0.522 ns slow and 0.301 ns fast on its own extraction, before the timing
+ECO.
+
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
 registers). Runs olt_corr-c2 and olt_top-c1 were the closing runs of the
@@ -125,9 +139,10 @@ The records are olt_corr-p1.rst to olt_corr-p5.rst, olt_corr-r1.rst,
 olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst,
 olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
 olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst,
-olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst and olt_top-t3.rst. The
+olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst
+and olt_top-t5.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),
-olt_top-route.png that of run olt_top-c2g and olt_top-r1-route.png that of run
+olt_top-route.png that of run olt_top-c3 and olt_top-r1-route.png that of run
 olt_top-r1, with the partitions as blocks.
