@@ -105,14 +105,15 @@ ECO_TOP_ODB  := build/flow/olt_top/results/ihp-sg13g2/olt_top/eco/6_final.odb
 # without a stamp when it is run again, and a stage is made again only when
 # the content of the files that the flow reads changes (build/stamps/inputs,
 # a digest of them), not their dates. Every stage is redone after any such
-# change, since the stages read each other's results.
+# change, since the stages read each other's results. signoff/pending is
+# left out: it changes sign-off's verdict, not what a stage makes.
 STAMPS       := build/stamps
 STAGE_INPUTS := Makefile constraints designs flow model rtl scripts signoff tb tests
 
 .PHONY: FORCE
 $(STAMPS)/inputs: FORCE
 	@mkdir -p $(STAMPS)
-	@find $(STAGE_INPUTS) -type f | LC_ALL=C sort | xargs sha256sum > $@.new
+	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: inputs changed, every stage is made again"; fi
 
 # $(call stage,NAME,PREREQUISITE STAGES,COMMAND): one stage and its stamp
