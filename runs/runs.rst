@@ -56,7 +56,7 @@ olt_top-t2   olt_top   r4   tree, global route   -0.35 (8) -3.04      +0.06     
 olt_top-c2f  olt_top   r4   ECO of c2 (9)        -0.112    -0.17      +0.063     --        --   --
 olt_top-c2g  olt_top   r4   ECO of c2, GDS (10)  +0.124    0.00       +0.030     --        0    1,518,497
 olt_corr-c4  olt_corr  r4   make signoff, ECO    +0.056    0.00       +0.080     0         0    795,990 (11)
-olt_top-c3   olt_top   r4   make signoff, GDS    -1.076    -13.94     -0.028     0         0    -- (12)
+olt_top-c3   olt_top   r4   make signoff, ECO    +0.124    0.00       +0.031     0         0    1,518,550 (12)
 olt_top-t3   olt_top   r4   tree, global route   -- (13)   --         --         0         --   --
 olt_top-t4   olt_top   r4   tree, GDS (14)       -0.06     -0.06      +0.04      0         0    --
 olt_top-t5   olt_top   r4   ECO of c3 (15)       +0.015    0.00       +0.062     --        0    --
@@ -95,15 +95,18 @@ iterations) and the run was stopped. Its changes were withdrawn in commit
 the resizer's buffering, on its own extraction; not taken to sign-off.
 
 (10) The ECO stage of commit 67caf6e. Its whole sign-off run ends in
-SIGNOFF PASS and is recorded last in ``signoff.csv``.
+SIGNOFF PASS.
 
 (11) The partition's part of ``make -k -j3 signoff`` at commit c050d31 from
 an empty build folder. Its whole sign-off run ends in SIGNOFF PASS and
 records the figures of run olt_corr-c3 unchanged.
 
-(12) The top's part of the same run, stopped before its ECO; its routed
-base, judged by sign-off's timing and electrical checks alone, repeats run
-olt_top-c2's path for path. Its DRC count is the router's.
+(12) The top's part of the same run, taken up again from its ECO in a
+later session with the same make at the same commit. Its routed base
+repeats run olt_top-c2's path for path (setup -1.076 ns, TNS -13.94 ns,
+hold -0.028 ns); the figures are the whole sign-off of its ECO database,
+which ends in SIGNOFF FAIL on one SRAM output 1.3 aF over its capacitance
+limit, and are recorded last in ``signoff.csv``.
 
 (13) Run olt_top-c3's tree with the H-tree's nets routed again on Metal5
 and TopMetal1 (option ``OLT_HTREE_ROUTE=1``, commit 12f514e). Its timing

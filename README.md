@@ -15,67 +15,74 @@ output.
 
 ## Status
 
-Figures come from runs olt_corr-c3 (commit e405531) and olt_top-c2 (commit
-301f18f), the top judged after its ECO of run olt_top-c2g (commit 67caf6e),
-with sign-off records in `runs/signoff.csv` and run records in `runs/`.
-Runs olt_corr-c4 and olt_top-c3 (commit c050d31) repeat them from an empty
-build, the top up to its routed database.
+Figures come from the closing run at commit c050d31: `make -k -j3 signoff`
+from an empty build folder, runs olt_corr-c4 (partition) and olt_top-c3
+(top), with sign-off records in `runs/signoff.csv` and run records in
+`runs/`. The run took longer than one working session on the machine that
+ran it (partition 132 minutes, the top to its routed database 170 more,
+its ECO and GDS 136 minutes and its whole sign-off 161 minutes), so it was taken up again
+from the top's ECO with the same make at the same commit; every stage ran
+once.
 
-Both levels pass sign-off. The partition `olt_corr` ends its whole sign-off
-run in SIGNOFF PASS with 28 checks passed, and its `--release` run passes.
-The top `olt_top` ends its whole sign-off run of the ECO database in
-SIGNOFF PASS with 30 checks passed, and its `--release` run on the same
-database passes with 31: setup +0.124 ns, hold +0.030 ns, no pin
-over a slew or capacitance limit, DRC, LVS, routing and antenna clean,
-power 236.5 mW and IR drop 0.18% (VDD) and 0.21% (VSS). The ECO stage now
-splits long nets over their limits on the extracted parasitics and buffers
-weak drivers on critical paths, and repairs setup without the resizer's
-buffering, which had strung 32 buffers on one local net in the ECO before.
+The partition `olt_corr` passes sign-off: its whole run ends in SIGNOFF
+PASS with 28 checks passed (setup +0.056 ns, hold +0.080 ns), and its views
+read back within tolerance at all corners.
 
-The block is not finished. Flat timing of both levels misses the skew
-target (0.788 ns at the slow corner against 0.6 ns, because the spine's
-subtrees are balanced on placement estimates and the clock-slew buffers
-follow the balance) and a fast-corner hold on `smp_data[8]` by 0.002 ns
-against the both-level mean clock arrival. The H-tree layer check fails on
-7 of 9 nets, and the top's slow and fast views miss their read-back
-tolerance. Each stands in `signoff/pending` with its cause. Hand-off views
-are built by `make views` and read back by `make views-check`.
+The top `olt_top` is not signed off. Its whole sign-off run ends in
+SIGNOFF FAIL, with 29 checks passed and electrical failed: setup +0.124 ns and hold +0.031 ns after the ECO, DRC, LVS,
+routing and antennas clean, and one pin over its capacitance limit by
+1.3 aF (slice 0's history SRAM `A_DOUT[18]` at 64.0013 fF against 64 fF),
+which the ECO's own extraction had read within the limit. Run olt_top-c2g,
+the same routed database taken through the same ECO stage earlier, had
+passed with 30 checks; the two ECO runs part after their first round's
+detailed route.
 
-`make signoff` has not yet run end to end in one piece, so the top's
-databases above were built stage by stage, and the `v1.0` tag waits for that
-closing run and the items above. `make -k -j3 signoff` was started at commit
-c050d31 from an empty build folder: its partition part and the partition's
-whole sign-off repeat run olt_corr-c3 to the picosecond and end in SIGNOFF
-PASS (run olt_corr-c4), and its top part repeats run olt_top-c2 through
-global routing (setup -0.06 ns, hold +0.04 ns on the router's estimate) and
-its routed database, which sign-off's timing reads path for path as run
-olt_top-c2's (setup -1.076 ns on 69 endpoints and hold -0.028 ns before the
-ECO, run olt_top-c3). On the machine that ran it the partition's part took
-132 minutes and the top reached its routed database after about three more
-hours, and the run was stopped there, before the top's ECO and whole
-sign-off, for want of time. The trial of routing the H-tree's own nets on
-Metal5 and TopMetal1 (run olt_top-t3, option `OLT_HTREE_ROUTE=1`, off in
-`make signoff`) guides all nine nets onto those layers, and its detailed
-route converged, but it was stopped in its antenna round, before the layer
-check and sign-off's timing could read it.
+Open, each in `signoff/pending` with its cause:
+- `olt_top:electrical`, the pin above. The ECO now holds the SRAM outputs
+  3% under their limit in its own rounds (commit fc168df).
+- Skew over the `clk` domain: 0.789 ns at the slow corner in flat timing
+  against 0.6 ns (0.447 ns fast). The spine's subtrees spread once routed.
+  A balance of the routed top's tree on its extraction (trial
+  olt_top-t5) gave 0.522 ns slow and 0.301 ns fast with 26 delay stages
+  (an estimate: the top's own extraction, the partitions from their view),
+  and one round of the timing ECO then restored setup (+0.015 ns in
+  sign-off's slack check) and hold (+0.062 ns); it is the stage
+  `top-clock-eco` of `make signoff` from commit ce86f04 and waits for the
+  next closing run.
+- The H-tree's nets leave Metal5 and TopMetal1 on 7 of 9 nets. Routing them
+  again on those layers after global routing (trials olt_top-t3 and t4)
+  leaves 5 of 9 failing, since the detailed router moves off its guides;
+  the nets need fixed wires of their own.
+- Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
+  against the both-level mean clock arrival (the top's own sign-off meets
+  it).
+- The top's slow and fast Liberty views differ from flat timing by up to
+  0.302 ns (tolerance 0.15 ns) and the slow view from the top's own timing
+  by 0.097 ns (0.07 ns).
+
+`make signoff` now leaves a stamp for each stage in `build/stamps` and
+takes up again at the first stage not done, so that a run which outlasts a
+session goes on without repeating a stage; it redoes the stages when the
+content of the files the flow reads changes. The `v1.0` tag waits for a
+closing run that passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Records per millisecond | 32 | 32 | bench `workload` |
 | Samples lost | 0 | 0 | bench `workload` |
-| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top +0.124 ns after the ECO (-1.076 ns on 69 endpoints as routed) | sign-off of olt_corr-c3 and olt_top-c2g |
-| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.030 ns after the ECO (-0.028 ns as routed) | sign-off of olt_corr-c3 and olt_top-c2g |
-| Flat setup and hold across both levels | slack of 0 or more | setup +0.066 ns slow; hold -0.002 ns fast on smp_data[8] against the both-level mean (open); across partition edges setup +1.109 ns slow and hold +0.135 ns fast | `make -f flow/flat.mk flat-timing` on olt_corr-c3 and olt_top-c2g |
+| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top +0.124 ns after the ECO (-1.076 ns on 69 endpoints as routed) | sign-off of olt_corr-c4 and olt_top-c3 |
+| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.031 ns after the ECO (-0.028 ns as routed) | sign-off of olt_corr-c4 and olt_top-c3 |
+| Flat setup and hold across both levels | slack of 0 or more | setup +0.066 ns slow; hold -0.002 ns fast on smp_data[8] against the both-level mean (open); across partition edges setup +1.097 ns slow and hold +0.135 ns fast | flat timing of olt_corr-c4 and olt_top-c3 |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
-| Routing, antennas, DRC, LVS | clean | clean at both levels | sign-off of olt_corr-c3 and olt_top-c2g |
-| Tap spread | at most 100 ps | 20 ps slow, 11 ps fast | flat timing of olt_top-c2g |
-| Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns | flat timing of olt_top-c2g |
-| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.788 ns slow (open) and 0.447 ns fast | flat timing of olt_top-c2g |
-| Hold buffers | under 8% of cell area | top 4.11%, partition 2.15% | flat timing of olt_top-c2g |
-| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.21% (VSS) | sign-off of olt_corr-c3 and olt_top-c2g |
-| Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c3 |
-| Top's own logic | about 60,000, at most 90,000 cells | 56,455 cells | sign-off `size` of olt_top-c2g |
-| Scan chains | 4 per partition, 4 at the top | 1,883, 1,883, 1,883 and 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top; all 20 shift their length on the ECO databases | `make own-checks` on olt_corr-c3 and olt_top-c2g |
+| Routing, antennas, DRC, LVS | clean | clean at both levels | sign-off of olt_corr-c4 and olt_top-c3 |
+| Tap spread | at most 100 ps | 20 ps slow, 12 ps fast | flat timing of olt_top-c3 |
+| Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns | flat timing of olt_top-c3 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.789 ns slow (open) and 0.447 ns fast; trial with the clock balance 0.522 and 0.301 ns (estimate: the top's own extraction, partitions from their view) | flat timing of olt_top-c3; trial olt_top-t5 |
+| Hold buffers | under 8% of cell area | top 4.11%, partition 2.15% | flat timing of olt_top-c3 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.21% (VSS) | sign-off of olt_corr-c4 and olt_top-c3 |
+| Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c4 |
+| Top's own logic | about 60,000, at most 90,000 cells | 56,455 cells | sign-off `size` of olt_top-c3 |
+| Scan chains | 4 per partition, 4 at the top | 1,883, 1,883, 1,883 and 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top; all 20 shift their length on the ECO databases | `make own-checks` on olt_corr-c4 and olt_top-c3 |
 | Line and branch coverage | 90% | top 99.2% and 98.0%, partition 99.3% and 99.2% | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 26 of 30 and 18 of 20 | `make bench` |
 
@@ -138,12 +145,17 @@ floorplan and scan checks (each also shown failing on a bad input), and runs
 
 `make` places both levels. `make -k -j3 signoff` rebuilds both levels from
 the RTL to GDS, with the partition's ECO and hand-off views and the top's
-ECO, runs the whole sign-off of each level with `--record`, the floorplan
-check, flat timing, the views' read-back and the own checks, and fails at
-the end if any of them failed. Its prerequisites run the partition's
-sign-off beside the top's flow, and the top's sign-off beside the top's
-views and the own checks. It is estimated at about nine hours on 15 cores (partition
-132 minutes and the top to its routed database about three hours more, in
-runs olt_corr-c4 and olt_top-c3; the top's ECO and whole sign-off, 56 and
-80 minutes in run olt_top-c2 on another machine, were not reached). It has
-not yet been run end to end in one piece.
+clock balance and ECO, runs the whole sign-off of each level with
+`--record`, the floorplan check, flat timing, the H-tree layer check, the
+views' read-back and the own checks, and fails at the end if any of them
+failed. Its prerequisites run the partition's sign-off beside the top's
+flow, and the top's sign-off beside the top's views and the own checks.
+Each stage leaves a stamp in `build/stamps`; run again, the make takes up
+at the first stage without one, and it redoes every stage when the content
+of the files that the flow reads changes (a digest of them, not their
+dates). `make views` writes the hand-off views of both levels into
+`build/views` (GDS, abstract LEF, Liberty per corner, netlists, SPEF and
+SDC) from the ECO databases, and `make views-check` reads them back; the
+integration notes (`doc/integration.rst`) describe them. The closing run at commit c050d31 took about ten hours on 15 cores
+(partition 132 minutes, the top to its routed database 170 more, its ECO
+136 minutes with its GDS, and its whole sign-off 161 minutes).
