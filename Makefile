@@ -142,7 +142,7 @@ $(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 v
 $(eval $(call stage,top-place,corr-views,$(FLOW) top-place $(ROUTED_VIEWS)))
 $(eval $(call stage,top-repair,top-place,$(FLOW) top-repair $(ROUTED_VIEWS)))
 $(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)))
-$(eval $(call stage,top-grt,top-tree,$(FLOW) top-grt top-grt-timing $(ROUTED_VIEWS)))
+$(eval $(call stage,top-grt,top-tree,$(FLOW) top-grt top-htree-preroute top-grt-timing $(ROUTED_VIEWS)))
 $(eval $(call stage,top-route,top-grt,$(FLOW) top-route top-final $(ROUTED_VIEWS)))
 $(eval $(call stage,top-eco-spef,top-route,$(FLOW) top-eco-spef $(ROUTED_VIEWS)))
 $(eval $(call stage,top-clock-eco,top-eco-spef,$(FLOW) top-clock-eco $(ROUTED_VIEWS)))
@@ -158,7 +158,7 @@ $(eval $(call stage,run-top,top-eco,$(SIGNOFF) run signoff/olt_top.toml -j $(NUM
 $(eval $(call check,check-floorplan,top-eco,$(FLOW) floorplan-check))
 $(eval $(call stage,views-top,top-eco,$(MAKE) -j1 views-top))
 $(eval $(call check,check-flat,views-top run-corr,$(FLOW) flat-timing FLAT_TOP_SIGNOFF=$(CURDIR)/build/views/olt_top/work/extraction))
-$(eval $(call check,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad $(ROUTED_VIEWS)))
+$(eval $(call check,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad $(ROUTED_VIEWS) HTREE_ODB=$(CURDIR)/$(ECO_TOP_ODB) HTREE_SDC=$(CURDIR)/$(ECO_TOP_ODB:.odb=.sdc)))
 $(eval $(call check,check-own,top-eco,$(MAKE) -j1 own-checks CHECKS_CORR_ODB=$(ECO_CORR_ODB) CHECKS_TOP_ODB=$(ECO_TOP_ODB)))
 $(eval $(call check,check-views,check-flat,$(MAKE) -j1 views-check views-check-bad))
 

@@ -363,7 +363,18 @@ the clock gates' and the partitions' ``clk`` pins. The tree takes no wider
 routing rule (``-apply_ndr none``). Every clock net that drives no
 register's clock pin is held to Metal5 and TopMetal1 by
 ``set_routing_layers -clock``, while the leaf nets stay on the signal
-layers. Its log gives each subtree's window and each tap's
+layers. The nodes of each column are centred on an x whose TopMetal1 wire
+keeps clear of the grid's stripe pairs (specification, section 7.4), and the
+column's x is in the log.
+
+After the top's global route, the stage ``top-htree-preroute`` of ``make
+signoff`` routes the tree's nine nets alone, in a scratch database with
+every other net's pins taken off and Metal2 to Metal4 blocked except over
+the tree's pins (``flow/scripts/htree_preroute.tcl``), and copies their
+wires into the global route as fixed wiring (``flow/scripts/htree_fix.py``,
+which lists each net's wire by layer). The full detailed route leaves them
+as they are. Without this, the detailed router moved parts of the tree to
+Metal4 where the signal nets crowded it. Its log gives each subtree's window and each tap's
 arrival on global-route parasitics, and the clock report of each corner
 follows it.
 

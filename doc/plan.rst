@@ -625,30 +625,45 @@ must stay under 8% of the cell area at each level.
 7.4 H-tree geometry
 -------------------
 
-The H-tree's geometry follows from the floorplan, as listed below.
+The H-tree's geometry follows from the floorplan, as listed below for the
+closing floorplan.
 
 ==========  ===============================================  ===========
 Segment     From and to                                      Length (um)
 ==========  ===============================================  ===========
-Trunk       ``clk`` pin at (2,070.24, 0), up the central     1,034
-            channel to the centre node at y = 1,034.04
-Spine       centre node to the slot nodes at x = 1,030.08    1,040 each
-            and 3,110.40, along y = 1,034.04
-Branches    slot node to each partition's ``clk`` pin, at    456 each
-            y = 578.34 (south) and 1,489.32 (north)
+Trunk       ``clk`` pin at (2,070.24, 0), up the central     1,050
+            channel, then in the central column at
+            x = 2,054.40 to the centre node at y = 1,033.83
+Spine       centre node to the slot nodes at x = 1,016.16    1,038 and
+            and 3,104.16, along y = 1,033.83                 1,050
+Branches    slot node to a buffer 6 um from each             456 each
+            partition's ``clk`` pin, at y = 578.34 (south)
+            and 1,489.32 (north)
 ==========  ===============================================  ===========
 
 Vertical segments run on TopMetal1 and horizontal ones on Metal5, in the
-centre gap between the SRAM rows. Each branch is a net of its own, from a
-riser buffer beside the slot node to a buffer 6 um from the partition's
-``clk`` pin, because a branch that ended on the partition pin would count
-as a leaf net and take signal layers. The global router holds every clock
-net that drives no register pin to Metal5 and TopMetal1, and the detailed
-router follows its guides. The clock report lists
-each H-tree net's wire by layer for the layer check. Every tap is 1,496 um of branch from the
-centre node, the northern ones 0.42 um shorter, so the four taps are matched
-by construction. The spine's registers hang on subtrees from the slot nodes
-(west and east halves) and the centre node (central column).
+centre gap between the SRAM rows. The top grid's TopMetal1 stripes come in
+pairs, VSS and VDD 6.4 um apart, and no TopMetal1 track between the two
+stripes of a pair keeps its spacing to both. Each column of the tree (the
+central column and the two slots) is therefore placed on the x nearest its
+target (the ``clk`` pin or the partitions' ``clk`` pins) at which the node
+buffers and a TopMetal1 wire keep 8.5 um from every stripe, or on the
+clearest x of its rows where none does (the west slot, 7.0 um). The spine's
+two halves then differ by 12 um of Metal5, a few picoseconds.
+
+Each branch is a net of its own, from a riser buffer beside the slot node to
+a buffer in the slot's column 6 um from the partition's ``clk`` pin, because
+a branch that ended on the partition pin would count as a leaf net and take
+signal layers. After global routing, the tree's nine nets (``clk``, trunk,
+centre, the two slot nets and the four risers) are routed again on Metal5
+and TopMetal1 alone, then routed in detail alone, with Metal2 to Metal4
+blocked except over their pins, and their wires are fixed in the database
+before the other nets are routed. The detailed router therefore cannot move
+them to other layers, as it did when it routed them with the signal nets.
+The clock report lists each H-tree net's wire by layer for the layer check.
+The four branches are matched by construction, and the spine's registers
+hang on subtrees from the slot nodes (west and east halves) and the centre
+node (central column).
 
 8 Power
 =======

@@ -25,7 +25,7 @@ TOP_ODB      ?= $(TOP_RESULTS)/3_6_place_repaired.odb
 
 .PHONY: corr-synth corr-floorplan corr-place corr-repair corr-views pictures \
         corr-cts corr-grt corr-grt-timing corr-route corr-final corr-views-spef corr-views-routed corr-picture-routed \
-        top-synth top-floorplan top-place top-repair top-htree top-tree-repair top-grt top-grt-timing top-route top-final top-picture-routed corr-route-trial top-route-trial \
+        top-synth top-floorplan top-place top-repair top-htree top-tree-repair top-grt top-htree-preroute top-grt-timing top-route top-final top-picture-routed corr-route-trial top-route-trial \
         ci ci-corr ci-top ci-checks-bad floorplan-check floorplan-check-bad clean-corr clean-top \
         top-htree-layers htree-layers-bad
 
@@ -191,6 +191,24 @@ top-tree-repair: $(SRAM_COPIES)
 top-grt: $(SRAM_COPIES)
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(call orfs,olt_top) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_open.odb
+
+# The H-tree's nine nets routed in detail alone, on their Metal5 and
+# TopMetal1 guides, in a scratch database (5_1_htree.odb), and their wires
+# copied into the global route as FIXED wiring, which the full detailed route
+# leaves as it is. With all nets routed together, the detailed router left
+# the tree's guides where the signal nets crowded them (trial olt_top-t4).
+# It starts from top-grt's copy of the global route, so it can run again.
+top-htree-preroute: $(SRAM_COPIES)
+	test -f $(TOP_RESULTS)/5_1_grt_open.odb
+	OLT_IN=$(TOP_RESULTS)/5_1_grt_open.odb OLT_OUT=$(TOP_RESULTS)/5_1_htree.odb \
+	  OLT_REPORTS=$(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree_preroute.tcl \
+	  > $(BUILD)/olt_top/htree_preroute.log 2>&1
+	openroad -python -no_init $(ROOT)/flow/scripts/htree_fix.py --global $(TOP_RESULTS)/5_1_grt_open.odb \
+	  --tree $(TOP_RESULTS)/5_1_htree.odb --out $(TOP_RESULTS)/5_1_grt.odb \
+	  > $(BUILD)/olt_top/htree_fix.log 2>&1
+	grep "^htree_fix:" $(BUILD)/olt_top/htree_fix.log
 
 # Slack of the top's global route at both corners, to judge it before
 # detailed routing
@@ -206,9 +224,13 @@ top-route: $(SRAM_COPIES)
 top-final: $(SRAM_COPIES)
 	$(call orfs,olt_top) do-finish do-gds
 
-# Wire of each H-tree net by layer on the routed top, and the layer check
+# Wire of each H-tree net by layer on the routed top, and the layer check.
+# make signoff points it at the ECO's final database.
+HTREE_ODB ?= $(TOP_RESULTS)/5_route.odb
+HTREE_SDC ?= $(TOP_RESULTS)/5_route.sdc
+
 top-htree-layers: $(SRAM_COPIES)
-	OLT_LIBS="$(TOP_SLOW_LIBS)" OLT_ODB=$(TOP_RESULTS)/5_route.odb OLT_SDC=$(TOP_RESULTS)/5_route.sdc \
+	OLT_LIBS="$(TOP_SLOW_LIBS)" OLT_ODB=$(HTREE_ODB) OLT_SDC=$(HTREE_SDC) \
 	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_clock_report.tcl \
 	  > $(BUILD)/olt_top/htree_layers.log 2>&1
 	python3 $(ROOT)/scripts/check_htree_layers.py $(BUILD)/olt_top/htree_layers.log

@@ -132,11 +132,11 @@ export SKIP_REPORT_METRICS = 1
 # adjustment of the channel is not kept in the database from the floorplan.
 export PRE_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/top_fastroute.tcl
 
-# With OLT_HTREE_ROUTE=1 the H-tree's own nets are routed again after global
-# routing, alone, on Metal5 and TopMetal1 with a wider rule on Metal5
-# (htree_route.tcl, trial olt_top-t3). It stays off in make signoff until a
-# routed run with it has been judged.
-export POST_GLOBAL_ROUTE_TCL = $(if $(filter 1,$(OLT_HTREE_ROUTE)),$(OLT_SCRIPTS)/htree_route.tcl)
+# The H-tree's own nets are routed again after global routing, alone, on
+# Metal5 and TopMetal1 with a wider rule on Metal5 (htree_route.tcl, trials
+# olt_top-t3 and olt_top-t4). flow.mk's top-htree-preroute then routes them
+# in detail, alone, and fixes their wires before the full detailed route.
+export POST_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/htree_route.tcl
 
 # Antennas are repaired after detailed routing only. At global route the
 # repair's jumpers left four gcells one track over, and its incremental

@@ -75,6 +75,76 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# TopMetal1 corridors
+# ----------------------------------------------------------------------------
+
+# The tree's vertical runs are on TopMetal1, whose grid stripes come in pairs
+# (VSS, VDD) 6.4 um apart every 60.48 um, on tracks 2.28 um apart. A slot on
+# its partition's clk pin can fall within a pair: u_corr3's, at x 3120.7 um,
+# lies between VSS at 3113.1 to 3116.3 and VDD at 3122.7 to 3125.9 (run
+# olt_top-c3), where no TopMetal1 track keeps its spacing (1.64 um) to both,
+# and the router laid that riser on Metal4 even when routing the tree's nets
+# alone (trial olt_top-t6). So each column's nodes are centred on the x
+# nearest its target, within its rows, that keeps a node buffer's half width
+# (6 um), and a TopMetal1 wire's half width and spacing (2.46 um), clear of
+# every TopMetal1 stripe, so that each pin of the node can rise to TopMetal1
+# where it stands; or else on the x of the rows farthest from the stripes.
+set corridor_clearance 8.5
+
+proc corridor {name target low high} {
+    set block [ord::get_db_block]
+    set stripes {}
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+                set x0 [microns [$box xMin]]
+                set x1 [microns [$box xMax]]
+                if {$x1 < $low - 60.0 || $x0 > $high + 60.0} continue
+                lappend stripes [list $x0 $x1]
+            }
+        }
+    }
+    if {![llength $stripes]} { error "htree: no TopMetal1 stripe near the $name column ($low to $high um)" }
+    set best ""
+    set widest ""
+    for {set x [expr {ceil($low / 0.48) * 0.48}]} {$x <= $high} {set x [expr {$x + 0.48}]} {
+        set clear 1e9
+        foreach stripe $stripes {
+            lassign $stripe x0 x1
+            set distance [expr {$x >= $x0 && $x <= $x1 ? 0.0 : min(abs($x - $x0), abs($x - $x1))}]
+            set clear [expr {min($clear, $distance)}]
+        }
+        if {$widest eq "" || $clear > [lindex $widest 1]} { set widest [list $x $clear] }
+        if {$clear >= $::corridor_clearance && ($best eq "" || abs($x - $target) < abs([lindex $best 0] - $target))} {
+            set best [list $x $clear]
+        }
+    }
+    if {$best eq ""} { set best $widest }
+    if {$best eq ""} { error "htree: no rows for the $name column ($low to $high um)" }
+    lassign $best x clear
+    puts [format "htree: %s column at x %.2f um (target %.2f, rows %.2f to %.2f), %.2f um clear of TopMetal1 stripes" \
+        $name $x $target $low $high $clear]
+    return $x
+}
+
+# A slot's rows lie between the SRAMs beside it, the central column's
+# between the innermost SRAMs; a node's centre keeps 16 um from an SRAM (its
+# side halo of 10 um and the node's half width)
+foreach side {west east} {
+    set target [dict get $slots $side]
+    set low 0.0
+    set high 1e9
+    foreach inst $srams {
+        set box [$inst getBBox]
+        if {[microns [$box xMax]] <= $target} { set low  [expr {max($low, [microns [$box xMax]])}] }
+        if {[microns [$box xMin]] >= $target} { set high [expr {min($high, [microns [$box xMin]])}] }
+    }
+    dict set slots $side [corridor "$side slot" $target [expr {$low + 16.0}] [expr {$high - 16.0}]]
+}
+set centre_x [corridor centre $centre_x [expr {$column_west + 16.0}] [expr {$column_east - 16.0}]]
+
 puts [format "htree: spine %.2f to %.2f um, centre node at (%.2f, %.2f), slots at %.2f and %.2f, central column %.2f to %.2f" \
     $spine_south $spine_north $centre_x $spine_centre [dict get $slots west] [dict get $slots east] $column_west $column_east]
 
@@ -88,7 +158,8 @@ proc node {name x y input} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set inst   [odb::dbInst_create $block $::node_master $name]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set half   [expr {[$::node_master getWidth] / 2}]
+    $inst setLocation [expr {round($x * $dbu) - $half}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block "${name}_net"]
@@ -118,7 +189,7 @@ set gates(east)   [node htree_gates_east [dict get $slots east] [expr {$spine_ce
 set gates(centre) [node htree_gates_centre $centre_x [expr {$spine_centre + 36.0}] $centre]
 
 # Each branch is a net of its own from a riser beside the slot node to a
-# buffer beside the partition's clk pin. The global router takes a clock net
+# buffer in the slot's column beside the partition's clk pin. The global router takes a clock net
 # that reaches a register's clock pin for a leaf and routes it on the signal
 # layers, and the partition's clk pin counts as one, so only the last few
 # microns are a leaf. With both branches on the slot node's net, the router
@@ -130,7 +201,7 @@ foreach inst $partitions {
     set north [expr {$y > $spine_centre}]
     set riser [node htree_riser_[$inst getName] [dict get $slots $side] \
         [expr {$spine_centre + ($north ? 48.0 : -48.0)}] $slot_net($side)]
-    set branch($inst) [node htree_branch_[$inst getName] $x [expr {$y + ($north ? -6.0 : 6.0)}] $riser]
+    set branch($inst) [node htree_branch_[$inst getName] [dict get $slots $side] [expr {$y + ($north ? -6.0 : 6.0)}] $riser]
 }
 
 # ----------------------------------------------------------------------------
@@ -338,7 +409,8 @@ proc add_stage {root name} {
     set net   [$input getNet]
     set box   [$node getBBox]
     set inst  [odb::dbInst_create $block $::chain_master $name]
-    $inst setLocation [$box xMin] [expr {[$box yMin] - 3780}]
+    # centred under the node, in its TopMetal1 corridor
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [$::chain_master getWidth] / 2}] [expr {[$box yMin] - 3780}]
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
