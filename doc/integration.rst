@@ -54,7 +54,13 @@ File                            Contents
 ==============================  ===============================================================
 
 Each Liberty view is written in a session of its own, without a driver on
-the ports, so its arcs start at the pin. The timing model leaves derates
+the ports, so its arcs start at the pin. Every input is given the
+transition that the SDC's ``sg13g2_buf_4`` driver gives it, because the
+view's checks and clock arcs are single values taken at the pin's
+transition while the view is written. The port table comes from a session
+of its own that reads the extraction ahead of the SDC, as sign-off does, so
+that the budgets count from the extracted mean clock arrival and the ports'
+loads are kept. The timing model leaves derates
 out, so the block's own 5% OCV is added to its setup and hold arcs, pin by
 pin.
 The receiver's derates reach the view's clock-to-output arcs as they reach

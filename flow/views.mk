@@ -62,19 +62,26 @@ $(call views_spef_files,$(VIEWS_OUT)/olt_top/work/extraction/parasitics,%):
 # $(1) level, $(2) final folder, $(3) SPEF folder, $(4) Liberty of the level's
 # macros for a corner, $(5) obstructed layers, $(6) supply layer, $(7) run,
 # $(8) estimate note. Each corner's Liberty view is written in a session of
-# its own, since the model takes every loaded corner's worst.
+# its own, since the model takes every loaded corner's worst. The port timing
+# and the drivers' transitions come first, from a session that reads the
+# extraction ahead of the SDC, and the model session reads them the other way
+# round (views_ports.tcl and views_write.tcl say why).
+views_session = OLT_LEVEL=$(1) OLT_CORNER=$(2) OLT_VIEWS=$(abspath $(VIEWS_OUT)/$(1)) OLT_ODB=$(3)/6_final.odb \
+	  OLT_LIBS="$(call views_cells,$(2)) $(call views_memory,$(2)) $(call $(5),$(2))" \
+	  OLT_SDC=constraints/$(1)_func.sdc OLT_SPEF=$(4)/$(call views_name,$(2)).spef
+
 define views_level
 	test -f $(2)/6_final.odb
 	test -f $(2)/6_final.gds
 	$(foreach corner,$(VIEWS_CORNERS),
 	test $(3)/$(call views_name,$(corner)).spef -nt $(2)/6_final.odb)
-	rm -rf $(VIEWS_OUT)/$(1)/$(1)* $(VIEWS_OUT)/$(1)/work/*.log
+	rm -rf $(VIEWS_OUT)/$(1)/$(1)* $(VIEWS_OUT)/$(1)/work/*.log $(VIEWS_OUT)/$(1)/work/*_transitions.txt
 	mkdir -p $(VIEWS_OUT)/$(1)/work
 	$(foreach corner,$(VIEWS_CORNERS),
-	OLT_LEVEL=$(1) OLT_CORNER=$(corner) OLT_VIEWS=$(abspath $(VIEWS_OUT)/$(1)) OLT_ODB=$(2)/6_final.odb \
-	  OLT_LIBS="$(call views_cells,$(corner)) $(call views_memory,$(corner)) $(call $(4),$(corner))" \
-	  OLT_SDC=constraints/$(1)_func.sdc OLT_SPEF=$(3)/$(call views_name,$(corner)).spef \
-	  OLT_RUN="$(7)" OLT_ESTIMATE="$(8)" \
+	$(call views_session,$(1),$(corner),$(2),$(3),$(4)) \
+	  openroad -no_init -exit -threads $(VIEWS_THREADS) flow/scripts/views_ports.tcl \
+	  > $(VIEWS_OUT)/$(1)/work/ports_$(corner).log 2>&1
+	$(call views_session,$(1),$(corner),$(2),$(3),$(4)) OLT_RUN="$(7)" OLT_ESTIMATE="$(8)" \
 	  openroad -no_init -exit -threads $(VIEWS_THREADS) flow/scripts/views_write.tcl \
 	  > $(VIEWS_OUT)/$(1)/work/write_$(corner).log 2>&1
 	cp $(3)/$(call views_name,$(corner)).spef $(VIEWS_OUT)/$(1)/$(1)_$(corner).spef)

@@ -30,12 +30,26 @@ set channel [open $sdc w]
 puts -nonewline $channel $text
 close $channel
 
+# The SDC is read ahead of the extraction here, so that write_timing_model
+# can set the SDC's loads aside. Read after it, they stay in every output arc.
+# The anchors that at_mean_arrival picks this way are not at the extracted
+# mean, and the port budgets are therefore timed in views_ports.tcl.
 set ::olt_timing_view  1
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 read_spef $::env(OLT_SPEF)
+
+# Transitions of the SDC's drivers
+set channel [open $work/${level}_${corner}_transitions.txt]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] != 3} continue
+    lassign $line name rise fall
+    set_input_transition -rise $rise [get_ports $name]
+    set_input_transition -fall $fall [get_ports $name]
+}
+close $channel
 
 # ----------------------------------------------------------------------------
 # Timing model
@@ -155,61 +169,15 @@ close $channel
 puts "views_write: $raised check values raised for the block's OCV"
 
 # ----------------------------------------------------------------------------
-# Port timing for the read-back
-# ----------------------------------------------------------------------------
-
-# The clock's mean arrival at the registers from the bare pin, as the view
-# sees it, and then with the drivers with which sign-off times the ports
-set bare {}
-foreach clock [all_clocks] { dict set bare [get_name $clock] [mean_clock_arrival [get_name $clock]] }
-
-foreach line [regexp -all -inline -line {^\s*set_driving_cell\s.*$} $original] {
-    eval [string trim $line]
-}
-
-# Each port's budget, anchored at the reference register's early or late
-# clock arrival, is written as a delay from the clock edge at the clk pin.
-# The read-back sets exactly these delays on the view.
-set table [open $views/${level}_${corner}_ports.txt w]
-puts $table "# port  direction  clock  side  slack (ns)  delay from the clock pin (ns)"
-foreach port [concat $inputs [all_outputs]] {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    foreach side {max min} {
-        if {$direction eq "input"} {
-            set ends [find_timing_paths -from $port -path_delay $side -sort_by_slack -group_path_count 1]
-        } else {
-            set ends [find_timing_paths -to $port -path_delay $side -sort_by_slack -group_path_count 1]
-        }
-        set worst ""
-        foreach end $ends {
-            if {[$end is_unconstrained] || [$end is_path_delay]} continue
-            if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
-        }
-        if {$worst eq ""} continue
-        if {$direction eq "input"} {
-            set delay [ns [[[$worst path] start_path] arrival]]
-        } else {
-            if {![$worst is_output_delay]} continue
-            set margin [$worst margin]
-            if {$side eq "min"} { set margin [expr {-$margin}] }
-            set delay [ns [expr {$margin - [[$worst target_clk_path] arrival]}]]
-        }
-        set clock [get_name [$worst target_clk]]
-        puts $table [format "%-20s %-6s %-8s %-3s %9s %9s" $name $direction $clock $side [ns [$worst slack]] $delay]
-    }
-}
-close $table
-
-# ----------------------------------------------------------------------------
 # Clock insertion
 # ----------------------------------------------------------------------------
 
-set channel [open $views/${level}_${corner}_clock.txt w]
+# The clock's mean arrival at the registers from the pin, as the view sees
+# it, beside the mean with drivers that views_ports.tcl wrote
+set channel [open $views/${level}_${corner}_clock.txt a]
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    puts $channel [format "mean_arrival     %-8s %.4f" $name [mean_clock_arrival $name]]
-    puts $channel [format "mean_arrival_pin %-8s %.4f" $name [dict get $bare $name]]
+    puts $channel [format "mean_arrival_pin %-8s %.4f" $name [mean_clock_arrival $name]]
 }
 close $channel
 report_clock_latency > $work/${lib_name}_latency.rpt
