@@ -60,6 +60,8 @@ olt_top-c3   olt_top   r4   make signoff, ECO    +0.124    0.00       +0.031    
 olt_top-t3   olt_top   r4   tree, global route   -- (13)   --         --         0         --   --
 olt_top-t4   olt_top   r4   tree, GDS (14)       -0.06     -0.06      +0.04      0         0    --
 olt_top-t5   olt_top   r4   ECO of c3 (15)       +0.015    0.00       +0.062     --        0    --
+olt_top-t6   olt_top   r4   tree, route (16)     -0.14     -0.15      +0.05      0         278  --
+olt_top-t7   olt_top   r4   views of c3 (17)     --        --         --         --        --   --
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -125,6 +127,18 @@ electrical check failed on one SRAM output (64.28 fF against 64 fF). Skew
 0.522 ns slow and 0.301 ns fast on its own extraction, before the timing
 ECO.
 
+(16) Run olt_top-c3's placed top with the H-tree's columns in TopMetal1
+corridors and its nine nets routed alone and fixed (commit 2e8b465);
+timing is the global-route estimate. Every tree net stays on Metal5 and
+TopMetal1 to within 1.7 um, but the full detailed route stalls at about
+280 violations over the east history SRAMs, with the tree fixed, routed
+or left to the router alike; stopped at iteration 15.
+
+(17) Both levels' timing views written again from runs olt_corr-c4 and
+olt_top-c3 with the port table in a session of its own and the views at
+the SDC drivers' transitions (commit d808296): every corner reads back
+within tolerance.
+
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
 registers). Runs olt_corr-c2 and olt_top-c1 were the closing runs of the
@@ -142,8 +156,8 @@ The records are olt_corr-p1.rst to olt_corr-p5.rst, olt_corr-r1.rst,
 olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst,
 olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
 olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst,
-olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst
-and olt_top-t5.rst. The
+olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst,
+olt_top-t5.rst, olt_top-t6.rst and olt_top-t7.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),

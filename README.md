@@ -49,16 +49,23 @@ Open, each in `signoff/pending` with its cause:
   sign-off's slack check) and hold (+0.062 ns); it is the stage
   `top-clock-eco` of `make signoff` from commit ce86f04 and waits for the
   next closing run.
-- The H-tree's nets leave Metal5 and TopMetal1 on 7 of 9 nets. Routing them
-  again on those layers after global routing (trials olt_top-t3 and t4)
-  leaves 5 of 9 failing, since the detailed router moves off its guides;
-  the nets need fixed wires of their own.
+- The H-tree's nets leave Metal5 and TopMetal1 on 7 of 9 nets. From
+  commit 2e8b465 each tree column is centred clear of the grid's TopMetal1
+  stripe pairs and the nine nets are routed alone and fixed before the
+  full route, which keeps them on their layers to within 1.7 um (trial
+  olt_top-t6); the full detailed route of that trial stalled at about 280
+  violations over the east history SRAMs, with or without the fixed tree,
+  and that crossing must be relieved before the next closing run.
 - Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
   against the both-level mean clock arrival (the top's own sign-off meets
   it).
 - The top's slow and fast Liberty views differ from flat timing by up to
   0.302 ns (tolerance 0.15 ns) and the slow view from the top's own timing
-  by 0.097 ns (0.07 ns).
+  by 0.097 ns (0.07 ns). The views are now written at the SDC drivers'
+  transitions, with the port table from a session that reads the
+  extraction first (commit d808296); on the closing run's databases every
+  corner of both levels then reads back within tolerance (trial
+  olt_top-t7), which the next closing run has to confirm.
 
 `make signoff` now leaves a stamp for each stage in `build/stamps` and
 takes up again at the first stage not done, so that a run which outlasts a
