@@ -658,8 +658,10 @@ signal layers. After global routing, the tree's nine nets (``clk``, trunk,
 centre, the two slot nets and the four risers) are routed again on Metal5
 and TopMetal1 alone, then routed in detail alone, with Metal2 to Metal4
 blocked except over their pins, and their wires are fixed in the database
-before the other nets are routed. The detailed router therefore cannot move
-them to other layers, as it did when it routed them with the signal nets.
+before the other nets are routed. The detailed router then cannot move them
+to other layers, as it did when it routed them with the signal nets. The
+detailed route of the other nets did not converge around fixed wires, so
+the flow does not yet take this step.
 The clock report lists each H-tree net's wire by layer for the layer check.
 The four branches are matched by construction, and the spine's registers
 hang on subtrees from the slot nodes (west and east halves) and the centre

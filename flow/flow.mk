@@ -199,6 +199,8 @@ top-grt: $(SRAM_COPIES)
 # leaves as it is. With all nets routed together, the detailed router left
 # the tree's guides where the signal nets crowded them (trial olt_top-t4).
 # It starts from top-grt's copy of the global route, so it can run again.
+# make signoff leaves it out: with the tree's wires in place before it, the
+# full detailed route stalled (trial olt_top-t6).
 top-htree-preroute: $(SRAM_COPIES)
 	test -f $(TOP_RESULTS)/5_1_grt_open.odb
 	OLT_IN=$(TOP_RESULTS)/5_1_grt_open.odb OLT_OUT=$(TOP_RESULTS)/5_1_htree.odb \

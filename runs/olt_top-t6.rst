@@ -86,22 +86,26 @@ Tree wiring at detailed routing   Violations by iteration
 ================================  =====================================================
 FIXED (t6)                        29334 3474 2519 446 357 314 306 297 292 288 283 283 283 278 278
 ROUTED, same wires                29358 3475 2520 441 355 314 297 294 283 281 281 280 280 275 275
-none, routed with the other nets  29350 4661 3826 426 327 256 229 221 215 215
+none, routed with the other nets  29350 4661 3826 426 327 256 229 221 215 215 169 148 138 102 67 29 29 82 30 30 27 24 24 24 24 33 26
 ================================  =====================================================
 
-Without any tree wiring the route stalls at the same place, a little lower.
-The stall therefore comes with the new tree's placement (the columns moved
-by 6 to 15 um, and the subtrees and repairs built again on them), which
-changes the crossing nets' routes over the east history SRAMs, where the
-earlier runs only just converged. The fixed wires cost little beside it.
+Without tree wiring the route works its way down to about 25 violations by
+iteration 26 (trial olt_top-t4, on the earlier tree placement, reached none
+at iteration 8), while both routes that start with the tree's wires hold
+at about 280. Both causes therefore count. The new placement converges
+more slowly at the crossing over the east history SRAMs, and wiring
+present before the full route, fixed or not, turns the router's first full
+rip-up iterations into incremental ones, after which it does not clear
+that crossing.
 
 4 What it decided
 =================
 
 The tree's columns in TopMetal1 corridors and the pre-route work: every
-tree net stays on its layers. The detailed route of this placement does
-not converge, with or without them, at the crossing over the east history
-SRAMs, which has to be relieved before the next closing run (the SRAMs
-obstruct Metal1 to Metal4, and the crossing nets reach the SRAMs' pin
-edges there). The route without tree wiring was left running at the end
-of the trial.
+tree net stays on its layers. The tree's wires must not be in place before
+the full detailed route. They are to be put in after it, replacing the
+router's own tree wires, with an incremental route that moves the signal
+nets in their way. The crossing over the east history SRAMs, where the
+SRAMs obstruct Metal1 to Metal4 up to their pin edges, also needs relief
+in global routing. The route without tree wiring was left running at the
+end of the trial.

@@ -54,8 +54,10 @@ Open, each in `signoff/pending` with its cause:
   stripe pairs and the nine nets are routed alone and fixed before the
   full route, which keeps them on their layers to within 1.7 um (trial
   olt_top-t6); the full detailed route of that trial stalled at about 280
-  violations over the east history SRAMs, with or without the fixed tree,
-  and that crossing must be relieved before the next closing run.
+  violations over the east history SRAMs with the tree's wires in place,
+  and fell slowly to about 25 without them, so the wires must go in after
+  the full route and that crossing must be relieved before the next
+  closing run.
 - Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
   against the both-level mean clock arrival (the top's own sign-off meets
   it).
