@@ -89,11 +89,12 @@ ROUTED, same wires                29358 3475 2520 441 355 314 297 294 283 281 28
 none, routed with the other nets  29350 4661 3826 426 327 256 229 221 215 215 169 148 138 102 67 29 29 82 30 30 27 24 24 24 24 33 26
 ================================  =====================================================
 
-Without tree wiring the route works its way down to about 25 violations by
-iteration 26 (trial olt_top-t4, on the earlier tree placement, reached none
-at iteration 8), while both routes that start with the tree's wires hold
-at about 280. Both causes therefore count. The new placement converges
-more slowly at the crossing over the east history SRAMs, and wiring
+Without tree wiring the route works its way down to no violation after 38
+iterations (trial olt_top-t4, on the earlier tree placement, after 9), and
+then started its antenna rounds, while both routes
+that start with the tree's wires hold at about 280. Both causes therefore
+count. The new placement converges more slowly at the crossing over the
+east history SRAMs, and wiring
 present before the full route, fixed or not, turns the router's first full
 rip-up iterations into incremental ones, after which it does not clear
 that crossing.
@@ -107,5 +108,5 @@ the full detailed route. They are to be put in after it, replacing the
 router's own tree wires, with an incremental route that moves the signal
 nets in their way. The crossing over the east history SRAMs, where the
 SRAMs obstruct Metal1 to Metal4 up to their pin edges, also needs relief
-in global routing. The route without tree wiring was left running at the
-end of the trial.
+in global routing. The route without tree wiring was left in its antenna
+rounds at the end of the trial.

@@ -132,8 +132,8 @@ corridors and its nine nets routed alone and fixed (commit 2e8b465);
 timing is the global-route estimate. Every tree net stays on Metal5 and
 TopMetal1 to within 1.7 um, but the full detailed route stalls at about
 280 violations over the east history SRAMs with the tree's wires in place
-(fixed or routed), and without them falls slowly to about 25 by iteration
-26; stopped at iteration 15.
+(fixed or routed), and without them converges slowly (no violation after
+38 iterations); stopped at iteration 15.
 
 (17) Both levels' timing views written again from runs olt_corr-c4 and
 olt_top-c3 with the port table in a session of its own and the views at

@@ -55,7 +55,7 @@ Open, each in `signoff/pending` with its cause:
   full route, which keeps them on their layers to within 1.7 um (trial
   olt_top-t6); the full detailed route of that trial stalled at about 280
   violations over the east history SRAMs with the tree's wires in place,
-  and fell slowly to about 25 without them, so the wires must go in after
+  and without them converged slowly (no violation after 38 iterations), so the wires must go in after
   the full route and that crossing must be relieved before the next
   closing run.
 - Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
