@@ -86,7 +86,7 @@ Tree wiring at detailed routing   Violations by iteration
 ================================  =====================================================
 FIXED (t6)                        29334 3474 2519 446 357 314 306 297 292 288 283 283 283 278 278
 ROUTED, same wires                29358 3475 2520 441 355 314 297 294 283 281 281 280 280 275 275
-none, routed with the other nets  29350 4661 3826 426 327 256 229 221 215 215 169 148 138 102 67 29 29 82 30 30 27 24 24 24 24 33 26
+none, routed with the other nets  29350 4661 3826 426 327 256 229 221 215 215 169 148 138 102 67 29 29 82 30 30 27 24 24 24 24 33 26 23 22 22 21 14 14 10 4 4 1 0
 ================================  =====================================================
 
 Without tree wiring the route works its way down to no violation after 38
