@@ -142,9 +142,8 @@ $(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 v
 $(eval $(call stage,top-place,corr-views,$(FLOW) top-place $(ROUTED_VIEWS)))
 $(eval $(call stage,top-repair,top-place,$(FLOW) top-repair $(ROUTED_VIEWS)))
 $(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)))
-# The H-tree's pre-route (flow.mk top-htree-preroute) stays out of the stage:
-# with the tree's wires in place the full detailed route stalled (trial
-# olt_top-t6), and they are to go in after it.
+# The H-tree's pre-route and its wires' insertion after the full detailed
+# route are part of flow.mk's top-route.
 $(eval $(call stage,top-grt,top-tree,$(FLOW) top-grt top-grt-timing $(ROUTED_VIEWS)))
 $(eval $(call stage,top-route,top-grt,$(FLOW) top-route top-final $(ROUTED_VIEWS)))
 $(eval $(call stage,top-eco-spef,top-route,$(FLOW) top-eco-spef $(ROUTED_VIEWS)))

@@ -373,16 +373,19 @@ layers. The nodes of each column are centred on an x whose TopMetal1 wire
 keeps clear of the grid's stripe pairs (specification, section 7.4), and the
 column's x is in the log.
 
-After the top's global route, ``make -f flow/flow.mk top-htree-preroute``
-routes the tree's nine nets alone, in a scratch database with
-every other net's pins taken off and Metal2 to Metal4 blocked except over
-the tree's pins (``flow/scripts/htree_preroute.tcl``), and copies their
-wires into the global route as fixed wiring (``flow/scripts/htree_fix.py``,
-which lists each net's wire by layer). The full detailed route leaves them
-as they are. Without this, the detailed router moved parts of the tree to
-Metal4 where the signal nets crowded it. ``make signoff`` does not run it
-yet, because the full detailed route did not converge with the tree's
-wires in place (run olt_top-t6). Its log gives each subtree's window and each tap's
+After the top's full detailed route, ``make signoff`` (flow.mk
+``top-route``) routes the tree's nine nets alone from a copy of the
+global route, in a scratch database with every other net's pins taken off
+and Metal2 to Metal4 blocked except over the tree's pins
+(``flow/scripts/htree_preroute.tcl``), puts their wires into the routed
+top in place of the router's own, as fixed wiring
+(``flow/scripts/htree_fix.py --replace``, which lists each net's wire by
+layer before and after), and routes the top again in detail so that the
+nets in the tree's way move round it (``flow/scripts/htree_insert.tcl``,
+which fails if any tree net's wire changes). Without this the detailed
+router moved parts of the tree to Metal4 where the signal nets crowded it,
+and with the tree's wires in place before the full route that route did
+not converge (run olt_top-t6). Its log gives each subtree's window and each tap's
 arrival on global-route parasitics, and the clock report of each corner
 follows it.
 

@@ -657,11 +657,12 @@ a branch that ended on the partition pin would count as a leaf net and take
 signal layers. After global routing, the tree's nine nets (``clk``, trunk,
 centre, the two slot nets and the four risers) are routed again on Metal5
 and TopMetal1 alone, then routed in detail alone, with Metal2 to Metal4
-blocked except over their pins, and their wires are fixed in the database
-before the other nets are routed. The detailed router then cannot move them
-to other layers, as it did when it routed them with the signal nets. The
-detailed route of the other nets did not converge around fixed wires, so
-the flow does not yet take this step.
+blocked except over their pins. Once every net is routed in detail, these
+wires replace the router's own wires of the nine nets as fixed wiring, and
+an incremental detailed route moves the nets in their way. The detailed
+router then cannot move the tree to other layers, as it did when it routed
+it with the signal nets; with the fixed wires in place before the full
+route, that route did not converge.
 The clock report lists each H-tree net's wire by layer for the layer check.
 The four branches are matched by construction, and the spine's registers
 hang on subtrees from the slot nodes (west and east halves) and the centre

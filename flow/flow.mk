@@ -194,23 +194,37 @@ top-grt: $(SRAM_COPIES)
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_open.odb
 
 # The H-tree's nine nets routed in detail alone, on their Metal5 and
-# TopMetal1 guides, in a scratch database (5_1_htree.odb), and their wires
-# copied into the global route as FIXED wiring, which the full detailed route
-# leaves as it is. With all nets routed together, the detailed router left
-# the tree's guides where the signal nets crowded them (trial olt_top-t4).
-# It starts from top-grt's copy of the global route, so it can run again.
-# make signoff leaves it out: with the tree's wires in place before it, the
-# full detailed route stalled (trial olt_top-t6).
+# TopMetal1 guides, in a scratch database (5_1_htree.odb). With all nets
+# routed together, the detailed router left the tree's guides where the
+# signal nets crowded them (trial olt_top-t4). It starts from top-grt's copy
+# of the global route, so it can run again.
 top-htree-preroute: $(SRAM_COPIES)
 	test -f $(TOP_RESULTS)/5_1_grt_open.odb
 	OLT_IN=$(TOP_RESULTS)/5_1_grt_open.odb OLT_OUT=$(TOP_RESULTS)/5_1_htree.odb \
 	  OLT_REPORTS=$(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base \
 	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree_preroute.tcl \
 	  > $(BUILD)/olt_top/htree_preroute.log 2>&1
-	openroad -python -no_init $(ROOT)/flow/scripts/htree_fix.py --global $(TOP_RESULTS)/5_1_grt_open.odb \
-	  --tree $(TOP_RESULTS)/5_1_htree.odb --out $(TOP_RESULTS)/5_1_grt.odb \
+
+# The pre-route's wires put in after the full detailed route, in place of
+# the router's own wires of the nine nets, as FIXED wiring, and the nets in
+# their way routed again (htree_insert.tcl). With the tree's wires in place
+# before the full route, it stalled at about 280 violations (trial
+# olt_top-t6). The router's database is kept as 5_2_route_router.odb, so
+# that the step can run again.
+top-htree-insert: $(SRAM_COPIES)
+	test -f $(TOP_RESULTS)/5_1_htree.odb
+	test -f $(TOP_RESULTS)/5_2_route_router.odb || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_router.odb
+	openroad -python -no_init $(ROOT)/flow/scripts/htree_fix.py --replace --into $(TOP_RESULTS)/5_2_route_router.odb \
+	  --tree $(TOP_RESULTS)/5_1_htree.odb --out $(TOP_RESULTS)/5_2_route_tree.odb \
 	  > $(BUILD)/olt_top/htree_fix.log 2>&1
 	grep "^htree_fix:" $(BUILD)/olt_top/htree_fix.log
+	OLT_ROOT=$(ROOT) OLT_IN=$(TOP_RESULTS)/5_2_route_tree.odb OLT_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
+	  OLT_REPORTS=$(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base \
+	  /usr/bin/time -f "htree_insert: wall %e s, peak %M kB" \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree_insert.tcl \
+	  > $(BUILD)/olt_top/htree_insert.log 2>&1
+	grep "^htree_insert:" $(BUILD)/olt_top/htree_insert.log
 
 # Slack of the top's global route at both corners, to judge it before
 # detailed routing
@@ -220,8 +234,13 @@ top-grt-timing: $(SRAM_COPIES)
 	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_timing.tcl \
 	  > $(BUILD)/olt_top/timing_grt.log 2>&1
 
+# The full detailed route, the H-tree's pre-routed wires put in after it,
+# and ORFS's fill and copies of the result
 top-route: $(SRAM_COPIES)
-	$(call orfs,olt_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,olt_top) do-5_2_route
+	rm -f $(TOP_RESULTS)/5_2_route_router.odb
+	$(MAKE) -f $(ROOT)/flow/flow.mk --no-print-directory top-htree-preroute top-htree-insert
+	$(call orfs,olt_top) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(SRAM_COPIES)
 	$(call orfs,olt_top) do-finish do-gds

@@ -2,18 +2,21 @@
 # htree_fix.py : the H-tree's wires from the pre-route, fixed in the top
 # ============================================================================
 #
-# openroad -python htree_fix.py --global GRT.odb --tree TREE.odb --out OUT.odb
+# openroad -python htree_fix.py --into TOP.odb --tree TREE.odb --out OUT.odb [--replace]
 #
-# GRT.odb is the top's global route, TREE.odb the same database after
-# htree_preroute.tcl routed the nine H-tree nets alone. Each tree net's wire
-# is copied into the global route path by path, with its rule, vias and
-# pins, as FIXED wiring: the detailed router then routes every other net
-# around it and leaves it as it is. The tree net's guides are kept, so that
-# the route estimate still reads the net.
+# TREE.odb is the top's global route after htree_preroute.tcl routed the
+# nine H-tree nets alone in it. TOP.odb is the same top at global route or,
+# with --replace, after its full detailed route (htree_insert.tcl), whose
+# own wires of the nine nets are then taken out first. Each tree net's wire
+# is copied into TOP.odb path by path, with its rule, vias and pins, as
+# FIXED wiring: the detailed router then routes every other net around it
+# and leaves it as it is. The tree net's guides are kept, so that the route
+# estimate still reads the net.
 #
-# Every net's wire is printed by layer. The script stops, writing nothing,
-# if a tree net has no wire in TREE.odb, already has one in GRT.odb, or if
-# the copy differs from its source in length or in vias.
+# Every net's wire is printed by layer (with --replace, the router's wire
+# that it replaces too). The script stops, writing nothing, if a tree net
+# has no wire in TREE.odb, has one in TOP.odb without --replace, or if the
+# copy differs from its source in length or in vias.
 
 import argparse
 import os
@@ -184,9 +187,11 @@ def row(name, lengths, vias):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--global", dest="grt", required=True)
+    parser.add_argument("--into", "--global", dest="grt", required=True)
     parser.add_argument("--tree", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--replace", action="store_true",
+                        help="take out the tree nets' wires of the routed top before the copy")
     arguments = parser.parse_args()
 
     source_db = odb.dbDatabase.create()
@@ -206,14 +211,20 @@ def main():
         net = source.findNet(name)
         if net.getWire() is None:
             problems.append(f"{name} has no wire in {arguments.tree}")
-        if target.findNet(name).getWire() is not None:
+        if target.findNet(name).getWire() is not None and not arguments.replace:
             problems.append(f"{name} already has a wire in {arguments.grt}")
+        if target.findNet(name).getWire() is None and arguments.replace:
+            problems.append(f"{name} has no wire to replace in {arguments.grt}")
     if problems:
         for problem in problems:
             print(f"htree_fix: FAIL {problem}")
         return 1
 
     for name in names:
+        if arguments.replace:
+            old = target.findNet(name).getWire()
+            print(row(name, *layer_lengths(old)).replace("htree_fix:", "htree_fix: router's", 1))
+            odb.dbWire_destroy(old)
         src = source.findNet(name).getWire()
         ops = decode(src)
         wire = encode(ops, target.findNet(name), target, tech)
