@@ -62,6 +62,8 @@ olt_top-t4   olt_top   r4   tree, GDS (14)       -0.06     -0.06      +0.04     
 olt_top-t5   olt_top   r4   ECO of c3 (15)       +0.015    0.00       +0.062     --        0    --
 olt_top-t6   olt_top   r4   tree, route (16)     -0.14     -0.15      +0.05      0         278  --
 olt_top-t7   olt_top   r4   views of c3 (17)     --        --         --         --        --   --
+olt_corr-c5  olt_corr  r4   make signoff, ECO    +0.056    0.00       +0.080     0         0    795,990 (18)
+olt_top-c4   olt_top   r4   detailed route (19)  +0.08     --         +0.04      0         0    --
 ===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -140,6 +142,15 @@ olt_top-c3 with the port table in a session of its own and the views at
 the SDC drivers' transitions (commit d808296): every corner reads back
 within tolerance.
 
+(18) The partition's part of ``make -k -j3 signoff`` at commit 2d466ba
+from an empty build folder on a new machine; its whole sign-off ends in
+SIGNOFF PASS and repeats run olt_corr-c4's figures.
+
+(19) The top's part of the same run, not finished when this table was
+written: timing is the global-route estimate, and the DRC count that of
+the detailed route's last iteration before its antenna rounds (no
+violation after 33 iterations).
+
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
 registers). Runs olt_corr-c2 and olt_top-c1 were the closing runs of the
@@ -158,7 +169,8 @@ olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst,
 olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
 olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst,
 olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst,
-olt_top-t5.rst, olt_top-t6.rst and olt_top-t7.rst. The
+olt_top-t5.rst, olt_top-t6.rst, olt_top-t7.rst, olt_corr-c5.rst and
+olt_top-c4.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),

@@ -26,7 +26,13 @@ once.
 
 The partition `olt_corr` passes sign-off: its whole run ends in SIGNOFF
 PASS with 28 checks passed (setup +0.056 ns, hold +0.080 ns), and its views
-read back within tolerance at all corners.
+read back within tolerance at all corners. A new closing run at commit
+2d466ba repeats it exactly from an empty build on another machine (run
+olt_corr-c5). Its top part (run olt_top-c4, the first with the clock
+balance stage and the changes listed below) was not finished when this
+README was written: its global route has no overflow (estimate setup
++0.08 ns, hold +0.04 ns) and its detailed route reached no violation
+after 33 iterations, then went into its antenna rounds.
 
 The top `olt_top` is not signed off. Its whole sign-off run ends in
 SIGNOFF FAIL, with 29 checks passed and electrical failed: setup +0.124 ns and hold +0.031 ns after the ECO, DRC, LVS,
@@ -51,13 +57,14 @@ Open, each in `signoff/pending` with its cause:
   next closing run.
 - The H-tree's nets leave Metal5 and TopMetal1 on 7 of 9 nets. From
   commit 2e8b465 each tree column is centred clear of the grid's TopMetal1
-  stripe pairs and the nine nets are routed alone and fixed before the
-  full route, which keeps them on their layers to within 1.7 um (trial
-  olt_top-t6); the full detailed route of that trial stalled at about 280
-  violations over the east history SRAMs with the tree's wires in place,
-  and without them converged slowly (no violation after 38 iterations), so the wires must go in after
-  the full route and that crossing must be relieved before the next
-  closing run.
+  stripe pairs, and the nine nets routed alone keep to their layers within
+  8 um a net (trial olt_top-t6 and the pre-route on run olt_top-c4's
+  global route). With their wires fixed before the full detailed route,
+  that route stalled at about 280 violations (trial olt_top-t6), so from
+  commit 4e527fd `make signoff` puts the pre-routed wires in after the
+  full route, in place of the router's, and routes the nets in their way
+  again (`flow/scripts/htree_insert.tcl`). That step has not yet run on a
+  routed top.
 - Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
   against the both-level mean clock arrival (the top's own sign-off meets
   it).
