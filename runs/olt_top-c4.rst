@@ -52,8 +52,11 @@ The detailed route's violations by iteration (``5_2_route.tmp.log``)::
 It reached no violation after 33 iterations, from 00:41 to about 01:40
 (trial olt_top-t6 without tree wiring: 38). Its first antenna round
 (221 antenna violations from the global router's check) then went
-6063 692 481 182 170 151 141 123 103 101 94, and stood at 94 at 02:07,
-in its twelfth iteration.
+6063 692 481 182 170 151 141 123 103 101 94. Its twelfth iteration (a
+"guides tiles" iteration) reached 40% at 02:01 and had not moved at
+02:48: one thread of the router was in a single worker's maze search
+(``FlexGridGraph::search`` under ``FlexDR::guideTilesFlow``, read from the
+process's stack), the other seven idle. The run was left going.
 
 2 The pre-route on this run's global route
 ==========================================
