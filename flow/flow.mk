@@ -210,7 +210,9 @@ top-htree-preroute: $(SRAM_COPIES)
 # their way routed again (htree_insert.tcl). With the tree's wires in place
 # before the full route, it stalled at about 280 violations (trial
 # olt_top-t6). The router's database is kept as 5_2_route_router.odb, so
-# that the step can run again.
+# that the step can run again. htree_compare.py then finds the tree's wires
+# unchanged by that route, and, on the router's own tree wires against the
+# pre-route's, must find them changed.
 top-htree-insert: $(SRAM_COPIES)
 	test -f $(TOP_RESULTS)/5_1_htree.odb
 	test -f $(TOP_RESULTS)/5_2_route_router.odb || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_router.odb
@@ -225,6 +227,13 @@ top-htree-insert: $(SRAM_COPIES)
 	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree_insert.tcl \
 	  > $(BUILD)/olt_top/htree_insert.log 2>&1
 	grep "^htree_insert:" $(BUILD)/olt_top/htree_insert.log
+	openroad -python -no_init $(ROOT)/flow/scripts/htree_compare.py \
+	  --before $(TOP_RESULTS)/5_2_route_tree.odb --after $(TOP_RESULTS)/5_2_route.odb \
+	  > $(BUILD)/olt_top/htree_compare.log 2>&1; status=$$?; cat $(BUILD)/olt_top/htree_compare.log; exit $$status
+	if openroad -python -no_init $(ROOT)/flow/scripts/htree_compare.py \
+	  --before $(TOP_RESULTS)/5_2_route_router.odb --after $(TOP_RESULTS)/5_2_route_tree.odb \
+	  > $(BUILD)/olt_top/htree_compare_bad.log 2>&1; then \
+	  echo "htree_compare: the router's own tree wires passed as the pre-route's"; exit 1; fi
 
 # Slack of the top's global route at both corners, to judge it before
 # detailed routing

@@ -134,13 +134,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/top_fastroute.tcl
 
 # The H-tree's own nets are routed again after global routing, alone, on
 # Metal5 and TopMetal1 with a wider rule on Metal5 (htree_route.tcl, trials
-# olt_top-t3 and olt_top-t4). flow.mk's top-htree-preroute then routes them
-# in detail, alone, and fixes their wires before the full detailed route.
-export POST_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/htree_route.tcl
+# olt_top-t3 and olt_top-t4). flow.mk's top-route routes them in detail,
+# alone, and puts their wires in after the full detailed route. Before them,
+# top_grt_antennas.tcl puts antenna diodes on the global route, with a ratio
+# margin, so that the repair after detailed routing has little left: with
+# all diodes put in after detailed routing, run olt_top-c4's router took
+# hours over the cells they moved.
+export POST_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/top_grt_post.tcl
 
-# Antennas are repaired after detailed routing only. At global route the
-# repair's jumpers left four gcells one track over, and its incremental
-# route stopped the stage (run olt_top-c1).
+# ORFS's own repair at global route stays off: its jumpers left four gcells
+# one track over, and its incremental route stopped the stage (run
+# olt_top-c1). top_grt_antennas.tcl inserts diodes only.
 export SKIP_ANTENNA_REPAIR = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
