@@ -129,8 +129,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Global routing is ORFS's own step, with repair on global-route parasitics.
 # Its adjustments come again from top_fastroute.tcl, since the region
-# adjustment of the channel is not kept in the database from the floorplan.
-export PRE_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/top_fastroute.tcl
+# adjustment of the channel is not kept in the database from the floorplan,
+# and top_sram_layers.tcl takes Metal4 over the SRAMs out of its count.
+export PRE_GLOBAL_ROUTE_TCL = $(OLT_SCRIPTS)/top_grt_pre.tcl
 
 # The H-tree's own nets are routed again after global routing, alone, on
 # Metal5 and TopMetal1 with a wider rule on Metal5 (htree_route.tcl, trials

@@ -83,6 +83,7 @@ proc route {} {
 }
 
 source $::env(OLT_ROOT)/flow/scripts/top_fastroute.tcl
+source $::env(OLT_ROOT)/flow/scripts/top_sram_layers.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
 global_route -start_incremental
 global_route -end_incremental

@@ -57,6 +57,7 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
 
 remove_fillers
 source $here/top_fastroute.tcl
+source $here/top_sram_layers.tcl
 
 read_spef -corner slow $::env(OLT_SLOW_SPEF)
 read_spef -corner fast $::env(OLT_FAST_SPEF)

@@ -100,6 +100,7 @@ puts "top_eco: input minimum-area patches $input_patches"
 
 remove_fillers
 source $::env(OLT_ROOT)/flow/scripts/top_fastroute.tcl
+source $::env(OLT_ROOT)/flow/scripts/top_sram_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics
