@@ -210,7 +210,10 @@ top-htree-preroute: $(SRAM_COPIES)
 # their way routed again (htree_insert.tcl). With the tree's wires in place
 # before the full route, it stalled at about 280 violations (trial
 # olt_top-t6). The router's database is kept as 5_2_route_router.odb, so
-# that the step can run again. htree_compare.py then finds the tree's wires
+# that the step can run again. Antennas left by that route are repaired in
+# up to three rounds, and since the repair took out two tree nets' wires
+# (run olt_top-c5), the pre-route's wires of any tree net left without one
+# are put back before each route after it. htree_compare.py then finds the tree's wires
 # unchanged by that route, and, on the router's own tree wires against the
 # pre-route's, must find them changed.
 top-htree-insert: $(SRAM_COPIES)
@@ -220,13 +223,20 @@ top-htree-insert: $(SRAM_COPIES)
 	  --tree $(TOP_RESULTS)/5_1_htree.odb --out $(TOP_RESULTS)/5_2_route_tree.odb \
 	  > $(BUILD)/olt_top/htree_fix.log 2>&1
 	grep "^htree_fix:" $(BUILD)/olt_top/htree_fix.log
-	OLT_ROOT=$(ROOT) OLT_IN=$(TOP_RESULTS)/5_2_route_tree.odb OLT_OUT=$(TOP_RESULTS)/5_2_route.odb \
-	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
-	  OLT_REPORTS=$(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base \
-	  /usr/bin/time -f "htree_insert: wall %e s, peak %M kB" \
-	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree_insert.tcl \
-	  > $(BUILD)/olt_top/htree_insert.log 2>&1
-	grep "^htree_insert:" $(BUILD)/olt_top/htree_insert.log
+	rm -f $(BUILD)/olt_top/htree_insert*.log $(BUILD)/olt_top/htree_restore*.log
+	$(call htree_insert,route,5_2_route_tree.odb,5_2_route_insert.odb,route_0)
+	for attempt in 1 2 3; do \
+	  grep -q "antenna violations 0," $(BUILD)/olt_top/htree_insert_route_$$((attempt - 1)).log && break; \
+	  $(call htree_insert,repair,5_2_route_insert.odb,5_2_route_repair.odb,repair_$$attempt) || exit 1; \
+	  openroad -python -no_init $(ROOT)/flow/scripts/htree_fix.py --missing --into $(TOP_RESULTS)/5_2_route_repair.odb \
+	    --tree $(TOP_RESULTS)/5_1_htree.odb --out $(TOP_RESULTS)/5_2_route_restored.odb \
+	    > $(BUILD)/olt_top/htree_restore_$$attempt.log 2>&1; status=$$?; grep "^htree_fix:" $(BUILD)/olt_top/htree_restore_$$attempt.log; \
+	  test $$status = 0 || exit 1; \
+	  $(call htree_insert,route,5_2_route_restored.odb,5_2_route_insert.odb,route_$$attempt) || exit 1; \
+	done
+	last=`ls -t $(BUILD)/olt_top/htree_insert_route_*.log | head -1`; \
+	  grep -q "routing violations 0, antenna violations 0," $$last || { echo "htree_insert: antennas left after three repairs ($$last)"; exit 1; }
+	cp $(TOP_RESULTS)/5_2_route_insert.odb $(TOP_RESULTS)/5_2_route.odb
 	openroad -python -no_init $(ROOT)/flow/scripts/htree_compare.py \
 	  --before $(TOP_RESULTS)/5_2_route_tree.odb --after $(TOP_RESULTS)/5_2_route.odb \
 	  > $(BUILD)/olt_top/htree_compare.log 2>&1; status=$$?; cat $(BUILD)/olt_top/htree_compare.log; exit $$status
@@ -234,6 +244,14 @@ top-htree-insert: $(SRAM_COPIES)
 	  --before $(TOP_RESULTS)/5_2_route_router.odb --after $(TOP_RESULTS)/5_2_route_tree.odb \
 	  > $(BUILD)/olt_top/htree_compare_bad.log 2>&1; then \
 	  echo "htree_compare: the router's own tree wires passed as the pre-route's"; exit 1; fi
+
+# $(call htree_insert,STEP,IN,OUT,LOG): one step of htree_insert.tcl
+htree_insert = OLT_ROOT=$(ROOT) OLT_STEP=$(1) OLT_IN=$(TOP_RESULTS)/$(2) OLT_OUT=$(TOP_RESULTS)/$(3) \
+	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
+	  OLT_REPORTS=$(BUILD)/olt_top/reports/ihp-sg13g2/olt_top/base \
+	  /usr/bin/time -f "htree_insert: wall %e s, peak %M kB" \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/htree_insert.tcl \
+	  > $(BUILD)/olt_top/htree_insert_$(4).log 2>&1; status=$$?; grep "^htree_insert:" $(BUILD)/olt_top/htree_insert_$(4).log; test $$status = 0
 
 # Slack of the top's global route at both corners, to judge it before
 # detailed routing

@@ -2,7 +2,7 @@
 # htree_fix.py : the H-tree's wires from the pre-route, fixed in the top
 # ============================================================================
 #
-# openroad -python htree_fix.py --into TOP.odb --tree TREE.odb --out OUT.odb [--replace]
+# openroad -python htree_fix.py --into TOP.odb --tree TREE.odb --out OUT.odb [--replace | --missing]
 #
 # TREE.odb is the top's global route after htree_preroute.tcl routed the
 # nine H-tree nets alone in it. TOP.odb is the same top at global route or,
@@ -12,6 +12,11 @@
 # FIXED wiring: the detailed router then routes every other net around it
 # and leaves it as it is. The tree net's guides are kept, so that the route
 # estimate still reads the net.
+#
+# With --missing, only the tree nets that have no wire in TOP.odb get the
+# pre-route's, and the script stops if such a net's pins differ from the
+# pre-route's; the antenna repair after the insertion route took out two
+# tree nets' wires (run olt_top-c5).
 #
 # Every net's wire is printed by layer (with --replace, the router's wire
 # that it replaces too). The script stops, writing nothing, if a tree net
@@ -192,6 +197,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--replace", action="store_true",
                         help="take out the tree nets' wires of the routed top before the copy")
+    parser.add_argument("--missing", action="store_true",
+                        help="copy only the tree nets that have no wire in TOP.odb, leave the others")
     arguments = parser.parse_args()
 
     source_db = odb.dbDatabase.create()
@@ -206,6 +213,18 @@ def main():
     if len(names) != 9 or tree_nets(source) != names:
         print(f"htree_fix: FAIL {len(names)} tree nets in the global route, 9 expected, the same in both databases")
         return 1
+    if arguments.missing:
+        kept = [name for name in names if target.findNet(name).getWire() is not None]
+        for name in kept:
+            print(row(name, *layer_lengths(target.findNet(name).getWire())).replace("htree_fix:", "htree_fix: kept", 1))
+        names = [name for name in names if name not in kept]
+        print(f"htree_fix: {len(names)} tree nets without a wire: {' '.join(names) or 'none'}")
+        for name in names:
+            pins = [sorted(f"{it.getInst().getName()}/{it.getMTerm().getName()}" for it in block.findNet(name).getITerms())
+                    for block in (source, target)]
+            if pins[0] != pins[1]:
+                print(f"htree_fix: FAIL {name}'s pins changed since the pre-route: {sorted(set(pins[1]) ^ set(pins[0]))}")
+                return 1
     problems = []
     for name in names:
         net = source.findNet(name)
@@ -241,7 +260,7 @@ def main():
             print(f"htree_fix: FAIL {problem}")
         return 1
     odb.write_db(target_db, arguments.out)
-    print(f"htree_fix: {len(names)} H-tree nets fixed, written to {arguments.out}")
+    print(f"htree_fix: {len(names)} H-tree nets {'restored' if arguments.missing else 'fixed'}, written to {arguments.out}")
     return 0
 
 

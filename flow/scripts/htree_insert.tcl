@@ -2,21 +2,31 @@
 # htree_insert.tcl : the pre-routed H-tree put into the routed top
 # ============================================================================
 
-# Reads OLT_IN, the top after its full detailed route with the nine H-tree
-# nets' wires replaced by the pre-route's as FIXED wiring (htree_fix.py
-# --replace), and routes it again in detail, so that the nets whose wires
-# now short or crowd the tree's move round it. Wiring in place before the
-# full route turns the router's rip-up iterations into incremental ones,
-# and with the tree's wires fixed before it the full route of trial
-# olt_top-t6 stalled at about 280 violations; after the full route only the
-# nets in the tree's way are in question. Antennas are checked and repaired
-# as in the ECO stages, and the result is written to OLT_OUT. Whether the
-# tree's wires came through unchanged is judged by htree_compare.py, by
-# length per layer and vias, since the router writes every net's wire anew
-# and its raw entries need not repeat; a net whose raw entries differ is
-# named here.
+# Two steps, chosen by OLT_STEP, each reading OLT_IN and writing OLT_OUT:
 #
-# Reads OLT_IN, MIN_ROUTING_LAYER, OLT_REPORTS; writes OLT_OUT.
+# route   the top after its full detailed route, with the nine H-tree nets'
+#         wires replaced by the pre-route's as FIXED wiring (htree_fix.py
+#         --replace), routed again in detail, so that the nets whose wires
+#         now short or crowd the tree's move round it. Wiring in place before
+#         the full route turns the router's rip-up iterations into
+#         incremental ones; with the tree's wires fixed before it the full
+#         route of trial olt_top-t6 stalled at about 280 violations, and
+#         after the full route only the nets in the tree's way are in
+#         question. Prints the routing and antenna violations.
+# repair  the antenna repair alone. In run olt_top-c5 it took out the wires
+#         of two tree nets (htree_centre_net, htree_slot_east_net) that were
+#         not among the violating nets, and the route after it left them
+#         with no wire; flow.mk therefore puts the pre-route's wires of any
+#         tree net without one back (htree_fix.py --missing) between this
+#         step and the next route.
+#
+# Whether the tree's wires came through unchanged is judged by
+# htree_compare.py, by length per layer and vias, since the router writes
+# every net's wire anew and its raw entries need not repeat; a net whose
+# raw entries differ is named here.
+#
+# Reads OLT_STEP, OLT_IN, OLT_ROOT, MIN_ROUTING_LAYER, OLT_REPORTS; writes
+# OLT_OUT.
 
 set start [clock seconds]
 proc elapsed {step} {
@@ -84,21 +94,30 @@ proc route {} {
 
 source $::env(OLT_ROOT)/flow/scripts/top_fastroute.tcl
 source $::env(OLT_ROOT)/flow/scripts/top_sram_layers.tcl
+set antenna_report $::env(OLT_REPORTS)/htree_insert_antennas.log
+
+if {$::env(OLT_STEP) eq "repair"} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
+    repair_antennas
+    set lost {}
+    foreach name $tree_nets {
+        if {[[$block findNet $name] getWire] eq "NULL"} { lappend lost $name }
+    }
+    write_db $::env(OLT_OUT)
+    elapsed "antenna repair"
+    puts "htree_insert: tree nets without a wire after the antenna repair: [expr {[llength $lost] ? $lost : {none}}]"
+    return
+}
+if {$::env(OLT_STEP) ne "route"} {
+    error "htree_insert: OLT_STEP is '$::env(OLT_STEP)', route or repair expected"
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
 global_route -start_incremental
 global_route -end_incremental
 route
 elapsed "detailed route"
-
-set antenna_report $::env(OLT_REPORTS)/htree_insert_antennas.log
 set antennas [check_antennas -report_file $antenna_report]
-for {set attempt 1} {$antennas > 0 && $attempt <= 3} {incr attempt} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
-    if {![repair_antennas]} break
-    route
-    elapsed "antennas $attempt"
-    set antennas [check_antennas -report_file $antenna_report]
-}
 
 set rewritten 0
 foreach name $tree_nets {
@@ -110,6 +129,6 @@ foreach name $tree_nets {
 write_db $::env(OLT_OUT)
 elapsed "written"
 puts "htree_insert: routing violations $::violations, antenna violations $antennas, tree nets with rewritten entries $rewritten"
-if {$::violations != 0 || $antennas != 0} {
-    error "htree_insert: the routed result is not clean"
+if {$::violations != 0} {
+    error "htree_insert: the routed result has routing violations"
 }
