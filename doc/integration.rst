@@ -381,8 +381,13 @@ and Metal2 to Metal4 blocked except over the tree's pins
 top in place of the router's own, as fixed wiring
 (``flow/scripts/htree_fix.py --replace``, which lists each net's wire by
 layer before and after), and routes the top again in detail so that the
-nets in the tree's way move round it (``flow/scripts/htree_insert.tcl``,
-which fails if any tree net's wire changes). Without this the detailed
+nets in the tree's way move round it (``flow/scripts/htree_insert.tcl``).
+Antennas left by that route are repaired in up to three rounds; the repair
+can take out a tree net's wire (run olt_top-c5), so the pre-route's wire
+of any tree net left without one is put back before the next route
+(``htree_fix.py --missing``), and ``flow/scripts/htree_compare.py`` fails
+the stage if any tree net's wire differs from the pre-route's by layer
+length or vias. Without this the detailed
 router moved parts of the tree to Metal4 where the signal nets crowded it,
 and with the tree's wires in place before the full route that route did
 not converge (run olt_top-t6). Its log gives each subtree's window and each tap's

@@ -662,7 +662,10 @@ wires replace the router's own wires of the nine nets as fixed wiring, and
 an incremental detailed route moves the nets in their way. The detailed
 router then cannot move the tree to other layers, as it did when it routed
 it with the signal nets; with the fixed wires in place before the full
-route, that route did not converge.
+route, that route did not converge. The antenna repair after that route
+can take a fixed tree wire out, so the pre-route's wire is put back on any
+tree net left without one before the next route, and the flow fails if a
+tree net's wire then differs from the pre-route's.
 The clock report lists each H-tree net's wire by layer for the layer check.
 The four branches are matched by construction, and the spine's registers
 hang on subtrees from the slot nodes (west and east halves) and the centre

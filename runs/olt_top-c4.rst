@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   olt_top-c4.rst : top in make signoff from an empty build (in progress)
+   olt_top-c4.rst : top in make signoff from an empty build (not finished)
    ==========================================================================
 
-=====================================================================
-olt_top-c4: the top's part of make signoff, empty build (in progress)
-=====================================================================
+======================================================================
+olt_top-c4: the top's part of make signoff, empty build (not finished)
+======================================================================
 
 The top's part of the same ``make -k -j3 signoff`` as run olt_corr-c5
 (commit 2d466ba, empty build, 8 threads a stage). It is the first closing
@@ -20,16 +20,16 @@ top's detailed route; it is not finished.
 
 Stage times from the stamps in ``build/stamps``:
 
-=====================================  ===============  =======
-Stage                                  Ended            Minutes
-=====================================  ===============  =======
-``corr-views`` (partition done)        23:44            --
-``top-place`` (synthesis to placement) 00:06            22
-``top-repair``                         00:07            1
-``top-tree`` (H-tree, tree repair)     00:26            19
-``top-grt`` (global route, timing)     00:41            15
-``top-route`` (detailed route)         not ended        --
-=====================================  ===============  =======
+======================================  ===============  =======
+Stage                                   Ended            Minutes
+======================================  ===============  =======
+``corr-views`` (partition done)         23:44            --
+``top-place`` (synthesis to placement)  00:06            22
+``top-repair``                          00:07            1
+``top-tree`` (H-tree, tree repair)      00:26            19
+``top-grt`` (global route, timing)      00:41            15
+``top-route`` (detailed route)          not ended        --
+======================================  ===============  =======
 
 1 Result so far
 ===============
@@ -56,7 +56,9 @@ It reached no violation after 33 iterations, from 00:41 to about 01:40
 "guides tiles" iteration) reached 40% at 02:01 and had not moved at
 02:48: one thread of the router was in a single worker's maze search
 (``FlexGridGraph::search`` under ``FlexDR::guideTilesFlow``, read from the
-process's stack), the other seven idle. The run was left going.
+process's stack), the other seven idle. The run was left going, and
+ended with its session in that round; its build was taken up again from
+the global route as run olt_top-c5.
 
 2 The pre-route on this run's global route
 ==========================================

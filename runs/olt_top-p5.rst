@@ -3,9 +3,9 @@
    olt_top-p5.rst : top with the balanced H-tree, stopped at global route
    ==========================================================================
 
-===================================================
+====================================================
 olt_top-p5: balanced H-tree, stopped at global route
-===================================================
+====================================================
 
 The top was placed again from its floorplan with the routed partition's
 views (run olt_corr-r2), and taken through ``top-htree``,

@@ -61,14 +61,14 @@ olt_corr-c4's and olt_top-c3's databases and extractions, and read back with
 the project's ``views_timing.tcl`` and ``views_check.py`` against the closing
 run's flat reports. The largest differences are listed below (ns).
 
-======  ======================  =====  ==========================  ==========================
-Corner  Top view less own       After  Top view less flat          After, new partition views
-        timing, as run                 timing, as run
-======  ======================  =====  ==========================  ==========================
-slow    +0.097                  -0.039 +0.249                      -0.024
-typ     +0.066                  -0.030 not compared                not compared
-fast    +0.040                  -0.020 +0.302                      +0.075
-======  ======================  =====  ==========================  ==========================
+======  ======================  ======  ==========================  ==========================
+Corner  Top view less own       After   Top view less flat          After, new partition views
+        timing, as run                  timing, as run
+======  ======================  ======  ==========================  ==========================
+slow    +0.097                  -0.039  +0.249                      -0.024
+typ     +0.066                  -0.030  not compared                not compared
+fast    +0.040                  -0.020  +0.302                      +0.075
+======  ======================  ======  ==========================  ==========================
 
 The new port tables equal sign-off's own port slack on every port it lists.
 The partition's read-back reads -0.013, +0.008 and -0.006 ns at slow,

@@ -24,47 +24,48 @@ recorded in ``signoff.csv`` in turn, last that of olt_top-e2; those of
 olt_top-e1 come from a sign-off run of its timing, electrical and routing
 checks alone.
 
-===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
-Run          Level     RTL  Stage reached        WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Cell area (um2)
-===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
-olt_corr-p1  olt_corr  r1   global placement     -1.23     -425.53    --         --        --   697,198
-olt_corr-p2  olt_corr  r1   placed, flow repair  -1.34     -140.70    +0.17      --        --   702,325
-olt_corr-p3  olt_corr  r1   placed, own repair   -0.31     -11.29     --         --        --   702,396
-olt_top-p1   olt_top   r1   placed               -4.18     -2,301.10  --         --        --   1,533,700
-olt_corr-p4  olt_corr  r2   placed, 56%          0.00      0.00       --         --        --   656,434
-olt_corr-p5  olt_corr  r2   placed, own repair   +0.27     0.00       +0.16      0         --   654,937
-olt_top-p2   olt_top   r2   placed, own repair   +0.11     0.00       -0.07      1,796     --   1,198,132
-olt_top-p3   olt_top   r2   placed, own repair   -0.04     -0.04      -0.16      1,727     --   1,198,304
-olt_top-p4   olt_top   r2   placed, own repair   +0.06     0.00       +0.06      0         --   1,199,467
-olt_corr-r1  olt_corr  r2   routed, GDS          -0.66     -32.19     -0.004     0         0    795,063
-olt_corr-r2  olt_corr  r2   routed, GDS          -0.13     -0.26      +0.042     0         0    805,430
-olt_corr-e1  olt_corr  r2   ECO of r2, GDS       +0.079    0.00       +0.073     --        0    807,638
-olt_top-p5   olt_top   r2   tree, global route   -- (1)    --         --         77        --   1,402,399
-olt_top-r1   olt_top   r3   routed, GDS          -4.66     -354.30    -0.354     140       4    1,404,890
-olt_top-r2   olt_top   r3   routed, GDS          -0.764    -39.27     -0.028     0         0    1,426,700
-olt_top-e1   olt_top   r3   ECO of r2 (2)        -0.161    -0.16      -0.018     --        0    1,429,200
-olt_top-e2   olt_top   r3   ECO of r2, GDS       -0.161    -0.16      -0.018     --        0    1,429,200
-olt_top-e3   olt_top   r3   ECO rounds of r2     +0.074    0.00       +0.078     --        0    -- (3)
-olt_corr-c1  olt_corr  r4   routed, ECO, GDS     +0.056    0.00       +0.080     0         0    795,994 (4)
-olt_corr-c2  olt_corr  r4   ECO again, GDS       +0.056    0.00       +0.080     0         0    795,994
-olt_top-t1   olt_top   r4   tree, global route   -0.26     -5.51      +0.07      0         --   -- (5)
-olt_top-c1   olt_top   r4   routed, GDS          -0.472    -4.80      -0.000     0         0    1,488,500
-olt_corr-c3  olt_corr  r4   empty build, ECO     +0.056    0.00       +0.080     0         0    795,990
-olt_top-c2   olt_top   r4   routed, GDS (6)      -1.076    -13.94     -0.028     0         0    1,509,786
-olt_top-c2e  olt_top   r4   ECO of c2, GDS (7)   -0.783    -2.47      +0.029     --        0    1,517,600
-olt_top-t2   olt_top   r4   tree, global route   -0.35 (8) -3.04      +0.06      0         --   --
-olt_top-c2f  olt_top   r4   ECO of c2 (9)        -0.112    -0.17      +0.063     --        --   --
-olt_top-c2g  olt_top   r4   ECO of c2, GDS (10)  +0.124    0.00       +0.030     --        0    1,518,497
-olt_corr-c4  olt_corr  r4   make signoff, ECO    +0.056    0.00       +0.080     0         0    795,990 (11)
-olt_top-c3   olt_top   r4   make signoff, ECO    +0.124    0.00       +0.031     0         0    1,518,550 (12)
-olt_top-t3   olt_top   r4   tree, global route   -- (13)   --         --         0         --   --
-olt_top-t4   olt_top   r4   tree, GDS (14)       -0.06     -0.06      +0.04      0         0    --
-olt_top-t5   olt_top   r4   ECO of c3 (15)       +0.015    0.00       +0.062     --        0    --
-olt_top-t6   olt_top   r4   tree, route (16)     -0.14     -0.15      +0.05      0         278  --
-olt_top-t7   olt_top   r4   views of c3 (17)     --        --         --         --        --   --
-olt_corr-c5  olt_corr  r4   make signoff, ECO    +0.056    0.00       +0.080     0         0    795,990 (18)
-olt_top-c4   olt_top   r4   detailed route (19)  +0.08     --         +0.04      0         0    --
-===========  ========  ===  ===================  ========  =========  =========  ========  ===  ===============
+===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
+Run          Level     RTL  Stage reached        WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC  Cell area (um2)
+===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
+olt_corr-p1  olt_corr  r1   global placement     -1.23      -425.53    --         --        --   697,198
+olt_corr-p2  olt_corr  r1   placed, flow repair  -1.34      -140.70    +0.17      --        --   702,325
+olt_corr-p3  olt_corr  r1   placed, own repair   -0.31      -11.29     --         --        --   702,396
+olt_top-p1   olt_top   r1   placed               -4.18      -2,301.10  --         --        --   1,533,700
+olt_corr-p4  olt_corr  r2   placed, 56%          0.00       0.00       --         --        --   656,434
+olt_corr-p5  olt_corr  r2   placed, own repair   +0.27      0.00       +0.16      0         --   654,937
+olt_top-p2   olt_top   r2   placed, own repair   +0.11      0.00       -0.07      1,796     --   1,198,132
+olt_top-p3   olt_top   r2   placed, own repair   -0.04      -0.04      -0.16      1,727     --   1,198,304
+olt_top-p4   olt_top   r2   placed, own repair   +0.06      0.00       +0.06      0         --   1,199,467
+olt_corr-r1  olt_corr  r2   routed, GDS          -0.66      -32.19     -0.004     0         0    795,063
+olt_corr-r2  olt_corr  r2   routed, GDS          -0.13      -0.26      +0.042     0         0    805,430
+olt_corr-e1  olt_corr  r2   ECO of r2, GDS       +0.079     0.00       +0.073     --        0    807,638
+olt_top-p5   olt_top   r2   tree, global route   -- (1)     --         --         77        --   1,402,399
+olt_top-r1   olt_top   r3   routed, GDS          -4.66      -354.30    -0.354     140       4    1,404,890
+olt_top-r2   olt_top   r3   routed, GDS          -0.764     -39.27     -0.028     0         0    1,426,700
+olt_top-e1   olt_top   r3   ECO of r2 (2)        -0.161     -0.16      -0.018     --        0    1,429,200
+olt_top-e2   olt_top   r3   ECO of r2, GDS       -0.161     -0.16      -0.018     --        0    1,429,200
+olt_top-e3   olt_top   r3   ECO rounds of r2     +0.074     0.00       +0.078     --        0    -- (3)
+olt_corr-c1  olt_corr  r4   routed, ECO, GDS     +0.056     0.00       +0.080     0         0    795,994 (4)
+olt_corr-c2  olt_corr  r4   ECO again, GDS       +0.056     0.00       +0.080     0         0    795,994
+olt_top-t1   olt_top   r4   tree, global route   -0.26      -5.51      +0.07      0         --   -- (5)
+olt_top-c1   olt_top   r4   routed, GDS          -0.472     -4.80      -0.000     0         0    1,488,500
+olt_corr-c3  olt_corr  r4   empty build, ECO     +0.056     0.00       +0.080     0         0    795,990
+olt_top-c2   olt_top   r4   routed, GDS (6)      -1.076     -13.94     -0.028     0         0    1,509,786
+olt_top-c2e  olt_top   r4   ECO of c2, GDS (7)   -0.783     -2.47      +0.029     --        0    1,517,600
+olt_top-t2   olt_top   r4   tree, global route   -0.35 (8)  -3.04      +0.06      0         --   --
+olt_top-c2f  olt_top   r4   ECO of c2 (9)        -0.112     -0.17      +0.063     --        --   --
+olt_top-c2g  olt_top   r4   ECO of c2, GDS (10)  +0.124     0.00       +0.030     --        0    1,518,497
+olt_corr-c4  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,990 (11)
+olt_top-c3   olt_top   r4   make signoff, ECO    +0.124     0.00       +0.031     0         0    1,518,550 (12)
+olt_top-t3   olt_top   r4   tree, global route   -- (13)    --         --         0         --   --
+olt_top-t4   olt_top   r4   tree, GDS (14)       -0.06      -0.06      +0.04      0         0    --
+olt_top-t5   olt_top   r4   ECO of c3 (15)       +0.015     0.00       +0.062     --        0    --
+olt_top-t6   olt_top   r4   tree, route (16)     -0.14      -0.15      +0.05      0         278  --
+olt_top-t7   olt_top   r4   views of c3 (17)     --         --         --         --        --   --
+olt_corr-c5  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,990 (18)
+olt_top-c4   olt_top   r4   detailed route (19)  +0.08      --         +0.04      0         0    --
+olt_top-c5   olt_top   r4   tree insertion (20)  +0.05      --         -0.19      0         0    --
+===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
 global route; the tree's own repair had left +0.09 ns setup and +0.08 ns
@@ -146,10 +147,18 @@ within tolerance.
 from an empty build folder on a new machine; its whole sign-off ends in
 SIGNOFF PASS and repeats run olt_corr-c4's figures.
 
-(19) The top's part of the same run, not finished when this table was
-written: timing is the global-route estimate, and the DRC count that of
+(19) The top's part of the same run, ended with its session in its
+detailed route's antenna rounds: timing is the global-route estimate, and the DRC count that of
 the detailed route's last iteration before its antenna rounds (no
 violation after 33 iterations).
+
+(20) The same build taken up from ``top-grt`` at commit 79d0654, with
+antenna diodes and a TopMetal1 reserve over the SRAMs on the global
+route; timing is the global-route estimate (hold at the slow corner, on
+an SRAM data input), and the DRC count is that of the detailed route
+(none after 10 iterations) and of the tree's insertion route. The
+insertion's antenna repair took out two tree nets' wires, and the stage
+stopped; see its record.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read

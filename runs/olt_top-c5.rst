@@ -1,0 +1,186 @@
+..
+   ==========================================================================
+   olt_top-c5.rst : top in make signoff, taken up from global route
+   ==========================================================================
+
+=====================================================================
+olt_top-c5: the top's part of make signoff from global route (open)
+=====================================================================
+
+Run olt_top-c4 (the top's part of the closing run whose partition is run
+olt_corr-c5, commit 2d466ba) was ended with its session, in the antenna
+rounds of its detailed route. Its build folder kept every stage's stamp up
+to ``top-grt``. This run takes that build up again with the same
+``make -k -j3 signoff`` (8 threads a stage) at later commits, from the
+stage ``top-grt`` on. The stages before it (the partition's, its whole
+sign-off, and the top's ``top-place``, ``top-repair`` and ``top-tree``)
+were not made again: between commit 2d466ba and commit 79d0654 no file
+that they read changed (``git diff --stat 2d466ba 79d0654`` over the stage
+inputs touches the global-route hooks in ``flow/olt_top/config.mk``,
+flow.mk's ``top-route`` and tree-insertion recipes, the Makefile's comment
+on them, the scripts that only those and the ECO stages read, and
+``signoff/pending``, which the digest leaves out). The input digest in
+``build/stamps/inputs`` was therefore written anew by hand at each start,
+with the stamps from ``top-grt`` on removed. The run is thus not one make
+from an empty build at one commit; a closing run that is has yet to be
+made.
+
+This record was written while the run went on; it is not finished.
+
+1 Three starts of the global route
+==================================
+
+========  ========  ===========================================  ===================
+Start     Commit    Change to the global route                   Outcome
+========  ========  ===========================================  ===================
+c5a       7543e46   antenna diodes on the global route           detailed route
+                    (``top_grt_antennas.tcl``, 20% margin)       stopped at 238
+c5b       a458640   Metal4 reserve over the SRAMs                stopped in global
+                                                                 route, no change
+c5c       79d0654   TopMetal1 reserve over the SRAMs             runs on
+========  ========  ===========================================  ===================
+
+Antenna diodes (c5a). With the antennas repaired after detailed routing
+only, run olt_top-c4's router had 221 antenna violations, put in 458
+diodes that moved 103 cells and left 6,063 routing violations, and its
+rounds on them held one worker in a single maze search for over 45
+minutes. Here the global route's own check found 240 nets over their
+ratio; diodes only (no jumpers, which stopped run olt_top-c1), with a 20%
+ratio margin, took 548 diodes in three passes and left none. Timing at
+global route read setup +0.08 ns and hold -0.02 ns (olt_top-c4: +0.08 and
++0.04 ns).
+
+The detailed route of start c5a went, by iteration::
+
+    29391 4625 3680 504 379 337 314 297 285 257 238
+
+Its tenth iteration took 14 minutes, most of them with one worker busy
+(the process at 100% of one core), and its eleventh went the same way. The iteration-10 report
+(``5_route_drc.rpt-10.rpt``) placed every one of the 238 violations within
+x 2700 to 2900 um, y 880 to 1180 um: over slices 2 and 3's history SRAMs
+in the east spine. By layer and kind: Metal4 shorts to the supplies 85,
+TopMetal1 shorts between signal nets 44, Metal4 spacing 36, Metal5 shorts
+29, TopMetal1 spacing 26, Metal4 shorts between signal nets 8, Via4 cut
+spacing 5 and Metal5 spacing 5. It was
+stopped at 05:20.
+
+Metal4 reserve (c5b). The SRAM's own Metal4 is its supply stripes (2.81 um
+on a 5.62 um pitch) and obstructions over 45% of its width. A reserve on
+Metal4 inside each SRAM was tried first, and found to change nothing: the
+router's report of resources and its final congestion were the same to
+the unit, and no Metal4 guide lies inside an SRAM in run olt_top-c4's
+global route, since the router already gives Metal4 there no capacity.
+That start was stopped in its repair.
+
+TopMetal1 reserve (c5c). The global router counts TopMetal1 on its
+2.28 um track pitch with no reserve; over the SRAMs its nets are short
+crossings that go down again within a few gcells, and a via there needs
+the router's line-to-via pitch of 3.41 um, so about two tracks in three
+can be used. Counting the TopMetal1 guides that cross the line y = 960 um
+(slice 3's history SRAM) per 7.2 um column, from a plain global route on
+run olt_top-c4's database without and with a reserve of 1 - 2.28/3.41
+over each SRAM and one gcell round it:
+
+==================================  ==============  ===========  =========
+Global route                        East SRAMs sum  West SRAMs   Hot spot
+                                                    sum          max
+==================================  ==============  ===========  =========
+olt_top-c4 (with its repair)        91              65           2
+c5a (with repair and diodes)        101             67           3
+plain route, no reserve             71              66           1
+plain route, reserve                22              18           1
+c5c (with repair and diodes)        33              18           2
+==================================  ==============  ===========  =========
+
+TopMetal1 guides over the SRAMs' interiors went from 521 to 240 in the
+plain routes, with no overflow on any layer. (The message of commit
+79d0654 gives the crossings as 91 to 22, setting run olt_top-c4's routed
+figure beside the plain route's; the like-for-like figures are 71 to 22.)
+
+2 Stages of start c5c
+=====================
+
+=======================================  =======  ==========================
+Stage                                    Ended    Figure
+=======================================  =======  ==========================
+``top-grt`` (global route, repair,       06:16    no overflow; setup +0.05,
+diodes, tree nets, timing)                        hold -0.19 ns (estimate)
+detailed route                           07:00    no violation after 10
+                                                  iterations (35 minutes)
+its antenna rounds                       07:20    24 nets, then 1, then 0
+tree pre-route and insertion             --       see section 3
+=======================================  =======  ==========================
+
+Global route. Its repair found 1,831 hold endpoints (start c5a: 867),
+worst -0.362 ns, and inserted 63 hold buffers, ending "unable to repair
+all hold checks within margin"; after the diodes (241 nets, 555 diodes in
+three passes) and the tree's nets routed again, the estimate reads hold
+-0.19 ns at the slow corner and -0.10 ns at the fast corner, both on
+SRAM data inputs (``u_slice2/u_history_sram/u_macro/A_DIN[41]``). The
+H-tree's subtrees were balanced in ``top-tree`` on a global route without
+the TopMetal1 reserve, which this route no longer matches; the clock
+balance and hold repair of the ECO stages are to take it up.
+
+Detailed route, by iteration::
+
+    30970 4521 3503 182 61 11 9 6 6 0
+
+then the antenna rounds: 24 antenna nets, 61 diodes, routed 785 48 25 0;
+one net, one diode, routed 74 0; no antenna net left. The whole
+``5_2_route`` step took 4,016 s (67 minutes), against about 2.5 hours
+without an end in run olt_top-c4.
+
+3 The tree's insertion
+======================
+
+The pre-route on this run's global route and the router's own wires of
+the nine tree nets (``htree_fix.log``), in um off Metal5 and TopMetal1:
+
+=========================  ========  =========
+Net                        Router    Pre-route
+=========================  ========  =========
+clk                        17.6      4.0
+htree_trunk_net            0.5       0.5
+htree_centre_net           24.1      2.5
+htree_slot_east_net        90.2      0.0
+htree_slot_west_net        30.2      8.0
+htree_riser_u_corr3_net    5.5       0.0
+htree_riser_u_corr1_net    0.0       1.7
+htree_riser_u_corr0_net    11.3      0.5
+htree_riser_u_corr2_net    0.0       0.0
+=========================  ========  =========
+
+``htree_insert.tcl`` (commit 79d0654) then routed the top again in detail
+with the pre-route's wires fixed in it: 60 violations at its first
+iteration, none after six (719 s). Its antenna check found one net
+(``net28681``, ``u_record_out``), and the repair put in two diodes; the
+route after it ended clean, with no antenna left, 1,381 s in all. But
+``htree_compare.py`` found ``htree_centre_net`` and ``htree_slot_east_net``
+with no wire at all in the result, and stopped the stage (and with it
+``top-final``, which found no database)::
+
+    htree_compare: FAIL htree_centre_net has no wire in one database
+    htree_compare: FAIL htree_slot_east_net has no wire in one database
+    htree_compare: 7 of 9 tree nets unchanged
+
+The step was run again by hand with a probe after each of its steps (the
+same input, 6 threads, not kept): all nine wires were in place after the
+incremental global route and after the detailed route, and two were gone
+right after ``repair_antennas``, whose one violating net was not a tree
+net. Putting the pre-route's two wires back into the stopped result
+(``htree_fix.py --missing``) gives a database whose nine tree nets match
+the pre-route; a detailed route of it, not kept, counted 60 violations at
+its first iteration and none at its second, so the nets routed after the
+repair had taken the two nets' room.
+
+From commit 02fba53 the stage repairs antennas in a step of its own and
+puts the pre-route's wire back on any tree net left without one before
+the next route (section 4).
+
+4 The insertion again, by steps
+===============================
+
+The stage ``top-htree-insert`` at commit 02fba53 was run by hand on this
+run's router database (``make -f flow/flow.mk top-htree-insert``, 8
+threads, same build folder). Its result is given below as far as it had
+come when this record was written.

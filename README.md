@@ -28,11 +28,17 @@ The partition `olt_corr` passes sign-off: its whole run ends in SIGNOFF
 PASS with 28 checks passed (setup +0.056 ns, hold +0.080 ns), and its views
 read back within tolerance at all corners. A new closing run at commit
 2d466ba repeats it exactly from an empty build on another machine (run
-olt_corr-c5). Its top part (run olt_top-c4, the first with the clock
-balance stage and the changes listed below) was not finished when this
-README was written: its global route has no overflow (estimate setup
-+0.08 ns, hold +0.04 ns) and its detailed route reached no violation
-after 33 iterations, then went into its antenna rounds.
+olt_corr-c5). Its top part (run olt_top-c4) ended with its session in its
+detailed route's antenna rounds, and the same build was taken up again
+from the top's global route at later commits (run olt_top-c5, so not one
+make from an empty build): with antenna diodes put in at global route and
+a third of TopMetal1's tracks held in reserve over the SRAMs (commits
+7543e46 and 79d0654), the top's detailed route and its antenna rounds
+ended clean in 67 minutes, where run olt_top-c4's had not ended after 2.5
+hours. The tree's insertion after it routed clean, but its antenna repair
+took out two tree nets' wires and the stage stopped on its own compare;
+the fix (commit 02fba53) had not run through the top's ECO stages and
+sign-off when this README was written.
 
 The top `olt_top` is not signed off. Its whole sign-off run ends in
 SIGNOFF FAIL, with 29 checks passed and electrical failed: setup +0.124 ns and hold +0.031 ns after the ECO, DRC, LVS,
@@ -63,8 +69,18 @@ Open, each in `signoff/pending` with its cause:
   that route stalled at about 280 violations (trial olt_top-t6), so from
   commit 4e527fd `make signoff` puts the pre-routed wires in after the
   full route, in place of the router's, and routes the nets in their way
-  again (`flow/scripts/htree_insert.tcl`). That step has not yet run on a
-  routed top.
+  again (`flow/scripts/htree_insert.tcl`). On run olt_top-c5's routed top
+  that route was clean, and the antenna repair after it took out the wires
+  of `htree_centre_net` and `htree_slot_east_net`; from commit 02fba53 the
+  stage puts the pre-route's wire back on any tree net left without one
+  after each repair, not yet through the ECO stages and sign-off.
+- The H-tree's subtrees are balanced in the stage `top-tree` on a global
+  route without the TopMetal1 reserve over the SRAMs, which the final
+  route now has: in run olt_top-c5 the global route's repair found 1,831
+  hold endpoints (867 without the reserve) and its estimate ends at hold
+  -0.19 ns slow on an SRAM data input. The clock balance and hold repair
+  of the ECO stages are to take it up; the balance itself does not yet
+  read the reserve.
 - Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
   against the both-level mean clock arrival (the top's own sign-off meets
   it).
