@@ -96,39 +96,44 @@ source $::env(OLT_ROOT)/flow/scripts/top_fastroute.tcl
 source $::env(OLT_ROOT)/flow/scripts/top_sram_layers.tcl
 set antenna_report $::env(OLT_REPORTS)/htree_insert_antennas.log
 
-if {$::env(OLT_STEP) eq "repair"} {
+proc repair_step {} {
+    set block [ord::get_db_block]
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
     repair_antennas
     set lost {}
-    foreach name $tree_nets {
+    foreach name $::tree_nets {
         if {[[$block findNet $name] getWire] eq "NULL"} { lappend lost $name }
     }
     write_db $::env(OLT_OUT)
     elapsed "antenna repair"
     puts "htree_insert: tree nets without a wire after the antenna repair: [expr {[llength $lost] ? $lost : {none}}]"
-    return
-}
-if {$::env(OLT_STEP) ne "route"} {
-    error "htree_insert: OLT_STEP is '$::env(OLT_STEP)', route or repair expected"
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
-global_route -start_incremental
-global_route -end_incremental
-route
-elapsed "detailed route"
-set antennas [check_antennas -report_file $antenna_report]
-
-set rewritten 0
-foreach name $tree_nets {
-    if {[wire_shapes [$block findNet $name]] ne [dict get $before $name]} {
-        puts "htree_insert: $name's wire entries rewritten by the detailed route"
-        incr rewritten
+proc route_step {} {
+    set block [ord::get_db_block]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
+    global_route -start_incremental
+    global_route -end_incremental
+    route
+    elapsed "detailed route"
+    set antennas [check_antennas -report_file $::antenna_report]
+    set rewritten 0
+    foreach name $::tree_nets {
+        if {[wire_shapes [$block findNet $name]] ne [dict get $::before $name]} {
+            puts "htree_insert: $name's wire entries rewritten by the detailed route"
+            incr rewritten
+        }
+    }
+    write_db $::env(OLT_OUT)
+    elapsed "written"
+    puts "htree_insert: routing violations $::violations, antenna violations $antennas, tree nets with rewritten entries $rewritten"
+    if {$::violations != 0} {
+        error "htree_insert: the routed result has routing violations"
     }
 }
-write_db $::env(OLT_OUT)
-elapsed "written"
-puts "htree_insert: routing violations $::violations, antenna violations $antennas, tree nets with rewritten entries $rewritten"
-if {$::violations != 0} {
-    error "htree_insert: the routed result has routing violations"
+
+switch -- $::env(OLT_STEP) {
+    route   { route_step }
+    repair  { repair_step }
+    default { error "htree_insert: OLT_STEP is '$::env(OLT_STEP)', route or repair expected" }
 }
