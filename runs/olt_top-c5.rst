@@ -184,3 +184,51 @@ The stage ``top-htree-insert`` at commit 02fba53 was run by hand on this
 run's router database (``make -f flow/flow.mk top-htree-insert``, 8
 threads, same build folder). Its result is given below as far as it had
 come when this record was written.
+
+Its first route step (870 s) ended with no routing violation and one
+antenna net, all nine tree wires as the pre-route's. The repair step then
+stopped make with an error although it had written its database: a
+top-level ``return`` in the script made openroad exit non-zero (fixed in
+commit 1e53b7d, the step chosen by a switch). The rest of the loop was
+then run by hand with the fixed script, each command as the recipe has it:
+
+- repair step: 30 s, and no tree net lost its wire (in a session of its
+  own; the loss of section 3 came with the repair in the route's own
+  session);
+- ``htree_fix.py --missing``: no tree net without a wire, none restored;
+- route step: 669 s, no routing violation, no antenna, no tree net's
+  entries rewritten;
+- ``htree_compare.py``: 9 of 9 tree nets unchanged against the
+  pre-route's (and, on the router's own tree wires against the
+  pre-route's, 2 of 9 unchanged and the check fails, as it must);
+- the layer check (``make -f flow/flow.mk top-htree-layers`` on this
+  ``5_2_route.odb`` with the global route's SDC)::
+
+      net                      stage pins    length   on tree elsewhere  allowed
+      clk                        drt    3    631.37    626.30      5.07     15.0  PASS
+      htree_trunk_net            drt    2    460.77    458.44      2.33     10.0  PASS
+      htree_centre_net           drt    4   2111.39   2104.42      6.96     20.0  PASS
+      htree_slot_east_net        drt    6    130.52    123.86      6.66     30.0  PASS
+      htree_slot_west_net        drt    6    120.52    107.30     13.22     30.0  PASS
+      htree_riser_u_corr3_net    drt    2    410.96    408.74      2.22     10.0  PASS
+      htree_riser_u_corr1_net    drt    2    405.05    401.52      3.53     10.0  PASS
+      htree_riser_u_corr0_net    drt    2    401.81    399.48      2.33     10.0  PASS
+      htree_riser_u_corr2_net    drt    2    404.10    401.88      2.22     10.0  PASS
+      HTREE LAYERS PASS
+
+This is the first routed top whose every H-tree net passes the layer
+check. It is a routed database before fill, the ECO stages and the
+clock balance, which also route in detail and repair antennas in one
+session; whether they keep the tree's wires is not yet known, and the
+layer check of ``make signoff`` reads the ECO's final database.
+
+5 What is open
+==============
+
+The run's ``top-route`` stage has no stamp. The next step is ``make -k
+-j3 signoff`` in this build at commit 1e53b7d or later, with the stage
+inputs' digest written anew as above and the stamps from ``top-route``
+on removed, so that ``top-route`` runs again whole (detailed route,
+insertion, fill) and the ECO stages, the top's whole sign-off and the
+project's checks follow. A closing run from an empty build at one commit
+is still to be made.

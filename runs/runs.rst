@@ -158,7 +158,9 @@ route; timing is the global-route estimate (hold at the slow corner, on
 an SRAM data input), and the DRC count is that of the detailed route
 (none after 10 iterations) and of the tree's insertion route. The
 insertion's antenna repair took out two tree nets' wires, and the stage
-stopped; see its record.
+stopped; with the repair in a session of its own (commit 1e53b7d) the
+insertion, run by hand, ended clean with every tree net passing the layer
+check; see its record.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read

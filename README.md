@@ -36,9 +36,12 @@ a third of TopMetal1's tracks held in reserve over the SRAMs (commits
 7543e46 and 79d0654), the top's detailed route and its antenna rounds
 ended clean in 67 minutes, where run olt_top-c4's had not ended after 2.5
 hours. The tree's insertion after it routed clean, but its antenna repair
-took out two tree nets' wires and the stage stopped on its own compare;
-the fix (commit 02fba53) had not run through the top's ECO stages and
-sign-off when this README was written.
+took out two tree nets' wires and the stage stopped on its own compare.
+With the repair in a session of its own and any lost tree wire put back
+(commits 02fba53 and 1e53b7d), the insertion run by hand on the same
+routed top ended with no routing violation, no antenna, all nine tree
+wires unchanged, and the H-tree layer check passing on every net; the
+ECO stages and sign-off have not yet run on it.
 
 The top `olt_top` is not signed off. Its whole sign-off run ends in
 SIGNOFF FAIL, with 29 checks passed and electrical failed: setup +0.124 ns and hold +0.031 ns after the ECO, DRC, LVS,
@@ -72,8 +75,10 @@ Open, each in `signoff/pending` with its cause:
   again (`flow/scripts/htree_insert.tcl`). On run olt_top-c5's routed top
   that route was clean, and the antenna repair after it took out the wires
   of `htree_centre_net` and `htree_slot_east_net`; from commit 02fba53 the
-  stage puts the pre-route's wire back on any tree net left without one
-  after each repair, not yet through the ECO stages and sign-off.
+  stage repairs in a session of its own and puts the pre-route's wire back
+  on any tree net left without one, and on that routed top the layer check
+  then passes on all nine nets (before fill and the ECO stages, which also
+  route in detail; the check of `make signoff` reads the ECO's result).
 - The H-tree's subtrees are balanced in the stage `top-tree` on a global
   route without the TopMetal1 reserve over the SRAMs, which the final
   route now has: in run olt_top-c5 the global route's repair found 1,831
