@@ -86,14 +86,44 @@ set block [ord::get_db_block]
 source $::env(OLT_ROOT)/flow/scripts/top_eco_patches.tcl
 set input_patches [patch_count]
 
-# Nets named in sign-off's routing markers of the input ("RULE: NET at X Y um")
+# Nets named in sign-off's routing markers of the input, one marker a line:
+# "RULE: NET at X Y um" or "RULE: NET and NET at X Y um". A line of any other
+# form stops the stage: until commit 6ebb883 a marker between two nets was
+# passed over unread, and run olt_top-c5's Metal5 spacing markers between
+# htree_centre_net and a signal net went into the ECO unmended. The H-tree's
+# nine nets keep their pre-routed wires (htree_insert.tcl): the other net of
+# such a marker is routed again, and a marker on tree nets alone is left to
+# sign-off, with a line in the log.
+proc htree_net_names {block} {
+    set names [list [[[$block findBTerm clk] getNet] getName]]
+    foreach inst [$block getInsts] {
+        if {[regexp {^htree_(trunk|centre|slot_west|slot_east|riser_.*)$} [$inst getName]]} {
+            lappend names [[[$inst findITerm X] getNet] getName]
+        }
+    }
+    return $names
+}
 set marked_nets {}
-if {[info exists ::env(OLT_ROUTING_MARKERS)] && [file exists $::env(OLT_ROUTING_MARKERS)]} {
+if {[info exists ::env(OLT_ROUTING_MARKERS)]} {
+    if {![file exists $::env(OLT_ROUTING_MARKERS)]} {
+        error "top_eco: no routing markers file $::env(OLT_ROUTING_MARKERS)"
+    }
+    set tree_nets [htree_net_names $block]
     set markers [open $::env(OLT_ROUTING_MARKERS)]
     foreach line [split [read $markers] \n] {
-        if {[regexp {^[^:]+: (\S+) at [-0-9.]+ [-0-9.]+ um$} $line -> name]} { lappend marked_nets $name }
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^[^:]+: (\S+)(?: and (\S+))? at [-0-9.]+ [-0-9.]+ um$} $line -> first second]} {
+            error "top_eco: unread routing marker: $line"
+        }
+        set names [lmap name [list $first $second] {if {$name eq ""} continue; set name}]
+        set left  [lmap name $names {if {$name in $tree_nets} continue; set name}]
+        if {![llength $left]} {
+            puts "top_eco: marker on H-tree nets alone, left: $line"
+        }
+        lappend marked_nets {*}$left
     }
     close $markers
+    set marked_nets [lsort -unique $marked_nets]
 }
 puts "top_eco: [llength $marked_nets] nets with sign-off routing markers"
 puts "top_eco: input minimum-area patches $input_patches"
