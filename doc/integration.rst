@@ -395,9 +395,15 @@ arrival on global-route parasitics, and the clock report of each corner
 follows it.
 
 The subtrees spread once routed, so the routed top's tree is balanced once
-more on sign-off's extraction, by the stage ``top-clock-eco`` of ``make
+more on its extraction, by the stage ``top-clock-eco`` of ``make
 signoff`` (``flow/scripts/top_clock_eco.tcl`` with
-``top_clock_balance.tcl``), before the timing ECO. It reads the routed
+``top_clock_balance.tcl``), before the timing ECO. First every net whose
+wire is more than twice its pins' half-perimeter (80 um or more) is routed
+again alone (``flow/scripts/top_detours.tcl``): the full route led such nets
+round the two rows of SRAMs in the spine, over which only TopMetal1 runs
+upright, and in run olt_top-c5 three of them in a row put 0.42 ns on the
+whole east tap's subtree. The H-tree's wires are compared before and after
+(``htree_compare.py``). The balance then reads the routed
 database, its extraction at both corners and the partition's slow view, and
 walks the clk tree from the port by query (buffers, inverters and clock
 gates). It writes ``sg13g2_buf_4`` stages named ``clock_balance_*`` in front

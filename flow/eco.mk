@@ -72,8 +72,8 @@ top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/olt_top/confi
 
 .PHONY: top-eco-spef top-clock-eco top-eco top-eco-final
 
-# The clk tree is balanced on sign-off's extraction of the routed base before
-# the timing ECO (top_clock_eco.tcl), into a window of TOP_CLOCK_WINDOW ns
+# The clk tree is balanced on the extraction of the routed base, its
+# detours routed again, before the timing ECO (top_clock_eco.tcl), into a window of TOP_CLOCK_WINDOW ns
 # that ends at the latest sink. The timing ECO then starts from its database
 # and its own extraction.
 TOP_CLOCK_RESULTS := $(BUILD)/olt_top/results/ihp-sg13g2/olt_top/clock
@@ -90,15 +90,37 @@ top-eco-spef:
 	test -s $(TOP_ECO_SPEF)/slow_1p08V_125C.spef
 	test -s $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef
 
+# Nets that the full route led round the SRAMs (top_detours.tcl says how
+# they were found) are routed again first, with the H-tree's wires
+# compared before and after, and the balance reads that result's extraction
+# (OpenROAD's, as sign-off's: on run olt_top-c5's routed base both gave the
+# same resistance and capacitance on the tree's nets).
+TOP_DETOURS_ODB := $(TOP_CLOCK_RESULTS)/6_0_detours.odb
+
 top-clock-eco: $(SRAM_COPIES)
 	test -f $(TOP_RESULTS)/6_final.odb
 	test $(TOP_ECO_SPEF)/slow_1p08V_125C.spef -nt $(TOP_RESULTS)/6_final.odb
 	test $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef -nt $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_CLOCK_RESULTS) $(TOP_CLOCK_REPORTS)
-	rm -f $(TOP_CLOCK_RESULTS)/6_1_fill.odb $(TOP_CLOCK_RESULTS)/6_1_fill.sdc $(TOP_CLOCK_REPORTS)/clock_eco_*.spef
-	OLT_ROOT=$(ROOT) OLT_ODB=$(TOP_RESULTS)/6_final.odb OLT_SDC=$(ROOT)/constraints/olt_top_func.sdc \
+	rm -f $(TOP_CLOCK_RESULTS)/6_1_fill.odb $(TOP_CLOCK_RESULTS)/6_1_fill.sdc $(TOP_CLOCK_REPORTS)/clock_eco_*.spef \
+	  $(TOP_DETOURS_ODB) $(TOP_CLOCK_REPORTS)/detours_*.spef
+	OLT_ROOT=$(ROOT) OLT_ODB=$(TOP_RESULTS)/6_final.odb OLT_OUT=$(TOP_DETOURS_ODB) \
+	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) OLT_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
+	  OLT_REPORTS=$(TOP_CLOCK_REPORTS) \
+	  /usr/bin/time -f "top_detours: wall %e s, peak %M kB" \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_detours.tcl \
+	  > $(BUILD)/olt_top/detours.log 2>&1
+	openroad -python -no_init $(ROOT)/flow/scripts/htree_compare.py \
+	  --before $(TOP_RESULTS)/6_final.odb --after $(TOP_DETOURS_ODB) \
+	  > $(BUILD)/olt_top/detours_compare.log 2>&1; status=$$?; cat $(BUILD)/olt_top/detours_compare.log; exit $$status
+	OLT_EXTRACT_ODB=$(TOP_DETOURS_ODB) OLT_EXTRACT_PREFIX=$(TOP_CLOCK_REPORTS)/detours \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/scripts/top_eco_extract.tcl \
+	  > $(BUILD)/olt_top/detours_extract.log 2>&1
+	test -s $(TOP_CLOCK_REPORTS)/detours_slow.spef
+	test -s $(TOP_CLOCK_REPORTS)/detours_fast.spef
+	OLT_ROOT=$(ROOT) OLT_ODB=$(TOP_DETOURS_ODB) OLT_SDC=$(ROOT)/constraints/olt_top_func.sdc \
 	  OLT_SLOW_LIBS="$(TOP_SLOW_LIBS)" OLT_FAST_LIBS="$(TOP_FAST_LIBS)" OLT_DONT_USE="$(DONT_USE)" \
-	  OLT_SLOW_SPEF=$(TOP_ECO_SPEF)/slow_1p08V_125C.spef OLT_FAST_SPEF=$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef \
+	  OLT_SLOW_SPEF=$(TOP_CLOCK_REPORTS)/detours_slow.spef OLT_FAST_SPEF=$(TOP_CLOCK_REPORTS)/detours_fast.spef \
 	  OLT_CLOCK_WINDOW=$(TOP_CLOCK_WINDOW) \
 	  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) OLT_CHANNEL=$(call top_setting,OLT_CHANNEL) \
 	  OLT_FILL_CELLS="$(call top_setting,FILL_CELLS)" OLT_REPORTS=$(TOP_CLOCK_REPORTS) \
