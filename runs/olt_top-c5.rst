@@ -222,13 +222,104 @@ clock balance, which also route in detail and repair antennas in one
 session; whether they keep the tree's wires is not yet known, and the
 layer check of ``make signoff`` reads the ECO's final database.
 
-5 What is open
+5 The ECO stages
+================
+
+The build was taken up again at commit 6ebb883, whose stage inputs differ
+from 1e53b7d's only in text, with the digest written anew by hand as
+before. The insertion of section 4 had been run by hand with that
+commit's scripts on this run's router database, by the same steps as the
+stage's recipe, so its result was kept: ORFS's fill and copies
+(``do-5_3_fillcell do-5_route do-5_route.sdc``) and ``top-final`` were run
+by hand with flow.mk's own commands, the stamp of ``top-route`` was set by
+hand, and ``make -k -j3 signoff`` (8 threads) took up from
+``top-eco-spef``. This is therefore not one make from an empty build.
+
+=====================================  ==================================================
+Step                                   Result
+=====================================  ==================================================
+sign-off's routing check of the base   2 Metal5 spacing markers, htree_centre_net and
+                                       net28917 at (1956.7, 1033.9) um; not seen by the
+                                       router (sign-off holds a net with a non-default
+                                       rule to that rule's spacing)
+top-clock-eco (1,062 s)                before: setup -0.785 ns slow, hold -0.152 ns fast;
+                                       sinks 3.273 to 4.468 ns; 66 stages at 18 nodes,
+                                       84 nets routed again, clean; after: sinks 3.638
+                                       to 4.548 ns (own extraction)
+H-tree wires after top-clock-eco       9 of 9 unchanged (htree_compare.py against the base)
+top-eco (4,815 s, two rounds)          before: setup -1.336 ns slow, hold -0.463 ns slow;
+                                       after round 2: setup +0.094 ns slow, hold +0.075
+                                       ns fast, no pin over a limit, routing and antenna
+                                       violations 0 (own extraction)
+layer check on the ECO's final top     pass (make signoff's check-htree-layers, status 0)
+floorplan and own checks               pass (status 0 each)
+=====================================  ==================================================
+
+The ECO's marker reading passed the two-net markers over (its pattern took
+one net name only), so net28917 was not routed again on purpose; fixed in
+commit 30be5eb, which also stops on any line it cannot read.
+
+The clock balance made the tree worse. The east tap's registers arrived
+0.42 ns earlier after it than before, in one step across the whole
+subtree, while the balance had given them delay. Walking one east leaf up
+to its tap on both databases gave the cause: on the routed base three
+nets in a row of that subtree had wires of four to five times their pins'
+half-perimeter (clknet_0_htree_tap_east_net 316 um of pins and 1,647 um of
+wire, clknet_1_0_2 330 and 1,564 um, mostly Metal5 to the centre channel
+and back), and the balance's own reroute of the second, whose pins it
+changed, gave it 337 um. The global route already has these detours
+(clknet_1_0_2's guides run 1,548 um on Metal5). All such nets cross the
+spine's two SRAM rows, over which only TopMetal1 runs upright (Metal2 and
+Metal4 have no capacity inside the macros, and TopMetal1 keeps a third of
+its tracks in reserve there since commit 79d0654); the tree's inner clock
+nets are held to Metal5 and TopMetal1. On the routed base 72 nets of 80 um
+or more have more than twice their half-perimeter, 15 of them clock nets.
+Sign-off's extraction and the ECO stages' own gave the same resistance
+and capacitance on the tree's nets, so the shift is not an extraction
+difference. From commit 650df25 ``top-clock-eco`` first routes those nets
+again alone (``top_detours.tcl``) and balances on the result; on this run's
+base that step was started as a trial and had not ended when this record
+was written.
+
+Clock arrivals of the top's register and SRAM pins on the ECO's final
+database (``clock-arrivals``, the ECO's last extraction, slow corner)::
+
+    htree_tap_west    2155 pins  mean 4.218  earliest 4.010  latest 4.418 ns
+    htree_tap_east    2279 pins  mean 3.903  earliest 3.644  latest 4.081 ns
+    htree_tap_centre   698 pins  mean 4.247  earliest 4.113  latest 4.265 ns
+    gated             6753 pins  mean 4.111  earliest 3.794  latest 4.472 ns
+    clock_slew         228 pins  mean 4.354  earliest 4.126  latest 4.491 ns
+    registers        12121 pins  mean 4.104  earliest 3.644  latest 4.491 ns
+
+The spread of 0.85 ns at the top's own registers already exceeds the
+0.6 ns skew limit of requirement 6, so clock_tree stays open on this run.
+
+6 The top's sign-off of this run
+================================
+
+``signoff run signoff/olt_top.toml -j 8 --record`` on the ECO's final
+database was started by make at 12:37 and, through a stop of the make by
+hand (a misread log), again at 12:39; it had not ended when this record
+was written. Its lines so far:
+
+- PASS: lock, design, size, placement, bench, antenna, structure, grid,
+  crossings, coverage, equiv, macros, parasitics, corners, slack
+  (36 of 36; the first path of each report: func setup +0.128 ns slow,
+  func hold +0.221 ns fast, shift hold +0.075 ns fast);
+- OPEN (pending row olt_top:electrical): capacitance 64.43 fF on slice 0's
+  model SRAM A_DOUT[43] against 64 fF, in func and shift at the slow
+  corner, although the ECO's rounds hold the SRAM outputs to 97% of the
+  limit and its last extraction read no pin over; the cause of the
+  difference is not yet found;
+- routing, drc, lvs, power, ir, gatesim and the rest: not yet reported.
+
+7 What is open
 ==============
 
-The run's ``top-route`` stage has no stamp. The next step is ``make -k
--j3 signoff`` in this build at commit 1e53b7d or later, with the stage
-inputs' digest written anew as above and the stamps from ``top-route``
-on removed, so that ``top-route`` runs again whole (detailed route,
-insertion, fill) and the ECO stages, the top's whole sign-off and the
-project's checks follow. A closing run from an empty build at one commit
-is still to be made.
+The top's sign-off of section 6, flat timing, the views and their
+read-back are to be read from this build when they end. The detour step's
+trial on this run's base is to be read, and a closing run from an empty
+build at commit 650df25 was started (``make -k -j3 signoff``, 8 threads);
+it spans more than one session and takes up at the first stage without a
+stamp. The SRAM output capacitance that sign-off reads above the ECO's own
+figure is to be explained.

@@ -65,6 +65,7 @@ olt_top-t7   olt_top   r4   views of c3 (17)     --         --         --       
 olt_corr-c5  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,990 (18)
 olt_top-c4   olt_top   r4   detailed route (19)  +0.08      --         +0.04      0         0    --
 olt_top-c5   olt_top   r4   tree insertion (20)  +0.05      --         -0.19      0         0    --
+olt_top-c5e  olt_top   r4   ECO of c5 (21)       +0.128     0.00       +0.075     --        0    --
 ===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -161,6 +162,14 @@ insertion's antenna repair took out two tree nets' wires, and the stage
 stopped; with the repair in a session of its own (commit 1e53b7d) the
 insertion, run by hand, ended clean with every tree net passing the layer
 check; see its record.
+
+(21) The ECO stages of run olt_top-c5 on its inserted top (commit
+6ebb883, make taken up by hand after the insertion's fill and GDS). Timing
+is the first path of sign-off's reports (setup func slow, hold shift
+fast); the DRC count is the ECO router's. Sign-off of the top had not
+ended when the record was written: electrical is open (one SRAM output
+at 64.43 fF), and the top's registers' clock spread of 0.85 ns misses the
+skew limit; see its record.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read

@@ -40,8 +40,13 @@ took out two tree nets' wires and the stage stopped on its own compare.
 With the repair in a session of its own and any lost tree wire put back
 (commits 02fba53 and 1e53b7d), the insertion run by hand on the same
 routed top ended with no routing violation, no antenna, all nine tree
-wires unchanged, and the H-tree layer check passing on every net; the
-ECO stages and sign-off have not yet run on it.
+wires unchanged, and the H-tree layer check passing on every net. The
+make then took up from the ECO stages at commit 6ebb883 (run olt_top-c5e):
+the clock balance and two timing ECO rounds ended clean with setup +0.128
+ns and hold +0.075 ns in sign-off's slack check, which passes, the H-tree
+layer check passes on the ECO's final top, and the top's sign-off had
+electrical open (one SRAM output at 64.43 fF against 64 fF) with its
+other checks not yet reported when this was written.
 
 The top `olt_top` is not signed off. Its whole sign-off run ends in
 SIGNOFF FAIL, with 29 checks passed and electrical failed: setup +0.124 ns and hold +0.031 ns after the ECO, DRC, LVS,
@@ -58,34 +63,26 @@ Open, each in `signoff/pending` with its cause:
 - Skew over the `clk` domain: 0.789 ns at the slow corner in flat timing
   against 0.6 ns (0.447 ns fast). The spine's subtrees spread once routed.
   A balance of the routed top's tree on its extraction (trial
-  olt_top-t5) gave 0.522 ns slow and 0.301 ns fast with 26 delay stages
-  (an estimate: the top's own extraction, the partitions from their view),
-  and one round of the timing ECO then restored setup (+0.015 ns in
-  sign-off's slack check) and hold (+0.062 ns); it is the stage
-  `top-clock-eco` of `make signoff` from commit ce86f04 and waits for the
-  next closing run.
-- The H-tree's nets leave Metal5 and TopMetal1 on 7 of 9 nets. From
-  commit 2e8b465 each tree column is centred clear of the grid's TopMetal1
-  stripe pairs, and the nine nets routed alone keep to their layers within
-  8 um a net (trial olt_top-t6 and the pre-route on run olt_top-c4's
-  global route). With their wires fixed before the full detailed route,
-  that route stalled at about 280 violations (trial olt_top-t6), so from
-  commit 4e527fd `make signoff` puts the pre-routed wires in after the
-  full route, in place of the router's, and routes the nets in their way
-  again (`flow/scripts/htree_insert.tcl`). On run olt_top-c5's routed top
-  that route was clean, and the antenna repair after it took out the wires
-  of `htree_centre_net` and `htree_slot_east_net`; from commit 02fba53 the
-  stage repairs in a session of its own and puts the pre-route's wire back
-  on any tree net left without one, and on that routed top the layer check
-  then passes on all nine nets (before fill and the ECO stages, which also
-  route in detail; the check of `make signoff` reads the ECO's result).
-- The H-tree's subtrees are balanced in the stage `top-tree` on a global
-  route without the TopMetal1 reserve over the SRAMs, which the final
-  route now has: in run olt_top-c5 the global route's repair found 1,831
-  hold endpoints (867 without the reserve) and its estimate ends at hold
-  -0.19 ns slow on an SRAM data input. The clock balance and hold repair
-  of the ECO stages are to take it up; the balance itself does not yet
-  read the reserve.
+  olt_top-t5) gave 0.522 ns slow and 0.301 ns fast (an estimate: the top's
+  own extraction, the partitions from their view); as the stage
+  `top-clock-eco` in run olt_top-c5e it left the top's own registers
+  spread from 3.644 to 4.491 ns. The cause found there: the full route led
+  72 nets round the spine's two SRAM rows, over which only TopMetal1 runs
+  upright, 15 of them inner clock nets at up to 5.2 times their pins'
+  half-perimeter (0.42 ns on the whole east tap's subtree), and the balance
+  read those detours. From commit 650df25 such nets are routed again
+  before the balance (`flow/scripts/top_detours.tcl`); not yet in a
+  closing run.
+- The H-tree's nets on Metal5 and TopMetal1 only: the layer check passes
+  on all nine nets of run olt_top-c5e's final top (pre-routed wires put in
+  after the full route by `flow/scripts/htree_insert.tcl`, antenna repair
+  in a session of its own, lost tree wires put back; the clock balance and
+  the timing ECO kept all nine wires). Open until a closing run from an
+  empty build shows it.
+- The timing ECO read sign-off's routing markers between two nets as
+  nothing (two Metal5 spacing markers beside `htree_centre_net` on run
+  olt_top-c5's base); fixed in commit 30be5eb, whether the routing check
+  of run olt_top-c5e passes is not yet read.
 - Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
   against the both-level mean clock arrival (the top's own sign-off meets
   it).
@@ -101,7 +98,8 @@ Open, each in `signoff/pending` with its cause:
 takes up again at the first stage not done, so that a run which outlasts a
 session goes on without repeating a stage; it redoes the stages when the
 content of the files the flow reads changes. The `v1.0` tag waits for a
-closing run that passes.
+closing run that passes. A closing run from an empty build at commit
+650df25 was started; it spans more than one session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
