@@ -303,15 +303,22 @@ hand (a misread log), again at 12:39; it had not ended when this record
 was written. Its lines so far:
 
 - PASS: lock, design, size, placement, bench, antenna, structure, grid,
-  crossings, coverage, equiv, macros, parasitics, corners, slack
+  crossings, coverage, equiv, macros, parasitics, corners, exceptions,
+  clocks, constrained, sdc, gatesim, power, slack
   (36 of 36; the first path of each report: func setup +0.128 ns slow,
   func hold +0.221 ns fast, shift hold +0.075 ns fast);
 - OPEN (pending row olt_top:electrical): capacitance 64.43 fF on slice 0's
   model SRAM A_DOUT[43] against 64 fF, in func and shift at the slow
   corner, although the ECO's rounds hold the SRAM outputs to 97% of the
-  limit and its last extraction read no pin over; the cause of the
-  difference is not yet found;
-- routing, drc, lvs, power, ir, gatesim and the rest: not yet reported.
+  limit and its last extraction read no pin over. Read by hand in
+  OpenROAD on the ECO's final database, the net (``macro_data[43]``, pins
+  230 um apart) has 64.2 to 64.4 fF with both the ECO's last extraction
+  and sign-off's (61.5 fF of wire), so the extractions agree; but
+  OpenROAD's capacitance check in that session (``report_check_types
+  -max_capacitance -violators``, the count the ECO reads) lists no pin, so
+  the ECO's 97% margin never acted on it. An own check of the SRAM
+  output nets' capacitance in the ECO is the next step;
+- routing, drc, lvs, ir, mutants and the rest: not yet reported (15:01 UTC).
 
 7 What is open
 ==============

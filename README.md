@@ -59,7 +59,10 @@ detailed route.
 
 Open, each in `signoff/pending` with its cause:
 - `olt_top:electrical`, the pin above. The ECO now holds the SRAM outputs
-  3% under their limit in its own rounds (commit fc168df).
+  3% under their limit in its own rounds (commit fc168df), but in run
+  olt_top-c5e OpenROAD's capacitance check, which the ECO reads, listed no
+  violation on slice 0's model SRAM `A_DOUT[43]` while the net read 64.2
+  to 64.4 fF on the same extraction and sign-off read 64.43 fF.
 - Skew over the `clk` domain: 0.789 ns at the slow corner in flat timing
   against 0.6 ns (0.447 ns fast). The spine's subtrees spread once routed.
   A balance of the routed top's tree on its extraction (trial
