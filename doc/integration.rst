@@ -403,7 +403,9 @@ again alone (``flow/scripts/top_detours.tcl``): the full route led such nets
 round the two rows of SRAMs in the spine, over which only TopMetal1 runs
 upright, and in run olt_top-c5 three of them in a row put 0.42 ns on the
 whole east tap's subtree. The H-tree's wires are compared before and after
-(``htree_compare.py``). The balance then reads the routed
+(``htree_compare.py``). As committed the step does not yet shorten them:
+on that run's top the nets kept their routes, since the incremental global
+route does not route a net again whose wire alone was destroyed. The balance then reads the routed
 database, its extraction at both corners and the partition's slow view, and
 walks the clk tree from the port by query (buffers, inverters and clock
 gates). It writes ``sg13g2_buf_4`` stages named ``clock_balance_*`` in front

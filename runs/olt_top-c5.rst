@@ -278,8 +278,16 @@ Sign-off's extraction and the ECO stages' own gave the same resistance
 and capacitance on the tree's nets, so the shift is not an extraction
 difference. From commit 650df25 ``top-clock-eco`` first routes those nets
 again alone (``top_detours.tcl``) and balances on the result; on this run's
-base that step was started as a trial and had not ended when this record
-was written.
+base that step was run as a trial (``top_detours.tcl`` by hand, 4
+threads, 3,681 s): it ended with no routing violation and no antenna, but
+the 72 nets kept their routes (127,165 um of wire before, 125,071 um
+after; clknet_1_0_2_htree_gates_east_net 1,295.7 um both times).
+Destroying a net's wire does not make the incremental global route route
+it again, so the detailed router followed the old guides; the balance's
+reroute shortened its nets because it changed their pins. The step must
+mark the nets for the global router (reconnect a pin, or drop their
+guides) before it can help; until then it costs a detailed route and
+changes nothing.
 
 Clock arrivals of the top's register and SRAM pins on the ECO's final
 database (``clock-arrivals``, the ECO's last extraction, slow corner)::

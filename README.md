@@ -73,9 +73,11 @@ Open, each in `signoff/pending` with its cause:
   72 nets round the spine's two SRAM rows, over which only TopMetal1 runs
   upright, 15 of them inner clock nets at up to 5.2 times their pins'
   half-perimeter (0.42 ns on the whole east tap's subtree), and the balance
-  read those detours. From commit 650df25 such nets are routed again
-  before the balance (`flow/scripts/top_detours.tcl`); not yet in a
-  closing run.
+  read those detours. Commit 650df25 routes such nets again before the
+  balance (`flow/scripts/top_detours.tcl`), but its trial left their
+  routes as they were: destroying a wire does not make the incremental
+  global route route the net again, so the nets still have to be marked
+  for the global router.
 - The H-tree's nets on Metal5 and TopMetal1 only: the layer check passes
   on all nine nets of run olt_top-c5e's final top (pre-routed wires put in
   after the full route by `flow/scripts/htree_insert.tcl`, antenna repair
