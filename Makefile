@@ -103,22 +103,35 @@ ECO_TOP_ODB  := build/flow/olt_top/results/ihp-sg13g2/olt_top/eco/6_final.odb
 # Each stage leaves a stamp in build/stamps when it ends. A make that stops
 # (a check that fails, or the machine) takes up again at the first stage
 # without a stamp when it is run again, and a stage is made again only when
-# the content of the files that the flow reads changes (build/stamps/inputs,
-# a digest of them), not their dates. Every stage is redone after any such
-# change, since the stages read each other's results. signoff/pending is
-# left out: it changes sign-off's verdict, not what a stage makes.
+# the content of the files that the flow reads changes, not their dates.
+# There are two digests. build/stamps/inputs covers every file that the
+# stages read, and the top's stages and checks follow it. The partition's
+# stages and its whole sign-off follow build/stamps/inputs-corr, which
+# leaves out the files that only the top reads (TOP_ONLY: names with
+# olt_top, top_, htree or flat in them), so that
+# a change to a top script does not route the partition again. Every stage
+# of a level is redone after a change to its digest, since the stages read
+# each other's results, and the top's stages follow the partition's by
+# their prerequisites. signoff/pending is left out of both: it changes
+# sign-off's verdict, not what a stage makes.
 STAMPS       := build/stamps
 STAGE_INPUTS := Makefile constraints designs flow model rtl scripts signoff tb tests
+TOP_ONLY     := -e 'olt_top' -e '/top_' -e 'htree' -e 'flat'
 
 .PHONY: FORCE
 $(STAMPS)/inputs: FORCE
 	@mkdir -p $(STAMPS)
 	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | xargs sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: inputs changed, every stage is made again"; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: inputs changed, the top's stages are made again"; fi
 
-# $(call stage,NAME,PREREQUISITE STAGES,COMMAND): one stage and its stamp
+$(STAMPS)/inputs-corr: $(STAMPS)/inputs
+	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(TOP_ONLY) | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the partition's inputs changed, its stages are made again"; fi
+
+# $(call stage,NAME,PREREQUISITE STAGES,COMMAND[,DIGEST]): one stage and its
+# stamp; DIGEST is inputs (the default) or inputs-corr
 define stage
-$(STAMPS)/$(1): $(STAMPS)/inputs $(addprefix $(STAMPS)/,$(2))
+$(STAMPS)/$(1): $(STAMPS)/$(if $(4),$(4),inputs) $(addprefix $(STAMPS)/,$(2))
 	$(3)
 	touch $$@
 endef
@@ -133,12 +146,12 @@ $(STAMPS)/$(1): $(STAMPS)/inputs $(addprefix $(STAMPS)/,$(2))
 	touch $$@
 endef
 
-$(eval $(call stage,corr-place,,$(FLOW) corr-place))
-$(eval $(call stage,corr-repair,corr-place,$(FLOW) corr-repair))
-$(eval $(call stage,corr-route,corr-repair,$(FLOW) corr-cts corr-grt corr-route corr-final))
-$(eval $(call stage,corr-eco-spef,corr-route,$(FLOW) corr-eco-spef))
-$(eval $(call stage,corr-eco,corr-eco-spef,$(FLOW) corr-eco corr-eco-final))
-$(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 views-corr))
+$(eval $(call stage,corr-place,,$(FLOW) corr-place,inputs-corr))
+$(eval $(call stage,corr-repair,corr-place,$(FLOW) corr-repair,inputs-corr))
+$(eval $(call stage,corr-route,corr-repair,$(FLOW) corr-cts corr-grt corr-route corr-final,inputs-corr))
+$(eval $(call stage,corr-eco-spef,corr-route,$(FLOW) corr-eco-spef,inputs-corr))
+$(eval $(call stage,corr-eco,corr-eco-spef,$(FLOW) corr-eco corr-eco-final,inputs-corr))
+$(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 views-corr,inputs-corr))
 $(eval $(call stage,top-place,corr-views,$(FLOW) top-place $(ROUTED_VIEWS)))
 $(eval $(call stage,top-repair,top-place,$(FLOW) top-repair $(ROUTED_VIEWS)))
 $(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)))
@@ -151,7 +164,7 @@ $(eval $(call stage,top-clock-eco,top-eco-spef,$(FLOW) top-clock-eco $(ROUTED_VI
 $(eval $(call stage,top-eco,top-clock-eco,$(FLOW) top-eco top-eco-final $(ROUTED_VIEWS)))
 
 # Whole sign-off of each level, recorded in runs/signoff.csv
-$(eval $(call stage,run-corr,corr-views,$(SIGNOFF) run signoff/olt_corr.toml -j $(SIGNOFF_JOBS) --record))
+$(eval $(call stage,run-corr,corr-views,$(SIGNOFF) run signoff/olt_corr.toml -j $(SIGNOFF_JOBS) --record,inputs-corr))
 $(eval $(call stage,run-top,top-eco,$(SIGNOFF) run signoff/olt_top.toml -j $(NUM_CORES) --record))
 
 # The project's own checks on the databases that sign-off judges. Flat timing

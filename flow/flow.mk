@@ -379,4 +379,5 @@ ci-top: $(SRAM_COPIES)
 # ----------------------------------------------------------------------------
 
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/top_eco.mk
 include $(ROOT)/flow/flat.mk

@@ -191,9 +191,11 @@ views' read-back and the own checks, and fails at the end if any of them
 failed. Its prerequisites run the partition's sign-off beside the top's
 flow, and the top's sign-off beside the top's views and the own checks.
 Each stage leaves a stamp in `build/stamps`; run again, the make takes up
-at the first stage without one, and it redoes every stage when the content
-of the files that the flow reads changes (a digest of them, not their
-dates). `make views` writes the hand-off views of both levels into
+at the first stage without one, and it redoes a level's stages when the
+content of the files that they read changes (a digest of them, not their
+dates): the top's after any change, the partition's only after a change to
+a file that it reads as well (files named for the top, its tree, its ECO
+or flat timing are left out of the partition's digest). `make views` writes the hand-off views of both levels into
 `build/views` (GDS, abstract LEF, Liberty per corner, netlists, SPEF and
 SDC) from the ECO databases, and `make views-check` reads them back; the
 integration notes (`doc/integration.rst`) describe them. The closing run at commit c050d31 took about ten hours on 15 cores
