@@ -104,19 +104,23 @@ ECO_TOP_ODB  := build/flow/olt_top/results/ihp-sg13g2/olt_top/eco/6_final.odb
 # (a check that fails, or the machine) takes up again at the first stage
 # without a stamp when it is run again, and a stage is made again only when
 # the content of the files that the flow reads changes, not their dates.
-# There are two digests. build/stamps/inputs covers every file that the
-# stages read, and the top's stages and checks follow it. The partition's
-# stages and its whole sign-off follow build/stamps/inputs-corr, which
-# leaves out the files that only the top reads (TOP_ONLY: names with
-# olt_top, top_, htree or flat in them), so that
+# There are three digests. build/stamps/inputs covers every file that the
+# stages read; the top's ECO stages, its sign-off and the checks follow it.
+# The top's stages up to its routed database (and sign-off's extraction of
+# it) follow build/stamps/inputs-top, which leaves out the files that only
+# the ECO stages read (ECO_ONLY), and the partition's stages and its whole
+# sign-off follow build/stamps/inputs-corr, which also leaves out the files
+# that only the top reads (TOP_ONLY: names with olt_top, top_, htree or flat
+# in them). So a change to the top's ECO does not route the top again, and
 # a change to a top script does not route the partition again. Every stage
-# of a level is redone after a change to its digest, since the stages read
-# each other's results, and the top's stages follow the partition's by
-# their prerequisites. signoff/pending is left out of both: it changes
-# sign-off's verdict, not what a stage makes.
+# after a changed digest is redone, since the stages read each other's
+# results, and the later stages follow the earlier by their prerequisites.
+# signoff/pending is left out of all three: it changes sign-off's verdict,
+# not what a stage makes.
 STAMPS       := build/stamps
 STAGE_INPUTS := Makefile constraints designs flow model rtl scripts signoff tb tests
 TOP_ONLY     := -e 'olt_top' -e '/top_' -e 'htree' -e 'flat'
+ECO_ONLY     := -e '/top_eco' -e '/top_clock_eco' -e '/top_clock_balance' -e '/top_detours'
 
 .PHONY: FORCE
 $(STAMPS)/inputs: FORCE
@@ -124,12 +128,16 @@ $(STAMPS)/inputs: FORCE
 	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: inputs changed, the top's stages are made again"; fi
 
+$(STAMPS)/inputs-top: $(STAMPS)/inputs
+	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(ECO_ONLY) | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the top's flow inputs changed, its stages are made again"; fi
+
 $(STAMPS)/inputs-corr: $(STAMPS)/inputs
 	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(TOP_ONLY) | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the partition's inputs changed, its stages are made again"; fi
 
 # $(call stage,NAME,PREREQUISITE STAGES,COMMAND[,DIGEST]): one stage and its
-# stamp; DIGEST is inputs (the default) or inputs-corr
+# stamp; DIGEST is inputs (the default), inputs-top or inputs-corr
 define stage
 $(STAMPS)/$(1): $(STAMPS)/$(if $(4),$(4),inputs) $(addprefix $(STAMPS)/,$(2))
 	$(3)
@@ -152,14 +160,14 @@ $(eval $(call stage,corr-route,corr-repair,$(FLOW) corr-cts corr-grt corr-route 
 $(eval $(call stage,corr-eco-spef,corr-route,$(FLOW) corr-eco-spef,inputs-corr))
 $(eval $(call stage,corr-eco,corr-eco-spef,$(FLOW) corr-eco corr-eco-final,inputs-corr))
 $(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 views-corr,inputs-corr))
-$(eval $(call stage,top-place,corr-views,$(FLOW) top-place $(ROUTED_VIEWS)))
-$(eval $(call stage,top-repair,top-place,$(FLOW) top-repair $(ROUTED_VIEWS)))
-$(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS)))
+$(eval $(call stage,top-place,corr-views,$(FLOW) top-place $(ROUTED_VIEWS),inputs-top))
+$(eval $(call stage,top-repair,top-place,$(FLOW) top-repair $(ROUTED_VIEWS),inputs-top))
+$(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS),inputs-top))
 # The H-tree's pre-route and its wires' insertion after the full detailed
 # route are part of flow.mk's top-route.
-$(eval $(call stage,top-grt,top-tree,$(FLOW) top-grt top-grt-timing $(ROUTED_VIEWS)))
-$(eval $(call stage,top-route,top-grt,$(FLOW) top-route top-final $(ROUTED_VIEWS)))
-$(eval $(call stage,top-eco-spef,top-route,$(FLOW) top-eco-spef $(ROUTED_VIEWS)))
+$(eval $(call stage,top-grt,top-tree,$(FLOW) top-grt top-grt-timing $(ROUTED_VIEWS),inputs-top))
+$(eval $(call stage,top-route,top-grt,$(FLOW) top-route top-final $(ROUTED_VIEWS),inputs-top))
+$(eval $(call stage,top-eco-spef,top-route,$(FLOW) top-eco-spef $(ROUTED_VIEWS),inputs-top))
 $(eval $(call stage,top-clock-eco,top-eco-spef,$(FLOW) top-clock-eco $(ROUTED_VIEWS)))
 $(eval $(call stage,top-eco,top-clock-eco,$(FLOW) top-eco top-eco-final $(ROUTED_VIEWS)))
 

@@ -193,9 +193,11 @@ flow, and the top's sign-off beside the top's views and the own checks.
 Each stage leaves a stamp in `build/stamps`; run again, the make takes up
 at the first stage without one, and it redoes a level's stages when the
 content of the files that they read changes (a digest of them, not their
-dates): the top's after any change, the partition's only after a change to
-a file that it reads as well (files named for the top, its tree, its ECO
-or flat timing are left out of the partition's digest). `make views` writes the hand-off views of both levels into
+dates): the top's ECO stages, sign-off and checks after any change, the
+top's flow up to its routed database only after a change to a file other
+than the ECO's scripts, and the partition's only after a change to a file
+that it reads as well (files named for the top, its tree, its ECO or flat
+timing are left out of the partition's digest). `make views` writes the hand-off views of both levels into
 `build/views` (GDS, abstract LEF, Liberty per corner, netlists, SPEF and
 SDC) from the ECO databases, and `make views-check` reads them back; the
 integration notes (`doc/integration.rst`) describe them. The closing run at commit c050d31 took about ten hours on 15 cores
