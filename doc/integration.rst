@@ -403,16 +403,27 @@ again alone (``flow/scripts/top_detours.tcl``): the full route led such nets
 round the two rows of SRAMs in the spine, over which only TopMetal1 runs
 upright, and in run olt_top-c5 three of them in a row put 0.42 ns on the
 whole east tap's subtree. The H-tree's wires are compared before and after
-(``htree_compare.py``). As committed the step does not yet shorten them:
-on that run's top the nets kept their routes, since the incremental global
-route does not route a net again whose wire alone was destroyed. The balance then reads the routed
+(``htree_compare.py``). The incremental global route takes a net up again
+only where its pins' positions changed, so the step takes each net's first
+load pin off in one incremental route and puts it back in a second, in
+which the router routes the whole net again on the finished route's
+congestion; the stage fails if the nets' wire does not fall by a tenth.
+The balance then reads the routed
 database, its extraction at both corners and the partition's slow view, and
 walks the clk tree from the port by query (buffers, inverters and clock
 gates). It writes ``sg13g2_buf_4`` stages named ``clock_balance_*`` in front
 of the highest nodes whose sinks all arrive early, until every register,
 SRAM and partition register window lies within ``TOP_CLOCK_WINDOW`` (0.45
 ns) of the latest sink at the slow corner; it adds delay only, and leaves
-the H-tree's own nine nets with their pins. It routes the changed nets
+the H-tree's own nine nets with their pins. A partition's window is its
+clk pin's arrival plus the view's shortest and longest clock-tree paths
+times the SDC's late derate (1.05), since flat timing derates the
+partition's own tree as it derates the top's. Where the partitions'
+windows end later than the top's latest register or SRAM clock pin, each
+partition first loses as many of the H-tree's delay stages in front of
+its clk pin as bring the two ends nearest, all four alike, so that the
+latest sink, and with it the insertion delay, comes no later than it must.
+It routes the changed nets
 again, writes the database and extracts it in a session of its own, and the
 timing ECO starts from that database and extraction. After a new placement
 the tree is rebuilt by ``make htree`` and the routing stages, and this

@@ -120,9 +120,52 @@ remove_fillers
 source $here/top_fastroute.tcl
 source $here/top_sram_layers.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
+# A destroyed wire alone does not make the incremental global route route
+# the net again: the router keeps its old guides, and the detailed router
+# follows them (the first trial of this step, on run olt_top-c5's routed
+# top, left all 72 nets on their routes, 127,165 um of wire, then 125,071).
+# Nor does a pin connected anew: the router takes a net up again only where
+# its pins' positions on the grid changed, and one pin out and in again
+# leaves them as they were (the second trial, same figures). So each net's
+# first load pin is taken off in one incremental route and put back in a
+# second: in the second its pins have changed, and the router routes the
+# whole net again on the finished route's congestion.
+proc guide_length {net} {
+    set total 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr total [expr {max([$box dx], [$box dy])}]
+    }
+    return [expr {$total / double($::dbu)}]
+}
+set guides_before 0.0
+foreach net $detours { set guides_before [expr {$guides_before + [guide_length $net]}] }
+
+set held [dict create]
 global_route -start_incremental
-foreach net $detours { odb::dbWire_destroy [$net getWire] }
+foreach net $detours {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set load $iterm; break }
+    }
+    if {$load eq ""} { error "top_detours: [$net getName] has no load pin to take off" }
+    dict set held [$net getName] $load
+    $load disconnect
+}
 global_route -end_incremental
+global_route -start_incremental
+foreach net $detours { [dict get $held [$net getName]] connect $net }
+global_route -end_incremental
+
+set guides_after 0.0
+foreach net $detours { set guides_after [expr {$guides_after + [guide_length $net]}] }
+puts [format "top_detours: global-route guides of the %d nets %.0f um, now %.0f um" [llength $detours] $guides_before $guides_after]
+if {[info exists ::env(OLT_DETOUR_GRT_ONLY)] && $::env(OLT_DETOUR_GRT_ONLY)} {
+    puts "top_detours: global route only, nothing written"
+    exit
+}
 elapsed "global route"
 
 # Detailed route, as the clock balance routes (top_clock_eco.tcl)
@@ -167,14 +210,22 @@ for {set attempt 1} {$antennas > 0 && $attempt <= 3} {incr attempt} {
 # Each net's half-perimeter, wire before and after
 set total_before 0.0
 set total_after  0.0
+set still        0
 foreach net $detours {
     lassign [dict get $before [$net getName]] half length
     set after [wire_length $net]
     set total_before [expr {$total_before + $length}]
     set total_after  [expr {$total_after + $after}]
+    if {$after > $ratio * $half} { incr still }
     puts [format "top_detours: %-50s pins %7.1f um, wire %7.1f um, now %7.1f um" [$net getName] $half $length $after]
 }
+puts "top_detours: $still of the [llength $detours] nets still over $ratio times their pins' half-perimeter"
 puts [format "top_detours: wire of the %d nets %.0f um, now %.0f um" [llength $detours] $total_before $total_after]
+# The step must shorten them: a reroute that leaves their wire as it was
+# (as the first trial did) stops here rather than pass unnoticed
+if {$total_after > 0.9 * $total_before} {
+    error [format "top_detours: the nets' wire fell only from %.0f to %.0f um" $total_before $total_after]
+}
 
 filler_placement $::env(OLT_FILL_CELLS)
 global_connect
