@@ -304,6 +304,16 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
     ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> inner_max]} {
     error "htree: no clock-tree path in $view"
 }
+# The view's paths carry no derate, and the top's late arrivals carry the
+# SDC's: they are scaled by its late derate, as the clock balance of the
+# routed top scales them (top_clock_eco.tcl gives the figures)
+set sdc_text [read [open $::env(OLT_SDC)]]
+# (the flow writes it as one derate of every kind, the source SDC per kind)
+if {![regexp -line {^\s*set_timing_derate\s+-late\s+([0-9.]+)(?:\s+-cell_delay)?\s*$} $sdc_text -> late_cell]} {
+    error "htree: no late cell derate in $::env(OLT_SDC)"
+}
+set inner_min [expr {$inner_min * $late_cell}]
+set inner_max [expr {$inner_max * $late_cell}]
 set inner [expr {($inner_min + $inner_max) / 2.0}]
 
 set_propagated_clock [all_clocks]

@@ -131,6 +131,81 @@ proc cb_trim {net added} {
     }
 }
 
+# The partitions' taps. The H-tree script delays them, by stages of its own
+# (htree_chain_*) in front of each partition's clk pin, until the centre of
+# the partitions' register window meets the top's latest gated subtree, on
+# placement estimates. Routed, the tree came out later by more than those
+# estimates gave (run olt_top-c5: taps at 1.83 ns placed, 2.25 to 2.29 ns
+# extracted, slow), and the partitions' latest registers, their inner
+# latency of up to 2.34 ns on top, ended 0.12 ns after the top's latest
+# register: 4.612 ns in flat timing against the 4.6 ns insertion limit,
+# and the balance, which only adds delay, set every window's end there.
+# Here, before the balance, each partition's last H-tree stage is taken
+# away as many times as brings the end of the partitions' window nearest to
+# the top's latest register or SRAM pin (the round of their difference over
+# one stage's delay, read on the extraction). All four partitions lose the
+# same number, so that their tap spread stays. A stage is taken only where
+# another stage stands before it, so that no H-tree net changes its pins.
+# Returns the number of stages taken from each partition.
+proc cb_partition_stages {} {
+    set keys {}
+    set high -1e9
+    dict for {key kind} $::cb_kind {
+        if {$kind ne "partition"} continue
+        lappend keys $key
+        set high [expr {max($high, [lindex [dict get $::cb_window $key] 1])}]
+    }
+    if {![llength $keys] || ![llength $::cb_sinks]} { return 0 }
+    set top_high [tcl::mathfunc::max {*}$::cb_sinks]
+    # Each partition's last stage and its delay
+    set stages {}
+    set delays {}
+    foreach key $keys {
+        set iterm  [dict get $::cb_iterm $key]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match htree_chain_* [[$driver getInst] getName]]} { return 0 }
+        set stage [$driver getInst]
+        set input [[$stage findITerm A] getNet]
+        if {[dict exists $::cb_htree_nets [$input getName]]} { return 0 }
+        set delay [expr {[cb_arrival [cb_pin $iterm]] - [cb_arrival [cb_pin [$stage findITerm A]]]}]
+        lappend stages $stage
+        lappend delays $delay
+    }
+    set delay [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
+    set count [expr {int(round(($high - $top_high) / $delay))}]
+    puts [format "clock_balance: partitions end at %.3f ns, the top's registers and SRAMs at %.3f ns, a tap stage %.3f ns: %d stages off each partition" \
+        $high $top_high $delay [expr {max($count, 0)}]]
+    if {$count <= 0} { return 0 }
+    # One stage at a time, each partition alike
+    set taken 0
+    for {set k 0} {$k < $count} {incr k} {
+        set drops {}
+        foreach key $keys {
+            set iterm  [dict get $::cb_iterm $key]
+            set output [$iterm getNet]
+            set driver [$output getFirstOutput]
+            if {$driver eq "NULL" || ![string match htree_chain_* [[$driver getInst] getName]]} break
+            set stage [$driver getInst]
+            set input [[$stage findITerm A] getNet]
+            if {[dict exists $::cb_htree_nets [$input getName]]} break
+            if {[llength [$output getITerms]] != 2 || [llength [$output getBTerms]]} break
+            lappend drops [list $iterm $stage $output $input]
+        }
+        if {[llength $drops] != [llength $keys]} break
+        foreach drop $drops {
+            lassign $drop iterm stage output input
+            puts "clock_balance: [[$iterm getInst] getName]/clk loses [$stage getName]"
+            $iterm disconnect
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $output
+            $iterm connect $input
+            lappend ::cb_touched $input
+        }
+        incr taken
+    }
+    return $taken
+}
+
 # Balance the clk tree into a window of OLT_CLOCK_WINDOW ns that ends at the
 # latest sink. Returns the nets whose pins changed.
 proc clock_balance {inner_min inner_max} {
@@ -163,6 +238,14 @@ proc clock_balance {inner_min inner_max} {
         }
     }
     lassign [cb_walk $root] low high
+    if {[cb_partition_stages]} {
+        set ::cb_window [dict create]
+        set ::cb_iterm  [dict create]
+        set ::cb_kind   [dict create]
+        set ::cb_nodes  [dict create]
+        set ::cb_sinks  {}
+        lassign [cb_walk $root] low high
+    }
     set ::cb_goal_high $high
     set ::cb_goal_low  [expr {$high - $width}]
     puts [format "clock_balance: sinks %.3f to %.3f ns (%d register and SRAM pins, partitions %.3f to %.3f ns inside), goal %.3f to %.3f ns" \

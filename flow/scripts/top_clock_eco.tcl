@@ -55,6 +55,26 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
     error "top_clock_eco: no clock-tree path in $view"
 }
 
+# The view's clock-tree paths carry no derate, while the arrivals that the
+# balance reads at the top (late, max) carry the SDC's late derate, and flat
+# timing derates the partition's own tree alike. On run olt_top-c5e's final
+# top at the slow corner, the clk pins' arrivals and the view's paths gave
+# the partitions' registers 4.059 to 4.516 ns, and flat timing gave 4.132 to
+# 4.612 ns: the view's paths times 1.05 come within 0.02 ns of it, the
+# paths as written 0.1 ns short at the latest register, so the balance set
+# the partitions' window end 0.1 ns after the top's latest register and
+# flat timing read 4.612 ns against the 4.6 ns insertion limit. The paths
+# are therefore scaled by the SDC's late derate (cell and net alike).
+set sdc_text [read [open $::env(OLT_SDC)]]
+if {![regexp -line {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_cell] ||
+    ![regexp -line {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s+-net_delay\s*$} $sdc_text -> late_net] ||
+    $late_cell != $late_net} {
+    error "top_clock_eco: no single late derate for cells and nets in $::env(OLT_SDC)"
+}
+puts [format "top_clock_eco: partition clock-tree paths %.3f to %.3f ns, times the late derate %.2f" $inner_min $inner_max $late_cell]
+set inner_min [expr {$inner_min * $late_cell}]
+set inner_max [expr {$inner_max * $late_cell}]
+
 remove_fillers
 source $here/top_fastroute.tcl
 source $here/top_sram_layers.tcl
