@@ -26,6 +26,11 @@ proc report_corners {stage} {
     puts "top_eco: $stage capacitance violations [sta::max_capacitance_violation_count],\
           slew violations [sta::max_slew_violation_count]"
     report_check_types -max_capacitance -max_slew -violators
+    set over [sram_outputs_over]
+    puts "top_eco: $stage SRAM outputs over [format %.2f [expr {$::sram_output_limit * 1e15}]] fF: [llength $over]"
+    foreach item $over {
+        puts [format "top_eco: %s   %s %.2f fF" $stage {*}$item]
+    }
 }
 
 proc timing_met {} {
@@ -33,7 +38,8 @@ proc timing_met {} {
         set scene [sta::find_scene $corner]
         if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} { return 0 }
     }
-    expr {[sta::max_capacitance_violation_count] == 0 && [sta::max_slew_violation_count] == 0}
+    expr {[sta::max_capacitance_violation_count] == 0 && [sta::max_slew_violation_count] == 0 &&
+          ![llength [sram_outputs_over]]}
 }
 
 # Worst negative setup and hold slack summed over both corners (ns), and the
@@ -46,7 +52,8 @@ proc figures {} {
             set slack [expr {$slack + min(0.0, [sta::worst_slack_scene $scene $path] * 1e9)}]
         }
     }
-    list $slack [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+    list $slack [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] +
+                       [llength [sram_outputs_over]]}]
 }
 
 # Slack decides first, because the repair aims at it. A round gains when its
@@ -81,6 +88,30 @@ set_dont_use $::env(OLT_DONT_USE)
 # extraction of the same database read 64.0013 fF on slice 0's history SRAM
 # A_DOUT[18] and failed its electrical check.
 set_max_capacitance [expr {0.97 * 0.064}] [get_pins u_slice*/u_*_sram/u_macro/A_DOUT*]
+
+# That limit alone did not act. In run olt_top-c5's ECO (olt_top-c5e) the
+# extraction that its second round read gave slice 0's model SRAM
+# A_DOUT[43] 64.2 to 64.4 fF, over 62.1 fF, and yet OpenROAD's capacitance
+# check listed no violation on it, so the rounds stopped as met and
+# sign-off read 64.43 fF against 64. The ECO therefore checks the SRAM
+# outputs itself: every A_DOUT pin whose net's capacitance (pins and wire,
+# the larger of the two corners' figures) is over 97% of the SDC's 0.064 pF
+# counts as a violation in the rounds' figures, keeps the rounds going, and
+# gets a buffer between the SRAM and its far loads (split_long_nets).
+set sram_output_limit [expr {0.97 * 0.064e-12}]
+proc sram_outputs_over {} {
+    set over {}
+    foreach pin [get_pins u_slice*/u_*_sram/u_macro/A_DOUT*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set load 0.0
+        foreach corner {slow fast} {
+            set load [expr {max($load, [sta::Net_capacitance $net [sta::find_scene $corner] max])}]
+        }
+        if {$load > $::sram_output_limit} { lappend over [list [get_full_name $pin] [expr {$load * 1e15}]] }
+    }
+    return $over
+}
 
 set block [ord::get_db_block]
 source $::env(OLT_ROOT)/flow/scripts/top_eco_patches.tcl
@@ -230,6 +261,8 @@ proc split_long_nets {round} {
         if {[get_property $pin direction] ne "input"} continue
         if {[get_property $pin slew_max] > 0.9 * 0.5952} { lappend names [get_full_name $pin] }
     }
+    # SRAM outputs over the ECO's own limit (sram_outputs_over)
+    foreach item [sram_outputs_over] { lappend names [lindex $item 0] }
     set nets [dict create]
     foreach name [lsort -unique $names] {
         set pin [get_pins -quiet $name]
@@ -486,6 +519,8 @@ proc repair {round} {
     # Nets that sign-off's routing check marked on the input are routed
     # again in the first round. Run olt_top-c2 kept a TopMetal1 notch that
     # the router's own check had not reported.
+    # (Their load pin went back on at the start of the round, so the global
+    # route takes them up again; see the rounds below.)
     if {$round == 1} {
         foreach name $::marked_nets {
             set net [$block findNet $name]
@@ -550,14 +585,49 @@ proc write_round {round} {
 set slow_spef $::env(OLT_SLOW_SPEF)
 set fast_spef $::env(OLT_FAST_SPEF)
 set kept      0
+
+# The incremental global route takes a net up again only where its pins'
+# positions changed; a destroyed wire alone keeps a net on its old guides,
+# and a pin connected anew leaves the positions as they were
+# (top_detours.tcl gives the trials). So each marked net's first load pin
+# is taken off in an incremental route of its own here, and put back at the
+# start of the first round, before timing is read, so that the round's
+# global route routes the whole net again.
+set marked_held {}
+if {[llength $::marked_nets]} {
+    grt_layers
+    global_route -start_incremental
+    foreach name $::marked_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "top_eco: marked net $name not found" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set load $iterm; break }
+        }
+        if {$load eq ""} { error "top_eco: marked net $name has no load pin to take off" }
+        $load disconnect
+        lappend marked_held [list $net $load]
+    }
+    global_route -end_incremental
+}
+
 for {set round 1} {$round <= $::env(OLT_ROUNDS)} {incr round} {
     if {$round > 1} { remove_fillers }
     grt_layers
     global_route -start_incremental
+    if {$round == 1} {
+        foreach held $marked_held {
+            lassign $held net load
+            $load connect $net
+        }
+    }
     read_parasitics $slow_spef $fast_spef
     report_corners "before $round"
     if {$round == 1} { set best [figures] }
-    if {[timing_met]} break
+    # A first round with marked nets runs even on met timing, to route them
+    if {[timing_met] && !($round == 1 && [llength $marked_held])} break
 
     repair $round
 
@@ -591,7 +661,10 @@ for {set round 1} {$round <= $::env(OLT_ROUNDS)} {incr round} {
     set result [figures]
     puts [format "top_eco: round %d slack sum %+.3f ns, %d pins over limits (before %+.3f ns, %d)" \
         $round {*}$result {*}$best]
-    if {![gains $best $result]} {
+    # A first round that routed marked nets again is kept unless it lost
+    # slack, since the input still carries the markers
+    set mended [expr {$round == 1 && [llength $marked_held] && [lindex $result 0] >= [lindex $best 0] - 0.001}]
+    if {![gains $best $result] && !$mended} {
         puts "top_eco: round $round gains nothing and is dropped"
         break
     }
