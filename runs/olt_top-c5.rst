@@ -307,34 +307,72 @@ The spread of 0.85 ns at the top's own registers already exceeds the
 
 ``signoff run signoff/olt_top.toml -j 8 --record`` on the ECO's final
 database was started by make at 12:37 and, through a stop of the make by
-hand (a misread log), again at 12:39; it had not ended when this record
-was written. Its lines so far:
+hand (a misread log), again at 12:39. It did not end: its drc check was
+still running (the KLayout deck's back-end pass, last written at 15:40)
+when the session and every run in it ended, so there is no verdict and no
+row of it in ``runs/signoff.csv``. Its lines:
 
 - PASS: lock, design, size, placement, bench, antenna, structure, grid,
-  crossings, coverage, equiv, macros, parasitics, corners, exceptions,
-  clocks, constrained, sdc, gatesim, power, slack
-  (36 of 36; the first path of each report: func setup +0.128 ns slow,
-  func hold +0.221 ns fast, shift hold +0.075 ns fast);
+  crossings, coverage, equiv, macros, parasitics, corners, slack (36 of
+  36; the first path of each report: func setup +0.128 ns slow, func hold
+  +0.221 ns fast, shift hold +0.075 ns fast), exceptions, clocks,
+  constrained, sdc, gatesim, power, lvs (11 of 11), ir (2 of 2), rtl
+  (6 of 6) and mutants (2 of 2, with six survivors noted, each with its
+  argument in the verification plan);
+- FAIL routing (5 of 6): the two Metal5 spacing markers between
+  ``htree_centre_net`` and ``net28917`` at (1956.7, 1033.9) um, the same
+  two that the routing check found on the routed base. The ECO of this run
+  ran at commit 6ebb883, before its reader of two-net markers (commit
+  30be5eb), so it did not route ``net28917`` again;
 - OPEN (pending row olt_top:electrical): capacitance 64.43 fF on slice 0's
   model SRAM A_DOUT[43] against 64 fF, in func and shift at the slow
   corner, although the ECO's rounds hold the SRAM outputs to 97% of the
-  limit and its last extraction read no pin over. Read by hand in
-  OpenROAD on the ECO's final database, the net (``macro_data[43]``, pins
-  230 um apart) has 64.2 to 64.4 fF with both the ECO's last extraction
-  and sign-off's (61.5 fF of wire), so the extractions agree; but
-  OpenROAD's capacitance check in that session (``report_check_types
-  -max_capacitance -violators``, the count the ECO reads) lists no pin, so
-  the ECO's 97% margin never acted on it. An own check of the SRAM
-  output nets' capacitance in the ECO is the next step;
-- routing, drc, lvs, ir, mutants and the rest: not yet reported (15:01 UTC).
+  limit. Read by hand in OpenROAD on the ECO's final database with
+  sign-off's extraction, the net (``macro_data[43]``, pins 230 um apart)
+  has 64.43 fF (61.5 fF of wire), and the ECO's own last extraction gives
+  64.2 to 64.4 fF, so the extractions agree. In the same session
+  ``report_check_types -max_capacitance`` names that pin as the worst,
+  limit 0.0640 pF, slack -0.0004 pF, VIOLATED, while
+  ``sta::max_capacitance_violation_count``, the count by which the ECO
+  decides that its rounds are done, returns 0. The ECO's 97% margin
+  therefore never acted on it. The ECO now checks the SRAM outputs'
+  capacitance itself (``sram_outputs_over`` in ``top_eco.tcl``);
+- drc: not reported (the run ended with the session).
+
+Flat timing of this run (``check-flat``, the top's views' extraction and
+the partition's sign-off extraction) failed at the slow corner in func,
+on the clock alone:
+
+=============================  =========  =========  =========
+Item                           slow func  fast func  limit
+=============================  =========  =========  =========
+setup WNS                      +0.066     --         >= 0
+hold WNS                       +0.087     +0.040     >= 0
+boundary setup / hold          +0.978 /   -- /       >= 0
+                               +0.388     +0.099
+tap spread                     0.036      0.015      <= 0.100
+insertion, top registers       4.491      2.038      <= 4.6
+insertion, partition regs.     4.612      1.972      <= 4.6
+skew over clk                  0.969      0.463      <= 0.6
+hold-buffer share top / corr   4.45 % /   same       < 8 %
+                               2.15 %
+=============================  =========  =========  =========
+
+(ns unless marked; shift mode passed at both corners.) The slow skew
+comes from the early east registers (section 5) against the late
+partition registers behind the west taps.
+
+The views of both levels were written from this run's databases and read
+back (``check-views``): every layout and timing item passed, the top's
+view within 0.034 ns of its own timing and within 0.036 ns (slow) and
+0.086 ns (fast) of flat timing on the listed port checks; the check's
+bad cases failed as they must.
 
 7 What is open
 ==============
 
-The top's sign-off of section 6, flat timing, the views and their
-read-back are to be read from this build when they end. The detour step's
-trial on this run's base is to be read, and a closing run from an empty
-build at commit 650df25 was started (``make -k -j3 signoff``, 8 threads);
-it spans more than one session and takes up at the first stage without a
-stamp. The SRAM output capacitance that sign-off reads above the ECO's own
-figure is to be explained.
+The drc check of this run's top and the skew (0.969 ns at the slow
+corner against 0.6 ns) are open. The detour step (``top_detours.tcl``) is
+to route its nets again for real (section 5), and the timing ECO is to act
+on the SRAM outputs' capacitance by its own check (section 6). This run is
+not a closing run; no verdict of it is recorded.

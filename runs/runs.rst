@@ -66,6 +66,7 @@ olt_corr-c5  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080   
 olt_top-c4   olt_top   r4   detailed route (19)  +0.08      --         +0.04      0         0    --
 olt_top-c5   olt_top   r4   tree insertion (20)  +0.05      --         -0.19      0         0    --
 olt_top-c5e  olt_top   r4   ECO of c5 (21)       +0.128     0.00       +0.075     --        0    --
+olt_top-t8   olt_top   r4   ECO of c5 (22)       +0.113     0.00       +0.068     --        0    --
 ===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -166,10 +167,24 @@ check; see its record.
 (21) The ECO stages of run olt_top-c5 on its inserted top (commit
 6ebb883, make taken up by hand after the insertion's fill and GDS). Timing
 is the first path of sign-off's reports (setup func slow, hold shift
-fast); the DRC count is the ECO router's. Sign-off of the top had not
-ended when the record was written: electrical is open (one SRAM output
-at 64.43 fF), and the top's registers' clock spread of 0.85 ns misses the
-skew limit; see its record.
+fast); the DRC count is the ECO router's. Sign-off of the top never
+ended (its drc check was still running when the session's runs ended), so
+it has no verdict: routing failed on two Metal5 spacing markers beside
+the H-tree's centre net that this ECO, older than its reader of such
+markers, left, and electrical is open (one SRAM output at 64.43 fF); the
+rest that reported passed. Flat timing missed the skew limit at the slow
+corner (0.969 ns) and the partition registers' insertion delay (4.612 ns
+against 4.6); see its record.
+
+(22) Trial: the top's ECO stages again on run olt_top-c5's routed base
+with the scripts of commit bbdb5eb (detours routed again for real, the
+partitions' clock-tree paths derated, the ECO's own SRAM output check,
+marked nets routed again), by flow.mk's targets. Sign-off without drc,
+bench, coverage, mutants, rtl, gatesim, power and ir: every check run
+passed but electrical, which failed only on its pending row, under which
+nothing fails any more. Flat timing passed at both corners: skew 0.541 ns
+slow and 0.304 ns fast, insertion 4.002 ns. Its drc check ran apart; see
+its record.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
@@ -189,8 +204,8 @@ olt_corr-r2.rst, olt_corr-e1.rst, olt_top-p1.rst to olt_top-p5.rst,
 olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
 olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst,
 olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst,
-olt_top-t5.rst, olt_top-t6.rst, olt_top-t7.rst, olt_corr-c5.rst and
-olt_top-c4.rst. The
+olt_top-t5.rst, olt_top-t6.rst, olt_top-t7.rst, olt_corr-c5.rst,
+olt_top-c4.rst, olt_top-c5.rst and olt_top-t8.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),

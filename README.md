@@ -26,85 +26,54 @@ once.
 
 The partition `olt_corr` passes sign-off: its whole run ends in SIGNOFF
 PASS with 28 checks passed (setup +0.056 ns, hold +0.080 ns), and its views
-read back within tolerance at all corners. A new closing run at commit
-2d466ba repeats it exactly from an empty build on another machine (run
-olt_corr-c5). Its top part (run olt_top-c4) ended with its session in its
-detailed route's antenna rounds, and the same build was taken up again
-from the top's global route at later commits (run olt_top-c5, so not one
-make from an empty build): with antenna diodes put in at global route and
-a third of TopMetal1's tracks held in reserve over the SRAMs (commits
-7543e46 and 79d0654), the top's detailed route and its antenna rounds
-ended clean in 67 minutes, where run olt_top-c4's had not ended after 2.5
-hours. The tree's insertion after it routed clean, but its antenna repair
-took out two tree nets' wires and the stage stopped on its own compare.
-With the repair in a session of its own and any lost tree wire put back
-(commits 02fba53 and 1e53b7d), the insertion run by hand on the same
-routed top ended with no routing violation, no antenna, all nine tree
-wires unchanged, and the H-tree layer check passing on every net. The
-make then took up from the ECO stages at commit 6ebb883 (run olt_top-c5e):
-the clock balance and two timing ECO rounds ended clean with setup +0.128
-ns and hold +0.075 ns in sign-off's slack check, which passes, the H-tree
-layer check passes on the ECO's final top, and the top's sign-off had
-electrical open (one SRAM output at 64.43 fF against 64 fF) with its
-other checks not yet reported when this was written.
+read back within tolerance at all corners. A closing run at commit 2d466ba
+repeated it exactly from an empty build (run olt_corr-c5).
 
-The top `olt_top` is not signed off. Its whole sign-off run ends in
-SIGNOFF FAIL, with 29 checks passed and electrical failed: setup +0.124 ns and hold +0.031 ns after the ECO, DRC, LVS,
-routing and antennas clean, and one pin over its capacitance limit by
-1.3 aF (slice 0's history SRAM `A_DOUT[18]` at 64.0013 fF against 64 fF),
-which the ECO's own extraction had read within the limit. Run olt_top-c2g,
-the same routed database taken through the same ECO stage earlier, had
-passed with 30 checks; the two ECO runs part after their first round's
-detailed route.
+The top `olt_top` is not signed off. Its last whole sign-off of a closing
+run (olt_top-c3) ends in SIGNOFF FAIL with electrical failed (one SRAM
+output 1.3 aF over its 64 fF limit), and its flat timing missed the skew
+limit (0.789 ns slow). The later top runs were taken up from stages of
+earlier builds, so none of them is one make from an empty build:
+- Run olt_top-c5 routed the top clean in 67 minutes with antenna diodes at
+  global route and a third of TopMetal1 held in reserve over the SRAMs,
+  and put the H-tree's own pre-routed wires in after the full route; the
+  H-tree layer check then passes on all nine tree nets.
+- Its ECO stages (run olt_top-c5e) met sign-off's slack check, but its
+  sign-off failed routing (two Metal5 spacing markers beside the H-tree's
+  centre net, which that ECO could not yet read) and electrical (an SRAM
+  output at 64.43 fF), and flat timing read 0.969 ns of skew and 4.612 ns
+  of insertion at the partitions' registers. Three causes were found: the
+  full route led 72 nets, 15 of them inner clock nets, round the spine's
+  two SRAM rows; the step meant to route them again changed nothing,
+  since the incremental global route takes up only nets whose pins moved;
+  and the partition view's clock-tree paths, which the clock balance
+  reads, carry no derate, while flat timing derates the partition's tree.
+  OpenROAD's capacitance count also returned 0 on the SRAM output that
+  `report_check_types` showed over its limit.
+- With the fixes of commits 98e042c, e5284e9 and bbdb5eb (the nets' load
+  pin off and on again in two incremental routes, derated partition
+  paths, the ECO's own SRAM output check, marked nets routed again) the
+  same ECO stages on run olt_top-c5's base (trial olt_top-t8) gave setup
+  +0.113 ns and hold +0.068 ns; every sign-off check that it ran passed
+  (routing, lvs, slack and electrical among them; drc, gatesim, power and
+  ir were not run on it), and flat timing passed at both corners with a
+  skew of 0.541 ns slow and 0.304 ns fast and an insertion delay of 4.002
+  ns. These are trial figures, not the closing run's.
 
 Open, each in `signoff/pending` with its cause:
-- `olt_top:electrical`, the pin above. The ECO now holds the SRAM outputs
-  3% under their limit in its own rounds (commit fc168df), but in run
-  olt_top-c5e OpenROAD's capacitance check, which the ECO reads, listed no
-  violation on slice 0's model SRAM `A_DOUT[43]` while the net read 64.2
-  to 64.4 fF on the same extraction and sign-off read 64.43 fF.
-- Skew over the `clk` domain: 0.789 ns at the slow corner in flat timing
-  against 0.6 ns (0.447 ns fast). The spine's subtrees spread once routed.
-  A balance of the routed top's tree on its extraction (trial
-  olt_top-t5) gave 0.522 ns slow and 0.301 ns fast (an estimate: the top's
-  own extraction, the partitions from their view); as the stage
-  `top-clock-eco` in run olt_top-c5e it left the top's own registers
-  spread from 3.644 to 4.491 ns. The cause found there: the full route led
-  72 nets round the spine's two SRAM rows, over which only TopMetal1 runs
-  upright, 15 of them inner clock nets at up to 5.2 times their pins'
-  half-perimeter (0.42 ns on the whole east tap's subtree), and the balance
-  read those detours. Commit 650df25 routes such nets again before the
-  balance (`flow/scripts/top_detours.tcl`), but its trial left their
-  routes as they were: destroying a wire does not make the incremental
-  global route route the net again, so the nets still have to be marked
-  for the global router.
-- The H-tree's nets on Metal5 and TopMetal1 only: the layer check passes
-  on all nine nets of run olt_top-c5e's final top (pre-routed wires put in
-  after the full route by `flow/scripts/htree_insert.tcl`, antenna repair
-  in a session of its own, lost tree wires put back; the clock balance and
-  the timing ECO kept all nine wires). Open until a closing run from an
-  empty build shows it.
-- The timing ECO read sign-off's routing markers between two nets as
-  nothing (two Metal5 spacing markers beside `htree_centre_net` on run
-  olt_top-c5's base); fixed in commit 30be5eb, whether the routing check
-  of run olt_top-c5e passes is not yet read.
-- Flat timing misses a fast-corner hold on `smp_data[8]` by 0.002 ns
-  against the both-level mean clock arrival (the top's own sign-off meets
-  it).
-- The top's slow and fast Liberty views differ from flat timing by up to
-  0.302 ns (tolerance 0.15 ns) and the slow view from the top's own timing
-  by 0.097 ns (0.07 ns). The views are now written at the SDC drivers'
-  transitions, with the port table from a session that reads the
-  extraction first (commit d808296); on the closing run's databases every
-  corner of both levels then reads back within tolerance (trial
-  olt_top-t7), which the next closing run has to confirm.
+- `clock_tree`: the skew limit and the H-tree's layers, met in trial
+  olt_top-t8 and on run olt_top-c5e's final top, not yet in a closing run.
+- `flat_timing`: met in trial olt_top-t8, not yet in a closing run.
+- `views_check`: the views' read-back passed on run olt_top-c5e's
+  databases with the fixes of commit d808296, not yet in a closing run.
 
-`make signoff` now leaves a stamp for each stage in `build/stamps` and
-takes up again at the first stage not done, so that a run which outlasts a
-session goes on without repeating a stage; it redoes the stages when the
-content of the files the flow reads changes. The `v1.0` tag waits for a
-closing run that passes. A closing run from an empty build at commit
-650df25 was started; it spans more than one session.
+A closing run from an empty build at commit bbdb5eb (`make -k -j3
+signoff`, 8 threads a stage) was started; it outlasts one session and
+takes up at the first stage without a stamp. The `v1.0` tag waits for a
+closing run that passes.
+
+The table gives the closing run of commit c050d31 (olt_corr-c4, olt_top-c3);
+where a later trial is named beside it, that figure is the trial's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -112,12 +81,12 @@ closing run that passes. A closing run from an empty build at commit
 | Samples lost | 0 | 0 | bench `workload` |
 | Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top +0.124 ns after the ECO (-1.076 ns on 69 endpoints as routed) | sign-off of olt_corr-c4 and olt_top-c3 |
 | Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.031 ns after the ECO (-0.028 ns as routed) | sign-off of olt_corr-c4 and olt_top-c3 |
-| Flat setup and hold across both levels | slack of 0 or more | setup +0.066 ns slow; hold -0.002 ns fast on smp_data[8] against the both-level mean (open); across partition edges setup +1.097 ns slow and hold +0.135 ns fast | flat timing of olt_corr-c4 and olt_top-c3 |
+| Flat setup and hold across both levels | slack of 0 or more | setup +0.066 ns slow; hold -0.002 ns fast on smp_data[8] against the both-level mean (open); across partition edges setup +1.097 ns slow and hold +0.135 ns fast; trial olt_top-t8 setup +0.066 ns slow, hold +0.068 ns fast | flat timing of olt_corr-c4 and olt_top-c3; trial olt_top-t8 |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
 | Routing, antennas, DRC, LVS | clean | clean at both levels | sign-off of olt_corr-c4 and olt_top-c3 |
 | Tap spread | at most 100 ps | 20 ps slow, 12 ps fast | flat timing of olt_top-c3 |
-| Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns | flat timing of olt_top-c3 |
-| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.789 ns slow (open) and 0.447 ns fast; trial with the clock balance 0.522 and 0.301 ns (estimate: the top's own extraction, partitions from their view) | flat timing of olt_top-c3; trial olt_top-t5 |
+| Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns; trial olt_top-t8 slow 4.00 and 3.93 ns | flat timing of olt_top-c3; trial olt_top-t8 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.789 ns slow (open) and 0.447 ns fast; trial olt_top-t8 (detours routed again, derated partition paths) 0.541 ns slow and 0.304 ns fast | flat timing of olt_top-c3; flat timing of trial olt_top-t8 |
 | Hold buffers | under 8% of cell area | top 4.11%, partition 2.15% | flat timing of olt_top-c3 |
 | Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.21% (VSS) | sign-off of olt_corr-c4 and olt_top-c3 |
 | Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c4 |
