@@ -67,6 +67,7 @@ olt_top-c4   olt_top   r4   detailed route (19)  +0.08      --         +0.04    
 olt_top-c5   olt_top   r4   tree insertion (20)  +0.05      --         -0.19      0         0    --
 olt_top-c5e  olt_top   r4   ECO of c5 (21)       +0.128     0.00       +0.075     --        0    --
 olt_top-t8   olt_top   r4   ECO of c5 (22)       +0.113     0.00       +0.068     --        0    --
+olt_corr-c6  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,994 (23)
 ===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -185,6 +186,14 @@ passed but electrical, which failed only on its pending row, under which
 nothing fails any more. Flat timing passed at both corners: skew 0.541 ns
 slow and 0.304 ns fast, insertion 4.002 ns. Its drc check ran apart; see
 its record.
+
+(23) The partition's part of the closing run from an empty build at
+commit bbdb5eb (``make -k -j3 signoff``, 8 threads a stage, started 17:50
+UTC): its whole sign-off ended in SIGNOFF PASS with 28 checks at 21:27,
+with the same recorded figures as runs olt_corr-c4 and olt_corr-c5 (setup
++0.056 ns, hold +0.080 ns, 24,975 cells, 40.70 mW), so ``runs/signoff.csv``
+did not change. The top's part of that run was at its tree stage when
+this was written; it takes up in the next session.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read

@@ -26,8 +26,9 @@ once.
 
 The partition `olt_corr` passes sign-off: its whole run ends in SIGNOFF
 PASS with 28 checks passed (setup +0.056 ns, hold +0.080 ns), and its views
-read back within tolerance at all corners. A closing run at commit 2d466ba
-repeated it exactly from an empty build (run olt_corr-c5).
+read back within tolerance at all corners. Closing runs from an empty
+build at commits 2d466ba and bbdb5eb repeated it exactly (runs olt_corr-c5
+and olt_corr-c6).
 
 The top `olt_top` is not signed off. Its last whole sign-off of a closing
 run (olt_top-c3) ends in SIGNOFF FAIL with electrical failed (one SRAM
@@ -68,8 +69,10 @@ Open, each in `signoff/pending` with its cause:
   databases with the fixes of commit d808296, not yet in a closing run.
 
 A closing run from an empty build at commit bbdb5eb (`make -k -j3
-signoff`, 8 threads a stage) was started; it outlasts one session and
-takes up at the first stage without a stamp. The `v1.0` tag waits for a
+signoff`, 8 threads a stage) is under way: its partition passed sign-off
+(run olt_corr-c6), and its top was at the H-tree stage when this was
+written; it outlasts one session and takes up at the first stage without
+a stamp. The `v1.0` tag waits for a
 closing run that passes.
 
 The table gives the closing run of commit c050d31 (olt_corr-c4, olt_top-c3);
