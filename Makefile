@@ -14,7 +14,7 @@ CHECKS    := build/signoff
         coverage flow-ci place floorplan-check own-checks clean \
         signoff signoff-corr signoff-top signoff-runs signoff-run-corr signoff-run-top \
         signoff-checks check-floorplan check-flat check-htree-layers check-own check-views \
-        views-top-signoff signoff-pictures htree
+        views-top-signoff signoff-pictures htree budget-tables budget-tables-test
 
 all: place
 
@@ -213,10 +213,38 @@ htree:
 	$(FLOW) top-htree $(ROUTED_VIEWS)
 
 # ----------------------------------------------------------------------------
+# Slack by budget group
+# ----------------------------------------------------------------------------
+
+# The tables of the specification (section 10) and the integration notes
+# (section 5), from the views and flat timing that make signoff left in
+# build/; BUDGET_RUN names the run in them
+BUDGET_TABLES := build/budget_tables
+budget-tables:
+	test -n "$(BUDGET_RUN)" || { echo "name the run: make budget-tables BUDGET_RUN=..."; exit 1; }
+	$(PYTHON) scripts/budget_tables.py --views build/views --flat build/flat \
+	  --run "$(BUDGET_RUN)" --out doc/budget_slack.rst
+
+# The generator on a made-up case, and refusing a case whose fast port
+# table has lost a port
+budget-tables-test:
+	rm -rf $(BUDGET_TABLES)
+	$(PYTHON) tests/cases/budget_tables/make_case.py $(BUDGET_TABLES)/good
+	$(PYTHON) scripts/budget_tables.py --views $(BUDGET_TABLES)/good/views \
+	  --flat $(BUDGET_TABLES)/good/flat --run case --out $(BUDGET_TABLES)/good.rst
+	grep -q 'partition chains' $(BUDGET_TABLES)/good.rst
+	$(PYTHON) tests/cases/budget_tables/make_case.py --bad $(BUDGET_TABLES)/bad
+	$(PYTHON) scripts/budget_tables.py --views $(BUDGET_TABLES)/bad/views \
+	  --flat $(BUDGET_TABLES)/bad/flat --run case --out $(BUDGET_TABLES)/bad.rst \
+	  > $(BUDGET_TABLES)/bad.log 2>&1; test $$? -eq 2
+	grep -q 'FAIL  olt_corr fast ``rst_n``: no port matches' $(BUDGET_TABLES)/bad.log
+	test ! -e $(BUDGET_TABLES)/bad.rst
+
+# ----------------------------------------------------------------------------
 # Test entry point
 # ----------------------------------------------------------------------------
 
-test: model-test cases-check bench coverage flow-ci
+test: model-test cases-check budget-tables-test bench coverage flow-ci
 
 clean:
 	rm -rf build/flow build/signoff build/views build/stamps

@@ -449,8 +449,11 @@ The runs are started from the repository root::
 
 Each session writes ``build/flat/<corner>/<mode>/`` with ``summary.txt``,
 the worst paths (``setup.rpt``, ``hold.rpt``, ``boundary_setup.rpt``,
-``boundary_hold.rpt``), the clock arrivals (``clock.rpt``), the parasitic
-annotation and the joined SPEF. ``build/flat/<corner>/summary.txt`` joins
+``boundary_hold.rpt``), the clock arrivals (``clock.rpt``), the worst
+setup and hold slack of each port budget's group (``budgets.txt``: the
+partitions' ports by the paths through their pins, the top's by the paths
+from or to them; not judged, since the slack items judge every path), the
+parasitic annotation and the joined SPEF. ``build/flat/<corner>/summary.txt`` joins
 both modes. With three threads a session took about 3 minutes on 70,600 top
 cells and four partitions of 31,900 cells each, so both corners and modes
 take about 13 minutes. The exit codes are listed below.
@@ -462,7 +465,7 @@ Exit  Meaning
 1     an item misses its target
 2     a session could not run: a missing or empty input, a SPEF name that
       the netlists lack, an unannotated net, a partition pin without its port
-      net, or a crash
+      net, a budget group that names no pin, or a crash
 3     development run on estimated top parasitics, which never passes
 ====  ========================================================================
 
@@ -473,7 +476,7 @@ routed top, and every line is marked ``ESTIMATE``.
 7.5 Failing cases
 -----------------
 
-``flat-timing-bad`` runs the slow corner in functional mode on three bad
+``flat-timing-bad`` runs the slow corner in functional mode on four bad
 inputs from ``tests/cases/flat_timing/`` and checks each result line.
 
 ==========================  ================================================  ================================
@@ -484,4 +487,6 @@ missing partition SPEF      the partition SPEF folder points at the case      ex
 sparse partition SPEF       ``sparse_nets.awk`` keeps the partition SPEF's    exit 2, ``FAIL  parasitics``
                             port nets and every tenth inner net
 impossible skew             ``impossible_skew.tcl`` sets a 1 ps skew target   exit 1, ``FAIL  clock_skew_ns``
+unknown budget group        ``unknown_budget_group.tcl`` adds a group of      exit 2, ``FAIL  budgets``
+                            partition pins named ``nothing_*``
 ==========================  ================================================  ================================

@@ -609,6 +609,78 @@ foreach {side word} {max setup min hold} {
 }
 
 # ----------------------------------------------------------------------------
+# Slack by port budget
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold slack of each group of ports whose budget the
+# SDCs give: partition ports by the paths through their pins inside the
+# four instances, top ports by the paths from or to them. Written to
+# budgets.txt and not judged: the slack items above judge every path. A
+# group that names no pin stops the session, since its row would be empty.
+# Each entry: name, modes, kind (corr: partition port glob; from or to:
+# top port names or globs).
+set budget_groups {
+    corr_smp            {func}       corr {smp_*}
+    corr_cmd            {func}       corr {cmd_*}
+    corr_rst_n          {func}       corr {rst_n}
+    corr_dmp            {func}       corr {dmp_*}
+    corr_scan_in        {func shift} corr {scan_in*}
+    corr_scan_out       {func shift} corr {scan_out*}
+    top_smp             {func}       from {smp_*}
+    top_rec             {func}       to   {rec_*}
+    top_reg_in          {func}       from {reg_req reg_write reg_addr* reg_wdata*}
+    top_reg_out         {func}       to   {reg_rdata* reg_ack}
+    top_scan_in_0_2     {func shift} from {scan_in[0] scan_in[1] scan_in[2]}
+    top_scan_out_0_2    {func shift} to   {scan_out[0] scan_out[1] scan_out[2]}
+    top_scan_in_3       {func shift} from {scan_in[3]}
+    top_scan_out_3      {func shift} to   {scan_out[3]}
+    top_scan_in_4_19    {func shift} from {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+    top_scan_out_4_19   {func shift} to   {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+}
+if {[info exists ::env(OLT_BUDGETS)] && $::env(OLT_BUDGETS) ne ""} {
+    source $::env(OLT_BUDGETS)
+}
+
+set budget_report [open $out/budgets.txt w]
+puts $budget_report [format "# flat timing at %s, mode %s: worst slack in ns by budget group" $corner $mode]
+puts $budget_report [format "%-20s %9s %9s  %s" group setup hold "worst setup path; worst hold path"]
+foreach {group modes kind names} $budget_groups {
+    if {[lsearch -exact $modes $mode] < 0} continue
+    if {$kind eq "corr"} {
+        set pins {}
+        foreach entry [dict get $joined partition_pins] {
+            lassign $entry owner port name
+            foreach pattern $names {
+                if {[string match $pattern $port]} { lappend pins [get_pins $name]; break }
+            }
+        }
+        if {![llength $pins]} { stop budgets "group $group names no partition pin ($names)" }
+        set select [list -through $pins]
+    } else {
+        set ports {}
+        foreach pattern $names { lappend ports {*}[get_ports -quiet $pattern] }
+        if {![llength $ports]} { stop budgets "group $group names no top port ($names)" }
+        set select [list -$kind $ports]
+    }
+    set figures {}
+    set ends {}
+    foreach side {max min} {
+        set worst [lindex [worst_ends 1 {*}$select -path_delay $side] 0]
+        if {[llength $worst]} {
+            lassign $worst slack start finish
+            lappend figures $slack
+            lappend ends "$start -> $finish"
+        } else {
+            lappend figures none
+            lappend ends none
+        }
+    }
+    puts $budget_report [format "%-20s %9s %9s  %s; %s" $group {*}$figures {*}$ends]
+    note budget_$group [lindex $figures 0] "setup; hold [lindex $figures 1] (budgets.txt)"
+}
+close $budget_report
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

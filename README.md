@@ -148,7 +148,8 @@ failing on a bad input.
     make test
 
 It runs the model's self-tests, checks that the committed bench cases are the
-ones the model writes now, runs the bench of both levels and the mutants of
+ones the model writes now, runs the generator of the budget tables on a
+made-up case (and shows it refusing one with a port missing), runs the bench of both levels and the mutants of
 the top through `signoff run --only lock,design,bench,mutants`, runs the
 coverage check of both levels, takes both levels through synthesis and the
 partition through global placement with the constraint, macro, supply,
