@@ -124,8 +124,11 @@ clock limit on a routed top; they rest on a trial, not on the closing run.
 4 What is open
 ==============
 
-The drc check of this trial's GDS was started apart (``--only lock,drc``)
-and is recorded in ``runs/runs.rst`` (note 22) when read. The closing run
+The drc check of this trial's GDS was started apart (``--only lock,drc``,
+4 jobs) and ended with the session before its verdict: of the decks that
+sign-off splits it into, the front-end, well and five extra decks had
+finished with no marker, and the back-end deck (metals and vias) had not,
+so drc stays unjudged on this trial. The closing run
 from an empty build at commit bbdb5eb (``make -k -j3 signoff``, 8
 threads) carries the same scripts and was making the partition when this
 was written.

@@ -184,16 +184,22 @@ marked nets routed again), by flow.mk's targets. Sign-off without drc,
 bench, coverage, mutants, rtl, gatesim, power and ir: every check run
 passed but electrical, which failed only on its pending row, under which
 nothing fails any more. Flat timing passed at both corners: skew 0.541 ns
-slow and 0.304 ns fast, insertion 4.002 ns. Its drc check ran apart; see
-its record.
+slow and 0.304 ns fast, insertion 4.002 ns. Its drc check ran apart and
+ended with the session before its back-end deck finished (the decks that
+had finished found no marker), so drc is not judged on it.
 
 (23) The partition's part of the closing run from an empty build at
 commit bbdb5eb (``make -k -j3 signoff``, 8 threads a stage, started 17:50
 UTC): its whole sign-off ended in SIGNOFF PASS with 28 checks at 21:27,
 with the same recorded figures as runs olt_corr-c4 and olt_corr-c5 (setup
 +0.056 ns, hold +0.080 ns, 24,975 cells, 40.70 mW), so ``runs/signoff.csv``
-did not change. The top's part of that run was at its tree stage when
-this was written; it takes up in the next session.
+did not change. Sign-off's release run (``signoff run
+signoff/olt_corr.toml --release``, the release bars, nothing open) on the
+same databases ended in SIGNOFF PASS with 29 checks passed, its record
+check comparing 17 figures with ``runs/signoff.csv``; it notes that the
+kit's extra rules and the density check are not run on a release of over
+10,000 cells. The top's part of that run took up again at its tree stage
+in the next session.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read

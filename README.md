@@ -28,7 +28,8 @@ The partition `olt_corr` passes sign-off: its whole run ends in SIGNOFF
 PASS with 28 checks passed (setup +0.056 ns, hold +0.080 ns), and its views
 read back within tolerance at all corners. Closing runs from an empty
 build at commits 2d466ba and bbdb5eb repeated it exactly (runs olt_corr-c5
-and olt_corr-c6).
+and olt_corr-c6), and sign-off's release run (`--release`) on run
+olt_corr-c6's databases ends in SIGNOFF PASS with 29 checks.
 
 The top `olt_top` is not signed off. Its last whole sign-off of a closing
 run (olt_top-c3) ends in SIGNOFF FAIL with electrical failed (one SRAM
