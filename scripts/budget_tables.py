@@ -1,16 +1,10 @@
 #!/usr/bin/env python3
-"""Slack against the port budgets, as reStructuredText tables.
+# ============================================================================
+# budget_tables.py : slack by port budget group, as RST tables
+# ============================================================================
 
-Reads each level's port tables that ``make views`` writes
-(``LEVEL_CORNER_ports.txt``: every port's own slack in mode ``func`` at the
-slow, typical and fast corners) and the budget groups that flat timing writes
-(``CORNER/MODE/budgets.txt``), and writes the tables of slack by budget group
-that the specification (section 10) and the integration notes (section 5)
-include. The tables name the run given by --run.
-
-Exit 0 with the file written, 2 when an input is missing, a line cannot be
-read, or a group has no port: an empty cell is never written as a figure.
-"""
+# Exit 2 on a missing input, an unread line or a group without a port, so
+# that no empty cell is ever written as a figure.
 
 import argparse
 import fnmatch
@@ -217,7 +211,7 @@ def flat_summary(flat_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Slack by port budget group")
     parser.add_argument("--views", required=True, help="the views folder (build/views)")
     parser.add_argument("--flat", required=True, help="flat timing's folder")
     parser.add_argument("--run", required=True, help="the run that the figures come from")

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Writes a small input tree for scripts/budget_tables.py.
+# ============================================================================
+# make_case.py : made-up inputs for budget_tables.py
+# ============================================================================
 
-The ports, groups and summary lines have the form that the views and flat
-timing write, with made-up slack. --bad drops the partition's rst_n port
-from its fast port table, which budget_tables.py must refuse (exit 2), since
-that row would otherwise show no figure at one corner.
-"""
+# --bad drops rst_n from the partition's fast port table, which the
+# generator must refuse.
 
 import argparse
 import os
