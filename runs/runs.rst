@@ -68,6 +68,7 @@ olt_top-c5   olt_top   r4   tree insertion (20)  +0.05      --         -0.19    
 olt_top-c5e  olt_top   r4   ECO of c5 (21)       +0.128     0.00       +0.075     --        0    --
 olt_top-t8   olt_top   r4   ECO of c5 (22)       +0.113     0.00       +0.068     --        0    --
 olt_corr-c6  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,994 (23)
+olt_top-c6   olt_top   r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    -- (24)
 ===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -201,6 +202,13 @@ kit's extra rules and the density check are not run on a release of over
 10,000 cells. The top's part of that run took up again at its tree stage
 in the next session.
 
+(24) The top's part of the same closing run, taken up at its tree stage in
+the next session with the same make and no stage made twice. Its figures
+are the timing ECO's own on its extraction after one round (setup +0.056
+ns slow, hold +0.080 ns fast, no capacitance, slew or SRAM output over its
+limit, no routing or antenna violation); sign-off, views, flat timing and
+the checks were still to run when this was written.
+
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
 registers). Runs olt_corr-c2 and olt_top-c1 were the closing runs of the
@@ -220,7 +228,7 @@ olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
 olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst,
 olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst,
 olt_top-t5.rst, olt_top-t6.rst, olt_top-t7.rst, olt_corr-c5.rst,
-olt_top-c4.rst, olt_top-c5.rst and olt_top-t8.rst. The
+olt_top-c4.rst, olt_top-c5.rst, olt_top-t8.rst and olt_top-c6.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),

@@ -70,11 +70,15 @@ Open, each in `signoff/pending` with its cause:
   databases with the fixes of commit d808296, not yet in a closing run.
 
 A closing run from an empty build at commit bbdb5eb (`make -k -j3
-signoff`, 8 threads a stage) is under way: its partition passed sign-off
-(run olt_corr-c6), and its top was at the H-tree stage when this was
-written; it outlasts one session and takes up at the first stage without
-a stamp. The `v1.0` tag waits for a
-closing run that passes.
+signoff`, 8 threads a stage) is under way and outlasts one session, so it
+takes up at the first stage without a stamp. Its partition passed
+sign-off (run olt_corr-c6). Its top (run olt_top-c6) has been routed clean
+and taken through the clock and timing ECOs: after one ECO round the
+ECO's own timing reads setup +0.056 ns and hold +0.080 ns with no
+capacitance, slew or SRAM output over its limit and no routing or antenna
+violation. Its sign-off, views, flat timing and checks had not yet run
+when this was written. The `v1.0` tag waits for a closing run that
+passes.
 
 The table gives the closing run of commit c050d31 (olt_corr-c4, olt_top-c3);
 where a later trial is named beside it, that figure is the trial's.
