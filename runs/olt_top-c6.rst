@@ -112,10 +112,22 @@ second round was needed. The minimum-area patches went from 155,847 to
 155,892. The ECO took 2,538 s. These figures are the ECO's own timing on
 its extraction; sign-off's follow in its run.
 
-5 Still to run
-==============
+5 Sign-off and checks so far
+============================
 
-At the time of writing the run was at its final stage (``top-eco-final``).
-Sign-off of the top, its views, flat timing, the H-tree layer check, the
-floorplan and own checks, the views' read-back and the pictures are
-still to run.
+The final stage and the pictures were made, and the top's whole sign-off
+run (``--record``) started. Up to the time of writing these of its checks
+had passed: lock, design, size, bench, coverage, placement, antenna,
+structure, grid, parasitics, electrical (19 of 19, the SRAM outputs
+among them), crossings, macros, slack (36 of 36), corners, equiv,
+exceptions, constrained, clocks, sdc, gatesim, power and routing (6 of 6,
+the three Metal5 markers gone). Still running or to run: lvs, drc, ir,
+mutants and rtl, the views, flat timing and the views' read-back.
+
+The project's own checks on the same databases passed: the floorplan
+check (0 failed, every chain off the synchronizers' first stages), the
+H-tree layer check (all nine tree nets within their allowance off Metal5
+and TopMetal1, at most 9.99 um on ``htree_slot_west_net`` against 30 um),
+the four-state run, and the scan shift through all 20 chains (4,037,
+4,037, 4,037 and 89 flops at the top, 1,883 or 1,881 in each partition
+chain), each with its failing case failing as it must.

@@ -206,8 +206,10 @@ in the next session.
 the next session with the same make and no stage made twice. Its figures
 are the timing ECO's own on its extraction after one round (setup +0.056
 ns slow, hold +0.080 ns fast, no capacitance, slew or SRAM output over its
-limit, no routing or antenna violation); sign-off, views, flat timing and
-the checks were still to run when this was written.
+limit, no routing or antenna violation). Every sign-off check that had
+ended when this was written passed, as did the floorplan, H-tree layer,
+four-state and scan shift checks; lvs, drc, ir, mutants, views, flat
+timing and the views' read-back were still to run.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read

@@ -76,8 +76,11 @@ sign-off (run olt_corr-c6). Its top (run olt_top-c6) has been routed clean
 and taken through the clock and timing ECOs: after one ECO round the
 ECO's own timing reads setup +0.056 ns and hold +0.080 ns with no
 capacitance, slew or SRAM output over its limit and no routing or antenna
-violation. Its sign-off, views, flat timing and checks had not yet run
-when this was written. The `v1.0` tag waits for a closing run that
+violation. In its whole sign-off run every check that had ended by the
+time of writing passed (slack, electrical, routing, gatesim and power
+among them), and the floorplan, H-tree layer, four-state and scan shift
+checks passed; lvs, drc, ir, mutants, the views, flat timing and the
+views' read-back were still to run. The `v1.0` tag waits for a closing run that
 passes.
 
 The table gives the closing run of commit c050d31 (olt_corr-c4, olt_top-c3);
