@@ -51,9 +51,10 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 3.0 [get_ports {smp_* cmd_*}]
 set_input_delay {*}$outside -min 0.3 [get_ports {smp_* cmd_*}]
 
-# Core reset, released by the top's synchronizer in the central column. The
-# top's leg is clock to output and about 1 mm of buffered route (1.7 ns). The
-# partition keeps 4.29 ns for the reset tree to its registers.
+# Core reset, asserted and released at clk edges by the top's synchronizer in
+# the central column. The top's leg is clock to output and about 1 mm of
+# buffered route (1.7 ns). The partition keeps 4.29 ns for the reset tree to
+# its registers.
 set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.3 [get_ports rst_n]
 

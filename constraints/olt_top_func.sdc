@@ -48,10 +48,11 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# Both resets assert asynchronously and are released through a synchronizer of
-# their own domain. The bound keeps the assertion wire to the synchronizers and
-# reset pins within one clk period, and a hold check on an asynchronous pin has
-# no meaning.
+# Each reset port reaches only the catch flop of its domain's synchronizer,
+# whose output asserts and releases the domain's reset pins at clock edges, so
+# those are timed by recovery and removal. The bound keeps the port's wire to
+# the catch flop within one clk period, and a hold check on an asynchronous
+# pin has no meaning.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -208,11 +208,24 @@ module olt_corr
   // Sample timing checks
   // ----------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Edges since the reset, so that a reset inside a property's window, which
+  // clears the engines' pipeline, is not taken for a late update
+  int unsigned settled;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      settled <= 0;
+    end else if (settled < 8) begin
+      settled <= settled + 1;
+    end
+  end
+
   // input register at edge 2, last slot's accumulators at edge 8 in both engines
   /* verilator lint_off SYNCASYNCNET */
   sample_latency : assert property (
     @(posedge clk) disable iff (!reset_n)
-    !$past(in_valid, 5) || &last_update
+    settled < 6 || !$past(in_valid, 5) || &last_update
   );
 
   sample_spacing : assert property (
@@ -220,5 +233,6 @@ module olt_corr
     !in_valid || !($past(in_valid, 1) || $past(in_valid, 2) || $past(in_valid, 3))
   );
   /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

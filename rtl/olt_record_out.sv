@@ -122,4 +122,23 @@ module olt_record_out
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Output timing check
+  // --------------------------------------------------------------------------
+
+  // The recorder samples every beat, so the port changes only at an edge
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  always @(rec_valid or rec_data) begin
+    if ($realtime != edge_time) begin
+      $error("%m: record port changed at %0t, between clock edges", $realtime);
+    end
+  end
+`endif
+
 endmodule

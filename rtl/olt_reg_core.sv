@@ -262,11 +262,11 @@ module olt_reg_core
     end
   end
 
-  // Half 0 is returned at once, so only half 1 of the word is latched.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_latch <= '0;
-    end else if (slice_done && !request_write && rq_space != SPACE_CHANNEL) begin
+  // Half 0 is returned at once, so only half 1 of the word is latched. The
+  // latch and the write buffer have no reset, so that a half-1 access served
+  // again after a core reset reads or writes the same word.
+  always_ff @(posedge clk) begin
+    if (slice_done && !request_write && rq_space != SPACE_CHANNEL) begin
       read_latch <= slice_word[63:32];
     end
   end
@@ -279,10 +279,8 @@ module olt_reg_core
 
   assign global_write = local_done && request_write && is_global;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_buffer <= '0;
-    end else if (local_done && request_write && (is_history || is_model)) begin
+  always_ff @(posedge clk) begin
+    if (local_done && request_write && (is_history || is_model)) begin
       write_buffer <= request_wdata;
     end
   end

@@ -136,4 +136,23 @@ module olt_reg_port (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Output timing check
+  // --------------------------------------------------------------------------
+
+  // The processor samples the port on reg_clk, so it changes only at an edge
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge reg_clk) begin
+    edge_time = $realtime;
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if ($realtime != edge_time) begin
+      $error("%m: register port changed at %0t, between reg_clk edges", $realtime);
+    end
+  end
+`endif
+
 endmodule

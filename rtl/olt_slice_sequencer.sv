@@ -848,15 +848,15 @@ module olt_slice_sequencer
             if (register_write && request_offset == OFFSET_CFG) begin
               channel_band <= rq_wdata[0];
             end
+            // Stop wins. Start and load code act each in its own state.
             if (register_write && request_offset == OFFSET_COMMAND) begin
               if (rq_wdata[1]) begin
                 channel_now <= STATE_STOPPING;
-              end else if (rq_wdata[0]) begin
-                if (channel_now == STATE_IDLE) begin
+              end else begin
+                if (rq_wdata[0] && channel_now == STATE_IDLE) begin
                   channel_now <= STATE_ARMED;
                 end
-              end else if (rq_wdata[2]) begin
-                if (channel_now == STATE_ACTIVE) begin
+                if (rq_wdata[2] && channel_now == STATE_ACTIVE) begin
                   load_request <= 1'b1;
                 end
               end
@@ -937,9 +937,9 @@ module olt_slice_sequencer
             mode          <= MODE_NONE;
             record_active <= record_channel && !first_strobe;
             unique case (channel_now)
+              // The first flag stays for this processing's record
               STATE_STOPPING: begin
-                mode                  <= MODE_STOP;
-                first_record <= 1'b0;
+                mode         <= MODE_STOP;
                 load_request <= 1'b0;
               end
               STATE_ACTIVE: begin

@@ -49,4 +49,26 @@ module olt_sram (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Input timing check
+  // --------------------------------------------------------------------------
+
+  // The macro holds its inputs for part of a cycle after the edge, so they
+  // may change only in the time step of an edge. A change between edges (a
+  // reset clearing the decode, say) could write a word other than the one
+  // addressed.
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  always @(enable or write or address or write_data) begin
+    if ($realtime != edge_time) begin
+      $error("%m: SRAM inputs changed at %0t, between clock edges", $realtime);
+    end
+  end
+`endif
+
 endmodule

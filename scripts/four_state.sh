@@ -38,6 +38,7 @@ design=("${design[@]/#rtl\//$out/rtl/}")
 case $level in
   rtl)
     sources=("${design[@]}")
+    defines=(-DFOUR_STATE_RTL)
     ;;
   netlist)
     # The top's synthesized netlist with the partition as RTL, read from a
@@ -53,6 +54,7 @@ case $level in
       esac
     done
     sources+=("$out/olt_top_synth.v")
+    defines=()
     ;;
   *)
     echo "four_state: level must be rtl or netlist" >&2
@@ -65,7 +67,7 @@ esac
 # ----------------------------------------------------------------------------
 
 start=$SECONDS
-iverilog -g2012 -gno-assertions -DFUNCTIONAL -s four_state_tb -o "$out/four_state.vvp" \
+iverilog -g2012 -gno-assertions -DFUNCTIONAL "${defines[@]}" -s four_state_tb -o "$out/four_state.vvp" \
   tests/four_state_tb.sv "${sources[@]}" "${kit[@]}" > "$out/compile.log" 2>&1 || {
   cat "$out/compile.log"
   echo "four_state: $level does not compile"

@@ -110,7 +110,7 @@ reason = "the kit's Liberty limits A_DOUT to 6.4e-14 pF, a unit slip for the 0.0
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through its own domain's olt_reset_sync"
+reason = "each reset port reaches only the catch flop of its own domain's olt_reset_sync, which asserts and releases the domain's reset through an olt_sync"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -164,6 +164,25 @@ module four_state_tb;
   // Sequence
   // ---------------------------------------------------------------------------
 
+  // RTL simulation takes the else branch of a register whose reset is
+  // unknown, so the two stages after each catch flop start at the reset
+  // level, as the first two edges of a power-up leave them. The netlist's
+  // cells keep an unknown reset unknown.
+`ifdef FOUR_STATE_RTL
+  initial begin
+    force dut.u_core_reset.u_sync.first_stage     = 1'b0;
+    force dut.u_core_reset.u_sync.sync_out        = 1'b0;
+    force dut.u_register_reset.u_sync.first_stage = 1'b0;
+    force dut.u_register_reset.u_sync.sync_out    = 1'b0;
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge reg_clk);
+    release dut.u_core_reset.u_sync.first_stage;
+    release dut.u_core_reset.u_sync.sync_out;
+    release dut.u_register_reset.u_sync.first_stage;
+    release dut.u_register_reset.u_sync.sync_out;
+  end
+`endif
+
   // Resets fall from unknown before the first clock edge, as at power-up,
   // so that every asynchronous reset sees its edge
   initial begin
