@@ -508,6 +508,11 @@ class Tracker:
         self.model_sram = [[0] * 256 for _ in range(4)]
         self.history_sram = [[0] * 256 for _ in range(4)]
         self._records = []
+
+        # The window's read latch and write buffer keep their contents through
+        # a core reset, so that a half-1 access served again sees the same word.
+        self.read_latch = 0
+        self.write_buffer = 0
         self.reset_core()
 
     # ------------------------------------------------------------------
@@ -523,8 +528,6 @@ class Tracker:
         self.seen_strobe = False
         self.hist_page = 0
         self.newest = [0] * 4
-        self.read_latch = 0
-        self.write_buffer = 0
         self.cycles = 0
         self.buffer = []
 
@@ -620,6 +623,7 @@ class Tracker:
             # the record comes before the steering, so a start made in this
             # processing does not mark the record that precedes it
             first_record = control.first
+            started = False
 
             # steering and state
             aim_underrun = 0
@@ -636,6 +640,7 @@ class Tracker:
                     control.state = ACTIVE
                     control.first = True
                     control.load_request = False
+                    started = True
             elif state == ACTIVE:
                 points = [self.model(index, k + j) for j in range(3)]
                 if None in points:
@@ -651,17 +656,17 @@ class Tracker:
                     channel.command(SH_CONTROL, 1 | (control.band << 1) | load)
                     control.load_request = False
             elif state == STOPPING:
+                # The first flag is kept: a run stopped before its first active
+                # record still sends that record, from START_PHASE.
                 channel.command(SH_CONTROL, control.band << 1)
                 control.state = IDLE
                 control.stopped = True
-                control.first = False
                 control.load_request = False
 
             # record and history
             if first:
                 continue
             if dump.active:
-                started = control.first and not first_record
                 record = self._active_record(slice_index, local, dump, time_old, cycles, aim_underrun,
                                              first_record)
                 control.first = started
@@ -822,12 +827,11 @@ class Tracker:
     def _command(self, control, data):
         if data & 2:
             control.state = STOPPING
-        elif data & 1:
-            if control.state == IDLE:
-                control.state = ARMED
-        elif data & 4:
-            if control.state == ACTIVE:
-                control.load_request = True
+            return
+        if data & 4 and control.state == ACTIVE:
+            control.load_request = True
+        if data & 1 and control.state == IDLE:
+            control.state = ARMED
 
     def _commit_segment(self, control, slot, start):
         for other in range(4):

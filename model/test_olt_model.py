@@ -426,6 +426,24 @@ def test_memory_windows():
     assert tracker.model_sram[0][3] == words[3]
 
 
+def test_window_across_core_reset():
+    # a half-1 write or read served again after a core reset
+    tracker = olt.Tracker(4)
+    word = 0x800 + 2 * 0x1A5
+    tracker.write(word, 0x89ABCDEF)
+    tracker.write(word + 1, 0x01234567)
+    tracker.reset_core()
+    tracker.write(word + 1, 0x01234567)
+    assert tracker.model_sram[1][0xA5] == 0x0123456789ABCDEF
+
+    tracker.write(word, 0x76543210)
+    tracker.reset_core()
+    tracker.write(word + 1, 0xFEDCBA98)
+    assert tracker.read(word) == 0x76543210
+    tracker.reset_core()
+    assert tracker.read(word + 1) == 0xFEDCBA98
+
+
 # ============================================================================
 # Segments and records
 # ============================================================================
@@ -478,6 +496,78 @@ def test_record_flow():
     assert tracker.read(olt.REG_HIST_NEWEST) == 13
     entry = tracker.read(0x400 + 2 * 12)
     assert abs(olt.sext(entry - 0x00070000, 32)) < 0x8000
+
+
+def test_command_bits():
+    tracker = olt.Tracker(4)
+    loaded, stopped, idle = 3, 5, 6
+    for channel in (loaded, stopped):
+        load_segment(tracker, channel, 0, quadratic_model(0.5, 3e3, 0), 8)
+        tracker.write(channel_base(channel) + olt.CH_START_EPOCH, 10)
+        tracker.write(channel_base(channel) + olt.CH_COMMAND, 1)
+    tracker.write(olt.REG_TIME, 9)
+    for _ in range(2):
+        run_millisecond(tracker, [0x0011] * olt.N)
+    assert [tracker.controls[c].state for c in (loaded, stopped, idle)] == [olt.ACTIVE, olt.ACTIVE, olt.IDLE]
+
+    # start and load together on an active channel: the load acts
+    base = channel_base(loaded)
+    tracker.write(base + olt.CH_CODE_FRAC, 0x40000000)
+    tracker.write(base + olt.CH_CODE_COUNT, 500)
+    tracker.write(base + olt.CH_CODE_STATE, 0x2AA55)
+    tracker.write(base + olt.CH_COMMAND, 5)
+    assert tracker.controls[loaded].state == olt.ACTIVE and tracker.controls[loaded].load_request
+
+    # stop wins over start and load
+    tracker.write(channel_base(stopped) + olt.CH_COMMAND, 7)
+    assert tracker.controls[stopped].state == olt.STOPPING
+    assert not tracker.controls[stopped].load_request
+
+    # on an idle channel the start acts and the load does not, nor on an armed one
+    tracker.write(channel_base(idle) + olt.CH_COMMAND, 5)
+    tracker.write(channel_base(idle) + olt.CH_COMMAND, 4)
+    assert tracker.controls[idle].state == olt.ARMED and not tracker.controls[idle].load_request
+
+    run_millisecond(tracker, [0x0011] * olt.N)
+    assert tracker.channels[loaded].shadow[olt.SH_CONTROL] & 8
+    assert tracker.controls[stopped].state == olt.IDLE
+    run_millisecond(tracker, [0x0011] * olt.N)
+    assert tracker.channels[loaded].count == 500
+    assert tracker.channels[loaded].fraction == 0x40000000
+    assert not tracker.channels[stopped].active
+
+
+def test_first_flag_after_early_stop():
+    # stops before the first active record, in the first correlated
+    # millisecond and between the starting processing and the next strobe
+    tracker = olt.Tracker(4)
+    in_first, before_first = 9, 20
+    start_phase = 0x12345678
+    for channel in (in_first, before_first):
+        base = channel_base(channel)
+        load_segment(tracker, channel, 1, quadratic_model(0.75, -2e3, 0), 8)
+        tracker.write(base + olt.CH_START_PHASE, start_phase)
+        tracker.write(base + olt.CH_START_EPOCH, 10)
+        tracker.write(base + olt.CH_COMMAND, 1)
+    tracker.write(olt.REG_TIME, 9)
+
+    run_millisecond(tracker, [0x0033] * olt.N)
+    tracker.write(channel_base(before_first) + olt.CH_COMMAND, 2)
+    run_millisecond(tracker, [0x0033] * olt.N)
+    tracker.write(channel_base(in_first) + olt.CH_COMMAND, 2)
+    run_millisecond(tracker, [0x0033] * olt.N)
+    records = tracker.records()
+    for channel in (in_first, before_first):
+        assert [record[1] >> 17 & 3 for record in records if record[0] >> 16 & 31 == channel] == \
+            [0, olt.FLAG_ACTIVE | olt.FLAG_FIRST], channel
+        record = records[-32 + channel]
+        assert abs(olt.sext(record[3] - start_phase, 32)) < 0x8000, hex(record[3])
+
+    # the later stop lets the channel run one more millisecond
+    for flags in ((olt.FLAG_ACTIVE, 0), (0, 0)):
+        run_millisecond(tracker, [0x0033] * olt.N)
+        records = tracker.records()
+        assert (records[in_first][1] >> 17 & 3, records[before_first][1] >> 17 & 3) == flags
 
 
 def test_throughput_all_channels():
