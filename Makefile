@@ -104,23 +104,27 @@ ECO_TOP_ODB  := build/flow/olt_top/results/ihp-sg13g2/olt_top/eco/6_final.odb
 # (a check that fails, or the machine) takes up again at the first stage
 # without a stamp when it is run again, and a stage is made again only when
 # the content of the files that the flow reads changes, not their dates.
-# There are three digests. build/stamps/inputs covers every file that the
-# stages read; the top's ECO stages, its sign-off and the checks follow it.
-# The top's stages up to its routed database (and sign-off's extraction of
-# it) follow build/stamps/inputs-top, which leaves out the files that only
-# the ECO stages read (ECO_ONLY), and the partition's stages and its whole
-# sign-off follow build/stamps/inputs-corr, which also leaves out the files
-# that only the top reads (TOP_ONLY: names with olt_top, top_, htree or flat
-# in them). So a change to the top's ECO does not route the top again, and
-# a change to a top script does not route the partition again. Every stage
-# after a changed digest is redone, since the stages read each other's
-# results, and the later stages follow the earlier by their prerequisites.
-# signoff/pending is left out of all three: it changes sign-off's verdict,
-# not what a stage makes.
+# There are five digests. build/stamps/inputs covers every file that the
+# stages read; the top's sign-off and the checks follow it. The layout stages
+# leave out the bench, its cases and the model (BENCH_ONLY), which only
+# sign-off reads: the top's ECO stages, views and pictures follow
+# build/stamps/inputs-flow. The top's stages up to its routed database (and
+# sign-off's extraction of it) follow build/stamps/inputs-top, which also
+# leaves out the files that only the ECO stages read (ECO_ONLY). The
+# partition's layout stages follow build/stamps/inputs-corr-flow and its
+# whole sign-off build/stamps/inputs-corr, both without the files that only
+# the top reads (TOP_ONLY: names with olt_top, top_, htree or flat in them).
+# So a change to a test does not lay out either level again, a change to the
+# top's ECO does not route the top again, and a change to a top script does
+# not route the partition again. Every stage after a changed digest is
+# redone, since the stages read each other's results, and the later stages
+# follow the earlier by their prerequisites. signoff/pending is left out of
+# all five: it changes sign-off's verdict, not what a stage makes.
 STAMPS       := build/stamps
 STAGE_INPUTS := Makefile constraints designs flow model rtl scripts signoff tb tests
 TOP_ONLY     := -e 'olt_top' -e '/top_' -e 'htree' -e 'flat'
 ECO_ONLY     := -e '/top_eco' -e '/top_clock_eco' -e '/top_clock_balance' -e '/top_detours'
+BENCH_ONLY   := -e '^tb/' -e '^tests/' -e '^model/'
 
 .PHONY: FORCE
 $(STAMPS)/inputs: FORCE
@@ -128,16 +132,24 @@ $(STAMPS)/inputs: FORCE
 	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: inputs changed, the top's stages are made again"; fi
 
+$(STAMPS)/inputs-flow: $(STAMPS)/inputs
+	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(BENCH_ONLY) | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the layout inputs changed, the top's ECO stages are made again"; fi
+
 $(STAMPS)/inputs-top: $(STAMPS)/inputs
-	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(ECO_ONLY) | xargs sha256sum > $@.new
+	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(BENCH_ONLY) | grep -v $(ECO_ONLY) | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the top's flow inputs changed, its stages are made again"; fi
+
+$(STAMPS)/inputs-corr-flow: $(STAMPS)/inputs
+	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(BENCH_ONLY) | grep -v $(TOP_ONLY) | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the partition's layout inputs changed, its stages are made again"; fi
 
 $(STAMPS)/inputs-corr: $(STAMPS)/inputs
 	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(TOP_ONLY) | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the partition's inputs changed, its stages are made again"; fi
 
 # $(call stage,NAME,PREREQUISITE STAGES,COMMAND[,DIGEST]): one stage and its
-# stamp; DIGEST is inputs (the default), inputs-top or inputs-corr
+# stamp; DIGEST is inputs (the default) or one of the others above
 define stage
 $(STAMPS)/$(1): $(STAMPS)/$(if $(4),$(4),inputs) $(addprefix $(STAMPS)/,$(2))
 	$(3)
@@ -154,12 +166,12 @@ $(STAMPS)/$(1): $(STAMPS)/inputs $(addprefix $(STAMPS)/,$(2))
 	touch $$@
 endef
 
-$(eval $(call stage,corr-place,,$(FLOW) corr-place,inputs-corr))
-$(eval $(call stage,corr-repair,corr-place,$(FLOW) corr-repair,inputs-corr))
-$(eval $(call stage,corr-route,corr-repair,$(FLOW) corr-cts corr-grt corr-route corr-final,inputs-corr))
-$(eval $(call stage,corr-eco-spef,corr-route,$(FLOW) corr-eco-spef,inputs-corr))
-$(eval $(call stage,corr-eco,corr-eco-spef,$(FLOW) corr-eco corr-eco-final,inputs-corr))
-$(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 views-corr,inputs-corr))
+$(eval $(call stage,corr-place,,$(FLOW) corr-place,inputs-corr-flow))
+$(eval $(call stage,corr-repair,corr-place,$(FLOW) corr-repair,inputs-corr-flow))
+$(eval $(call stage,corr-route,corr-repair,$(FLOW) corr-cts corr-grt corr-route corr-final,inputs-corr-flow))
+$(eval $(call stage,corr-eco-spef,corr-route,$(FLOW) corr-eco-spef,inputs-corr-flow))
+$(eval $(call stage,corr-eco,corr-eco-spef,$(FLOW) corr-eco corr-eco-final,inputs-corr-flow))
+$(eval $(call stage,corr-views,corr-eco,$(FLOW) corr-views-spef && $(MAKE) -j1 views-corr,inputs-corr-flow))
 $(eval $(call stage,top-place,corr-views,$(FLOW) top-place $(ROUTED_VIEWS),inputs-top))
 $(eval $(call stage,top-repair,top-place,$(FLOW) top-repair $(ROUTED_VIEWS),inputs-top))
 $(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUTED_VIEWS),inputs-top))
@@ -168,8 +180,8 @@ $(eval $(call stage,top-tree,top-repair,$(FLOW) top-htree top-tree-repair $(ROUT
 $(eval $(call stage,top-grt,top-tree,$(FLOW) top-grt top-grt-timing $(ROUTED_VIEWS),inputs-top))
 $(eval $(call stage,top-route,top-grt,$(FLOW) top-route top-final $(ROUTED_VIEWS),inputs-top))
 $(eval $(call stage,top-eco-spef,top-route,$(FLOW) top-eco-spef $(ROUTED_VIEWS),inputs-top))
-$(eval $(call stage,top-clock-eco,top-eco-spef,$(FLOW) top-clock-eco $(ROUTED_VIEWS)))
-$(eval $(call stage,top-eco,top-clock-eco,$(FLOW) top-eco top-eco-final $(ROUTED_VIEWS)))
+$(eval $(call stage,top-clock-eco,top-eco-spef,$(FLOW) top-clock-eco $(ROUTED_VIEWS),inputs-flow))
+$(eval $(call stage,top-eco,top-clock-eco,$(FLOW) top-eco top-eco-final $(ROUTED_VIEWS),inputs-flow))
 
 # Whole sign-off of each level, recorded in runs/signoff.csv
 $(eval $(call stage,run-corr,corr-views,$(SIGNOFF) run signoff/olt_corr.toml -j $(SIGNOFF_JOBS) --record,inputs-corr))
@@ -179,14 +191,14 @@ $(eval $(call stage,run-top,top-eco,$(SIGNOFF) run signoff/olt_top.toml -j $(NUM
 # reads the partition's whole sign-off run and the top's views' extraction
 # (the same extraction of the same database as the top's sign-off run).
 $(eval $(call check,check-floorplan,top-eco,$(FLOW) floorplan-check))
-$(eval $(call stage,views-top,top-eco,$(MAKE) -j1 views-top))
+$(eval $(call stage,views-top,top-eco,$(MAKE) -j1 views-top,inputs-flow))
 $(eval $(call check,check-flat,views-top run-corr,$(FLOW) flat-timing FLAT_TOP_SIGNOFF=$(CURDIR)/build/views/olt_top/work/extraction))
 $(eval $(call check,check-htree-layers,top-eco,$(FLOW) top-htree-layers htree-layers-bad $(ROUTED_VIEWS) HTREE_ODB=$(CURDIR)/$(ECO_TOP_ODB) HTREE_SDC=$(CURDIR)/$(ECO_TOP_ODB:.odb=.sdc)))
 $(eval $(call check,check-own,top-eco,$(MAKE) -j1 own-checks CHECKS_CORR_ODB=$(ECO_CORR_ODB) CHECKS_TOP_ODB=$(ECO_TOP_ODB)))
 $(eval $(call check,check-views,check-flat,$(MAKE) -j1 views-check views-check-bad))
 
 # Routed pictures of both levels, into runs/
-$(eval $(call stage,pictures,top-eco,$(FLOW) corr-picture-routed top-picture-routed))
+$(eval $(call stage,pictures,top-eco,$(FLOW) corr-picture-routed top-picture-routed,inputs-flow))
 
 CHECK_STAGES := check-floorplan check-flat check-htree-layers check-own check-views
 
