@@ -432,28 +432,38 @@ stage balances the new route again.
 7 Resets
 ========
 
-Each domain has its own reset, asserted asynchronously and released by a
-two-stage synchronizer of its own clock. The sequence of each is listed
-below.
+Each domain has its own reset, which its synchronizer asserts and releases
+at edges of the domain's own clock (specification, section 5.1). ``rst_n``
+and ``reg_rst_n`` are asynchronous and may be asserted at any time for any
+width. The sequence of each is listed below.
 
 ===============  ==========================================================================
 Reset            Sequence
 ===============  ==========================================================================
-``rst_n``        Assert at any time. Release with ``clk`` running, and the core leaves reset
-                 on the second ``clk`` edge after the release. While in reset, samples are
-                 ignored, no record is sent and no register request is acknowledged. A
+``rst_n``        The core reset is asserted at the second ``clk`` edge after ``rst_n``
+                 falls (the third if the fall comes within a flip-flop's setup time of an
+                 edge). Records stop at that edge, and ``rec_valid`` is low from it on. A
                  record burst in flight is cut, and the recorder must drop a burst shorter
-                 than a record or without the sync code 0xA7 in beat 0. The SRAMs keep their
-                 contents. The first strobe after the release sends no records.
-``reg_rst_n``    Assert at any time. Release with ``reg_clk`` running. While in reset,
-                 ``reg_ack`` is low and no request is taken. After the release no transfer
-                 starts before the core's busy level is low and 8 ``reg_clk`` cycles have
-                 passed.
+                 than a record or without the sync code 0xA7 in beat 0. Release with
+                 ``clk`` running. The core leaves reset at the third ``clk`` edge after
+                 ``rst_n`` rises, and the fourth ``clk`` edge after the release is the
+                 first at which the core takes a sample. A rise within a flip-flop's
+                 recovery time of an edge moves both one edge later. While in reset,
+                 samples are ignored, no record is sent and no register request is
+                 acknowledged. The SRAMs keep their contents. The first strobe after the
+                 release sends no records.
+``reg_rst_n``    The register domain's reset is asserted at the second ``reg_clk`` edge
+                 after ``reg_rst_n`` falls, and released at the third after it rises, with
+                 the same exceptions as ``rst_n``. Release with ``reg_clk`` running. While
+                 in reset, ``reg_ack`` is low and no request is taken. After the domain
+                 leaves reset no transfer starts before the core's busy level is low and
+                 8 ``reg_clk`` cycles have passed.
 ===============  ==========================================================================
 
 The two resets may be released in either order. A request pending when the
-core leaves reset is served then, so the processor must not rely on a
-request being dropped by a core reset.
+core leaves reset is served once the core takes requests again (interface
+document, section 4.2), so the processor must not rely on a request being
+dropped by a core reset.
 
 8 Register port
 ===============

@@ -57,11 +57,11 @@ Each ``olt_corr`` instance has the ports below, all on its spine edge. Every
 data input and output is registered at the partition boundary. ``rst_n``,
 ``scan_en`` and ``test_mode`` are not registered.
 
-=================  ====  =====  ==============================================
+=================  ====  =====  ==========================================================
 Port               Dir   Width  Function
-=================  ====  =====  ==============================================
+=================  ====  =====  ==========================================================
 ``clk``            in    1      core clock
-``rst_n``          in    1      core reset, released synchronously to ``clk``
+``rst_n``          in    1      core reset, asserted and released synchronously to ``clk``
 ``smp_data``       in    16     broadcast sample epoch
 ``smp_valid``      in    1      broadcast sample valid
 ``smp_epoch``      in    1      broadcast millisecond strobe
@@ -77,7 +77,7 @@ Port               Dir   Width  Function
 ``test_mode``      in    1      test mode
 ``scan_in``        in    4      scan chain inputs
 ``scan_out``       out   4      scan chain outputs
-=================  ====  =====  ==============================================
+=================  ====  =====  ==========================================================
 
 Partition m (instance ``u_corr``\ m) serves channels 8m to 8m+7. Its local
 channel n is global channel 8m+n. Engine e of a partition serves local
@@ -105,8 +105,9 @@ While the core is in reset, samples are ignored.
 Every channel emits one record in every millisecond, whatever its state, so
 32 records leave per millisecond. A record is ``4 + 2*LAGS`` beats (10 for
 ``LAGS`` = 3), sent in consecutive cycles with ``rec_valid`` high. At least
-one cycle with ``rec_valid`` low separates two records. The science data
-recorder takes every beat, so there is no ready signal.
+one cycle with ``rec_valid`` low separates two records. Every record of a
+strobe has left within 12,000 cycles of it. The science data recorder takes
+every beat, so there is no ready signal.
 
 A core reset in mid-record cuts the burst. The cut burst is shorter than a
 record and is followed by an idle cycle, so a recorder that checks the length
@@ -140,7 +141,8 @@ The state flags occupy beat 1 bits [31:17]. Flag bit k is beat bit 17+k.
 Bit   Name                 Set when
 ====  ===================  ==========================================================
 0     ``active``           the channel correlated during the millisecond
-1     ``first``            the millisecond is the first after a start
+1     ``first``            the record is the first active one since a processing
+                           started the channel (plan, section 3.11)
 2     ``count``            the sample count is not 33,250
 3     ``underrun``         no committed segment covered the record's millisecond
 4     ``aim_underrun``     a segment was missing for the rates written in this millisecond
@@ -151,8 +153,9 @@ Bit   Name                 Set when
 ====  ===================  ==========================================================
 
 A channel that is not active sends a record with ``active`` low, its ``band``
-flag, a sample count of 0, and zero phases and lags. A record of an active
-channel carries the values defined in the plan (section 3).
+flag, every other flag 0, a sample count of 0, and zero phases and lags. A
+record of an active channel carries the values defined in the plan
+(section 3).
 
 4 Register port
 ===============
@@ -164,17 +167,18 @@ The register port is a four-phase handshake on ``reg_clk``.
 
 1. The processor raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` stable.
-2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
-   ``reg_ack`` is high.
+2. The block raises ``reg_ack``. ``reg_rdata`` holds its value while
+   ``reg_ack`` is high, also through a core reset, and for a read it is the
+   read data.
 3. The processor drops ``reg_req``.
-4. The block drops ``reg_ack``. The processor may raise ``reg_req`` again in
-   the next cycle.
+4. The block drops ``reg_ack`` at the first ``reg_clk`` edge at which
+   ``reg_req`` is low, whatever the state of the core. The processor may
+   raise ``reg_req`` again in the next cycle.
 
-``reg_ack`` stays high until ``reg_req`` has fallen, even when the core is
-reset in the meantime. After ``reg_ack`` falls, a new request is taken once
-the core has shown that the previous one is finished and 8 ``reg_clk``
-cycles have passed. A request is acknowledged within 64 ``reg_clk`` cycles,
-plus the wait for a slice (section 4.4).
+After ``reg_ack`` falls, a new request is taken once the core has shown that
+the previous one is finished and 8 ``reg_clk`` cycles have passed. A request
+is acknowledged within 64 ``reg_clk`` cycles, plus the wait for a slice
+(section 4.4).
 
 4.2 Resets and the register port
 --------------------------------
@@ -184,14 +188,16 @@ The two domains can be reset alone. The outcomes are these.
 ==========================================  ==============================================================
 Event                                       Outcome
 ==========================================  ==============================================================
-``reg_rst_n`` low                           ``reg_ack`` is low and no request is taken.
+register domain in reset                    ``reg_ack`` is low and no request is taken.
 register domain leaves reset                no transfer starts before the core's busy level is low and
                                             8 ``reg_clk`` cycles have passed.
 register reset during a transfer            the transfer may or may not take effect. A write that the
                                             core has taken completes with its own address and data.
-``rst_n`` low                               the core takes no request and gives no acknowledge.
-core leaves reset with ``reg_req`` high     the request is served then. An acknowledged request whose
-                                            ``reg_req`` is still high is served a second time.
+core in reset                               the core takes no request and gives no acknowledge.
+core leaves reset with ``reg_req`` high     the request is served. An acknowledged request whose
+                                            ``reg_req`` is still high when the core takes requests
+                                            again (16 ``clk`` cycles after it leaves reset) is served
+                                            a second time.
 core reset during a transfer                the transfer may or may not take effect. A read answers
                                             only with data that the core read after it took the request.
 ==========================================  ==============================================================
@@ -203,8 +209,8 @@ state as one.
 4.3 Register map
 ----------------
 
-The 12-bit word address space is divided as below. Unmapped addresses read 0
-and ignore writes.
+The 12-bit word address space is divided as below. Unmapped addresses, and
+bits outside a register's fields, read 0 and ignore writes.
 
 =================  ==========================================================
 Address            Contents
@@ -244,7 +250,8 @@ Offset  Name              Acc   Content
 2       ``START_PHASE``   RW    unwrapped phase of the first millisecond, 16.16 cycles
 3       ``START_EPOCH``   RW    [23:0] millisecond at which the channel starts
 4       ``CODE_FRAC``     WO    code phase fraction to load, 2^-32 chip
-5       ``CODE_COUNT``    WO    [20:0] chip count to load
+5       ``CODE_COUNT``    WO    [20:0] chip count to load, less than the code length of the
+                                channel's band (1,023 for L1 C/A, 1,534,500 for L2C)
 6       ``CODE_STATE``    WO    [26:0] code register state to load
 7       ``COMMAND``       WO    [0] start, [1] stop, [2] load code phase
 8       ``STATE``         RO    [1:0] 0 idle, 1 armed, 2 active, 3 stopping.
@@ -252,6 +259,11 @@ Offset  Name              Acc   Content
                                 and ``aim_underrun`` flags of the last record
 9       ``SEG_COMMIT``    WO    [31:30] slot, [23:0] segment start millisecond
 ======  ================  ====  ============================================================
+
+The bits of ``COMMAND`` act independently, a start only on an idle channel
+and a load-code only on an active one, and a stop wins over both, so
+``COMMAND`` = 5 loads the code phase of an active channel and arms an idle
+one.
 
 The history window shows 32 entries of two words. Word 0x400 + 2j + h holds
 half h of the entry of millisecond j (bits [4:0] of the time base) of the
@@ -274,16 +286,20 @@ Both windows reach 64-bit SRAM words through a 32-bit port, as follows.
 - A write of half 0 stores the data in a write buffer.
 - A write of half 1 writes {data, write buffer} to the SRAM word.
 
-There is one read latch and one write buffer for both windows. Their contents
-are undefined after a core reset until the next half-0 access. The processor
-reads half 0 before half 1 of the same word, and writes half 0 before half 1.
+There is one read latch and one write buffer for both windows. They have no
+reset and keep their contents through a core reset, so a half-1 write or read
+that is served a second time after a core reset stores or returns the same
+word. After power-up they are undefined until the first half-0 write and the
+first half-0 read. The processor reads half 0 before half 1 of the same word,
+and writes half 0 before half 1.
 A read that latches a history entry gets the whole entry as it stood in one
 cycle, so an entry is never mixed from two milliseconds.
 
 The slices' own work takes priority over the register port. An access to a
 slice's channel registers or SRAMs waits while that slice processes a strobe,
-at most 12,000 core cycles after the strobe. The global registers are served
-at once.
+at most 12,000 core cycles after the strobe. Every address from 0x100 to 0x2FF
+waits for its slice, unmapped channel offsets included. The global registers
+and every other unmapped address are served at once.
 
 4.5 Requests that meet on one resource
 --------------------------------------

@@ -256,37 +256,50 @@ the carrier phase, committed frequency and committed rate from the dump.
 
 ``sat_n`` clamps to the range of an n-bit two's complement number. ``cycles``
 is the number of core cycles between the last two strobes (section 3.9). The
-DS term restores the code phase that a gap in the samples left behind.
+DS term restores the code phase that a gap in the samples left behind. It
+acts from the millisecond after next, so the millisecond that follows a gap
+still runs with the code and carrier phase that the gap cost. After a gap of
+more than about one chip of samples the prompt of that millisecond is lost,
+and its record, which carries no flag, can move the unwrapped phase by half a
+cycle (L1 C/A) or a whole cycle (L2C) for good. The processor should discard
+that record as well as the flagged one.
 
-If M0, M1 or M2 is uncovered, the slice writes nothing for the channel, sets
-``aim_underrun`` in its record, and the channel keeps running on its last
-frequency and rate. A late segment is therefore taken at the first strobe
-after its commit.
+If M0, M1 or M2 of an active channel is uncovered, the slice writes nothing
+for the channel, sets ``aim_underrun`` in its record, and the channel keeps
+running on its last frequency and rate. A late segment is therefore taken at
+the first strobe after its commit. An armed channel whose start is due but
+whose points are uncovered stays armed, and its record does not set
+``aim_underrun``.
 
 3.8 Channel control
 -------------------
 
-A channel is idle, armed or active. ``COMMAND`` start arms it, stop returns it
-to idle at the next strobe and releases all of its segments, and load code
-phase loads its code state at the next strobe while it runs.
+A channel is idle, armed, active or stopping (``STATE`` 0 to 3). ``COMMAND``
+start arms an idle channel, stop makes any channel stopping, and load code
+phase loads the code state of an active channel at the next strobe. Each
+processing of a strobe acts on the state as listed below.
 
 =========  ============================================================================
 State      Slice action in the processing of a strobe that brought the time base to k
 =========  ============================================================================
 idle       none; records are idle records
-armed      if START_EPOCH <= k + 1 (modulo 2^24) and M0, M1 and M2 are covered: write
-           the shadow set with active, carrier load and code load, and go to active.
-           The channel correlates from the next strobe on
+armed      if (k + 1 - START_EPOCH) mod 2^24 is less than 2^23 and M0, M1 and M2 are
+           covered: write the shadow set with active, carrier load and code load,
+           and go to active. The channel correlates from the next strobe on
 active     write the shadow set (section 3.7) with active, and a code load if requested
-stopping   write ``control`` with active clear and go to idle
+stopping   write ``control`` with active clear, release the slots (section 4.2) and
+           go to idle
 =========  ============================================================================
 
-A start is ignored unless the channel is idle. A stop acts in every state,
-and wins when start and stop are written together. A stop on an armed
-channel returns it to idle in the next processing. A load-code command acts
-only on an active channel. It is kept through an aim underrun and dropped by
-a stop. An armed channel whose start is due but whose points are not covered
-stays armed. The band used for the records, for KB and for the L1 C/A fold is
+The bits of ``COMMAND`` act independently. A stop puts the channel in
+stopping from every state, idle and armed included, until the next
+processing returns it to idle, and it wins over a start or load-code command
+written with it. A start is ignored unless the channel is idle, so also while
+it is stopping, and a load-code command is ignored unless the channel is
+active. A load-code command is kept through an aim underrun and dropped by a
+stop. The processor changes the band of an armed or active channel only
+together with a code load for the new band (the start's own, or a load-code
+command). The band used for the records, for KB and for the L1 C/A fold is
 the one in ``CFG`` at the time of the processing.
 
 The code load registers and the seed are forwarded to the partition's shadow
@@ -304,7 +317,8 @@ otherwise advances by max(1, (cycles + 66,500) div 133,000). A missing strobe
 therefore advances it by two, and an early strobe by one.
 
 The first strobe after a core reset does not advance the time base (a pending
-write still applies), sends no records and starts no steering from a dump.
+write still applies), sends no records and steers no channel from a dump. An
+armed channel that is due is started at it.
 
 3.10 Residual phase
 -------------------
@@ -329,7 +343,7 @@ model phase is Mr = (M(t_old) >> 16) mod 2^32, or the channel's previous
 record's model phase Mp if t_old is uncovered. Phases are 16.16 cycles modulo
 2^32.
 
-1. Prediction: Up = START_PHASE for the first record after a start, and
+1. Prediction: Up = START_PHASE for a record with the first-record flag, and
    otherwise Up = (U_prev + Mr - Mp) mod 2^32, where U_prev is bits [31:0] of
    the channel's history entry of the slice's newest millisecond.
 2. Difference: d = sext_16(Mr + r - Up).
@@ -344,8 +358,9 @@ t_old.
 
 A record is active when the active bit of the channel's dump is set, whatever
 the slice's channel state. An inactive record writes no history and leaves
-Mp unchanged. The first-record flag is set by a start and cleared by the
-first active record after it.
+Mp unchanged. The first-record flag is set when a processing makes an armed
+channel active (section 3.8) and cleared only by the first active record
+after that.
 
 4 Memories
 ==========
@@ -376,7 +391,8 @@ channel whose segment overlaps the new one, that is whose start lies less
 than 1,000 ms from the new start either way (modulo 2^24). A committed slot
 is released in the processing of the strobe that brings the time base to
 S + 1,002 or later (within 2^23), after that processing's evaluations. A stop
-releases all four slots.
+releases all four slots in the processing that returns the channel to idle,
+after that processing's evaluations.
 
 A segment is on time when it is committed before the strobe of millisecond
 S - 2, because the processing of that strobe first needs M(S). The processor
@@ -388,17 +404,25 @@ loads coefficients only into released slots.
 5.1 Resets
 ----------
 
-Each clock domain has its own reset, asserted asynchronously and released
-through a synchronizer of its own domain. The partitions take the
-synchronized core reset. The effects of each reset are listed below.
+Each clock domain has its own reset. Its pin (``rst_n`` or ``reg_rst_n``) is
+asynchronous and may be asserted at any time for any width. It is caught by a
+flip-flop of the domain with an asynchronous clear, followed by a two-stage
+synchronizer, so the domain's reset is both asserted and released at edges
+of the domain's own clock. The partitions take the synchronized core reset.
+Every register of a domain that has a reset, the partitions' included, clears
+on a clock edge, so the SRAM pins, ``rec_valid``, ``rec_data``, ``reg_ack``
+and ``reg_rdata`` change only at clock edges. The edges at which each reset
+is asserted and released are given in the integration notes (section 7).
+The effects of each reset are listed below.
 
 ==============  ========================================================================
 Reset           Effect
 ==============  ========================================================================
 ``rst_n``       Clears the partitions, slices, time base, record output and the core
                 side of the register port. Samples are ignored, no record is sent and
-                no request is acknowledged. SRAM contents are kept. A burst in flight
-                is cut.
+                no request is acknowledged. The SRAMs keep their contents, and no word
+                can change but one being written at the edge at which the reset is
+                asserted. A burst in flight is cut.
 ``reg_rst_n``   Clears the register side. ``reg_ack`` is low and no request is taken.
                 On release, no transfer starts before the core's busy level is low.
 ==============  ========================================================================
