@@ -113,7 +113,9 @@ ECO_TOP_ODB  := build/flow/olt_top/results/ihp-sg13g2/olt_top/eco/6_final.odb
 # leaves out the files that only the ECO stages read (ECO_ONLY). The
 # partition's layout stages follow build/stamps/inputs-corr-flow and its
 # whole sign-off build/stamps/inputs-corr, both without the files that only
-# the top reads (TOP_ONLY: names with olt_top, top_, htree or flat in them).
+# the top reads (TOP_ONLY: names with olt_top, top_, htree or flat in them);
+# the layout stages also leave out the RTL files that the partition's design
+# description does not list (TOP_RTL), which its sign-off's bench reads.
 # So a change to a test does not lay out either level again, a change to the
 # top's ECO does not route the top again, and a change to a top script does
 # not route the partition again. Every stage after a changed digest is
@@ -125,6 +127,8 @@ STAGE_INPUTS := Makefile constraints designs flow model rtl scripts signoff tb t
 TOP_ONLY     := -e 'olt_top' -e '/top_' -e 'htree' -e 'flat'
 ECO_ONLY     := -e '/top_eco' -e '/top_clock_eco' -e '/top_clock_balance' -e '/top_detours'
 BENCH_ONLY   := -e '^tb/' -e '^tests/' -e '^model/'
+CORR_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/olt_corr.json'))['files']))")
+TOP_RTL      := $(addprefix -e ,$(filter-out $(CORR_RTL),$(wildcard rtl/*.sv)))
 
 .PHONY: FORCE
 $(STAMPS)/inputs: FORCE
@@ -141,7 +145,7 @@ $(STAMPS)/inputs-top: $(STAMPS)/inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the top's flow inputs changed, its stages are made again"; fi
 
 $(STAMPS)/inputs-corr-flow: $(STAMPS)/inputs
-	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(BENCH_ONLY) | grep -v $(TOP_ONLY) | xargs sha256sum > $@.new
+	@find $(STAGE_INPUTS) -type f ! -path signoff/pending | LC_ALL=C sort | grep -v $(BENCH_ONLY) | grep -v $(TOP_ONLY) | grep -v -x -F $(TOP_RTL) | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stages: the partition's layout inputs changed, its stages are made again"; fi
 
 $(STAMPS)/inputs-corr: $(STAMPS)/inputs

@@ -9,28 +9,25 @@ module olt_reset_sync (
   output logic sync_rst_n
 );
 
-  // Pulse catch
-  logic caught;
-
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      caught <= 1'b0;
-    end else begin
-      caught <= 1'b1;
-    end
-  end
-
-  // Both edges of the caught level pass through two plain stages, so the
+  // The port clears only the first stage, which catches a pulse of any width.
+  // Both edges of the caught level then pass two stages without reset, so the
   // domain's reset asserts and releases on a clock edge. A register cleared
   // between edges could change an SRAM pin or an output inside its hold window.
+  logic caught;
   logic released;
 
-  olt_sync u_sync (
+  olt_sync #(
+    .CLEAR_OUT (1'b0)
+  ) u_sync (
     .clk      (clk),
-    .rst_n    (1'b1),
-    .async_in (caught),
-    .sync_out (released)
+    .rst_n    (async_rst_n),
+    .async_in (1'b1),
+    .sync_out (caught)
   );
+
+  always_ff @(posedge clk) begin
+    released <= caught;
+  end
 
   // test_mode holds the reset released during scan shift
   assign sync_rst_n = released | test_mode;

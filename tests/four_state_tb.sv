@@ -165,21 +165,21 @@ module four_state_tb;
   // ---------------------------------------------------------------------------
 
   // RTL simulation takes the else branch of a register whose reset is
-  // unknown, so the two stages after each catch flop start at the reset
-  // level, as the first two edges of a power-up leave them. The netlist's
-  // cells keep an unknown reset unknown.
+  // unknown, so the two stages after each reset's first stage start at the
+  // reset level, as the first two edges of a power-up leave them. The
+  // netlist's cells keep an unknown reset unknown.
 `ifdef FOUR_STATE_RTL
   initial begin
-    force dut.u_core_reset.u_sync.first_stage     = 1'b0;
-    force dut.u_core_reset.u_sync.sync_out        = 1'b0;
-    force dut.u_register_reset.u_sync.first_stage = 1'b0;
-    force dut.u_register_reset.u_sync.sync_out    = 1'b0;
+    force dut.u_core_reset.u_sync.sync_out     = 1'b0;
+    force dut.u_core_reset.released            = 1'b0;
+    force dut.u_register_reset.u_sync.sync_out = 1'b0;
+    force dut.u_register_reset.released        = 1'b0;
     repeat (2) @(posedge clk);
     repeat (2) @(posedge reg_clk);
-    release dut.u_core_reset.u_sync.first_stage;
     release dut.u_core_reset.u_sync.sync_out;
-    release dut.u_register_reset.u_sync.first_stage;
+    release dut.u_core_reset.released;
     release dut.u_register_reset.u_sync.sync_out;
+    release dut.u_register_reset.released;
   end
 `endif
 
