@@ -15,7 +15,8 @@ checkout (commit 5c02889, which changes only the README and run records
 after bbdb5eb, so every input digest stays that of bbdb5eb). No stage has
 been made twice.
 
-This record was written while the run went on; it is not finished.
+The run ended without a verdict at the top: its sign-off was stopped in
+drc, and its build folder was not kept (section 6).
 
 1 Tree and global route
 =======================
@@ -112,8 +113,8 @@ second round was needed. The minimum-area patches went from 155,847 to
 155,892. The ECO took 2,538 s. These figures are the ECO's own timing on
 its extraction; sign-off's follow in its run.
 
-5 Sign-off and checks so far
-============================
+5 Sign-off and checks
+=====================
 
 The final stage and the pictures were made, and the top's whole sign-off
 run (``--record``) started. Up to the time of writing these of its checks
@@ -131,3 +132,43 @@ and TopMetal1, at most 9.99 um on ``htree_slot_west_net`` against 30 um),
 the four-state run, and the scan shift through all 20 chains (4,037,
 4,037, 4,037 and 89 flops at the top, 1,883 or 1,881 in each partition
 chain), each with its failing case failing as it must.
+
+The remaining checks of the sign-off run passed as well: lvs (11 of 11),
+ir (top VDD 0.18% or 2.17 mV, VSS 0.20% or 2.44 mV; partition 0.05%),
+mutants and rtl. Flat timing passed at both corners and the views read
+back within tolerance at every corner.
+
+The flat timing figures of the run are listed below.
+
+====================================  ==============  ==============
+Flat timing                           slow            fast
+====================================  ==============  ==============
+setup                                 +0.056 ns       not judged
+hold                                  +0.168 ns       +0.080 ns
+setup across partition pins           +1.294 ns       not judged
+hold across partition pins            +0.389 ns       +0.100 ns
+partition tap spread                  0.025 ns        0.016 ns
+insertion delay, top registers        4.072 ns        1.817 ns
+insertion delay, partition registers  4.062 ns        1.742 ns
+skew over clk                         0.524 ns        0.325 ns
+====================================  ==============  ==============
+
+Hold buffers took 4.68% of the top's cell area and 2.15% of the
+partition's.
+
+6 End of the run
+================
+
+drc had ended clean on its front-end, back-end and well decks and on four
+of its extra decks when the run was stopped; the fifth extra deck, which
+runs alone for most of the check (run olt_top-c3's drc took 9,678 s), had
+not ended. The build folder was then lost, so the run could not be taken
+up, and the top has no verdict from it. It is superseded by the closing
+run of the RTL with the register window, channel command, first flag and
+reset mended (runs olt_corr-c7 and olt_top-c7).
+
+``make htree`` was run once on this run's placed top from a fresh clone at
+commit 550e25f (8 threads, a build folder with only the placed top, the
+partition views and the kit copies). It rebuilt the H-tree database
+bit for bit (the same sha256 of 4_1_htree.odb and the same log lines),
+so the scripted tree is repeatable.

@@ -206,10 +206,11 @@ in the next session.
 the next session with the same make and no stage made twice. Its figures
 are the timing ECO's own on its extraction after one round (setup +0.056
 ns slow, hold +0.080 ns fast, no capacitance, slew or SRAM output over its
-limit, no routing or antenna violation). Every sign-off check that had
-ended when this was written passed, as did the floorplan, H-tree layer,
-four-state and scan shift checks; lvs, drc, ir, mutants, views, flat
-timing and the views' read-back were still to run.
+limit, no routing or antenna violation). Every sign-off check but drc
+passed, as did the floorplan, H-tree layer, four-state and scan shift
+checks, flat timing and the views' read-back. drc was stopped before its
+last extra deck ended and the build folder was lost, so the run has no
+verdict at the top.
 
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
