@@ -45,6 +45,7 @@ module olt_tb;
   localparam logic [7:0] R_CUT_WRITE   = 8'h07;
   localparam logic [7:0] R_CUT_READ    = 8'h08;
   localparam logic [7:0] R_REG_RESET   = 8'h09;
+  localparam logic [7:0] R_HOLD_READ   = 8'h0A;
   localparam logic [7:0] R_READ_RESET  = 8'h0B;
   localparam logic [7:0] R_END_BATCH   = 8'h0F;
 
@@ -446,7 +447,11 @@ module olt_tb;
     release_request(register_name(address));
   endtask
 
-  task automatic core_reset(input bit mid_record, input int length);
+  // With `after_strobe`, rst_n falls `delay` cycles after the last strobe was
+  // driven, so that its place in the sample stream does not depend on the
+  // register path's latency
+  task automatic core_reset(input bit mid_record, input bit after_strobe, input int delay,
+                            input int length);
     int beats;
     int waited;
     if (mid_record) begin
@@ -460,8 +465,16 @@ module olt_tb;
       if (beats < RECORD_BEATS / 2)
         report("no record burst to cut with the core reset");
     end
-    else
+    else begin
       @(negedge clk);
+      if (after_strobe) begin
+        if (cycle - last_strobe > delay)
+          report($sformatf("core reset due %0d cycles after the strobe, reached after %0d", delay,
+                           cycle - last_strobe));
+        while (cycle - last_strobe < delay)
+          @(negedge clk);
+      end
+    end
     core_resets <= core_resets + 1;
     rst_n       <= 1'b0;
     repeat (length) @(negedge clk);
@@ -536,28 +549,36 @@ module olt_tb;
         R_CORE_RESET: begin
           if (argument[1])
             fork
-              core_reset(argument[0], int'(operations[position]));
+              core_reset(argument[0], argument[2], int'(operations[position][31:16]),
+                         int'(operations[position][15:0]));
             join_none
           else begin
-            core_reset(argument[0], int'(operations[position]));
+            core_reset(argument[0], argument[2], int'(operations[position][31:16]),
+                       int'(operations[position][15:0]));
             @(negedge reg_clk);
           end
           position++;
         end
 
-        // Request held high across a short core reset, which serves it again
-        R_HOLD_WRITE: begin
-          raise_request(1'b1, address, operations[position]);
+        // Request held high across a short core reset, which serves it again.
+        // A read keeps its first answer on reg_rdata while reg_ack is high.
+        R_HOLD_WRITE, R_HOLD_READ: begin
+          raise_request(code == R_HOLD_WRITE, address, operations[position]);
           count = 0;
           do begin
             @(negedge reg_clk);
             count++;
           end while (!reg_ack && count < wait_limit);
           if (!reg_ack)
-            report($sformatf("held write of %s: no acknowledge", register_name(address)));
-          core_reset(1'b0, int'(operations[position + 1][15:0]));
+            report($sformatf("held %s of %s: no acknowledge", code == R_HOLD_WRITE ? "write" : "read",
+                             register_name(address)));
+          if (code == R_HOLD_READ)
+            check_read(address, reg_rdata, operations[position]);
+          core_reset(1'b0, 1'b0, 0, int'(operations[position + 1][15:0]));
           repeat (int'(operations[position + 1][31:16])) @(negedge reg_clk);
-          release_request({"held write of ", register_name(address)});
+          if (code == R_HOLD_READ)
+            check_read(address, reg_rdata, operations[position]);
+          release_request({"held request of ", register_name(address)});
           position += 2;
         end
 
@@ -589,7 +610,7 @@ module olt_tb;
             @(negedge reg_clk);
             count++;
           end
-          core_reset(1'b0, int'(operations[position + 2][31:16]));
+          core_reset(1'b0, 1'b0, 0, int'(operations[position + 2][31:16]));
           @(negedge reg_clk);
           count = 0;
           while (!reg_ack && count < wait_limit) begin

@@ -69,12 +69,14 @@ R_HOLD_WRITE  = 0x06
 R_CUT_WRITE   = 0x07
 R_CUT_READ    = 0x08
 R_REG_RESET   = 0x09
+R_HOLD_READ   = 0x0A
 R_READ_RESET  = 0x0B
 R_END_BATCH   = 0x0F
 
-MAY_WAIT   = 1 << 11
-MID_RECORD = 1 << 0
-NO_BLOCK   = 1 << 1
+MAY_WAIT     = 1 << 11
+MID_RECORD   = 1 << 0
+NO_BLOCK     = 1 << 1
+AFTER_STROBE = 1 << 2
 
 # ============================================================================
 # Register map
@@ -336,6 +338,7 @@ class Run:
         self.source_table = 0
         self.flip_mask = 0
         self.batch_open = False
+        self.batch_ops = 0
         self.batch_start = 0
         self.batch_end = 0
         self.batch_wait = False
@@ -425,6 +428,7 @@ class Run:
         # slice's processing, as the slice does.
         if request:
             self._open_batch()
+            self.batch_start = self.last_strobe_cycle
             self.stimulus[-2], self.stimulus[-1] = self.stimulus[-1], self.stimulus[-2]
 
     def fill(self, until, empty=False):
@@ -473,6 +477,7 @@ class Run:
         if self.batch_open:
             return
         self.batch_open = True
+        self.batch_ops = 0
         self._emit(S_BATCH)
         self.batch_start = self.cycle
         waiting = self.since_strobe is not None and self.since_strobe < QUIET_AFTER \
@@ -493,6 +498,7 @@ class Run:
             argument |= MAY_WAIT
         self.registers.append((code << 24) | ((argument & 0xFFF) << 12) | (address & 0xFFF))
         self.registers.extend(word & MASK32 for word in words)
+        self.batch_ops += 1
         self.batch_end += cost
         self.accesses += 1
 
@@ -517,21 +523,36 @@ class Run:
             raise ScenarioError(f"model reads {value:#x} at {address:#x}")
         self._op(R_READ_SAME, address, words=[first, second])
 
+    # The sample stream keeps its place after a reset, so a millisecond can
+    # go on to its strobe. That strobe is the first after the reset, which
+    # the spacing check leaves alone.
     def _mark_reset(self, mid_record):
         if self.since_strobe is not None and self.groups and \
                 (mid_record or self.since_strobe < PROCESSING + 500):
             self.partial.add(len(self.groups) - 1)
         self.tracker.reset_core()
         self.strobes_since_reset = 0
-        self.since_strobe = None
         self.last_strobe_cycle = None
 
-    def core_reset(self, length, mid_record=False, block=True):
+    def core_reset(self, length, mid_record=False, block=True, after_strobe=None):
+        """Core reset; with `after_strobe`, rst_n falls that many cycles after the strobe."""
         if mid_record and (self.since_strobe is None or self.since_strobe > 4_000):
             raise ScenarioError("a record burst is only sure early in the processing")
         flags = (MID_RECORD if mid_record else 0) | (0 if block else NO_BLOCK)
-        self._op(R_CORE_RESET, 0, flags, words=[length],
-                 cost=length + (PROCESSING if mid_record else 0))
+        cost = length + (PROCESSING if mid_record else 0)
+        if after_strobe is not None:
+            due = self.cycle - self.since_strobe + after_strobe
+            if not self.batch_open:
+                reach = self.cycle + 4
+            elif self.batch_ops == 0:
+                reach = self.batch_start + 4
+            else:
+                reach = self.batch_end
+            if reach > due:
+                raise ScenarioError(f"the batch reaches the reset after cycle {after_strobe} of the millisecond")
+            flags |= AFTER_STROBE
+            cost += max(0, due - self.batch_end)
+        self._op(R_CORE_RESET, 0, flags, words=[((after_strobe or 0) << 16) | length], cost=cost)
         self._mark_reset(mid_record)
 
     def hold_write(self, address, data, length, hold):
@@ -540,6 +561,15 @@ class Run:
         self._mark_reset(False)
         self.tracker.write(address, data)
         self._op(R_HOLD_WRITE, address, words=[data, (hold << 16) | length], cost=3 * ACCESS_CYCLES)
+
+    def hold_read(self, address, length, hold):
+        """Read whose reg_req stays high across a short core reset."""
+        value = self.tracker.read(address)
+        self._mark_reset(False)
+        again = self.tracker.read(address)
+        if again != value:
+            raise ScenarioError(f"model reads {again:#x} at {address:#x} after the reset, {value:#x} before")
+        self._op(R_HOLD_READ, address, words=[value, (hold << 16) | length], cost=3 * ACCESS_CYCLES)
 
     def cut_write(self, address, data, delay, length):
         """Write cut by a register-domain reset; the model takes it as done."""
@@ -757,6 +787,27 @@ def reset_core():
     trace.read(channel_register(9, CFG))
     trace.read(channel_register(10, CFG))
     trace.read(STATUS)
+
+    # Half-1 model accesses held across core resets of 4 to 24 cycles, so
+    # that the core serves them again. Then half-1 reads with a core reset
+    # 0, 5, 9 and 10 reg_clk cycles after the request rises, which at the
+    # present latencies falls before the core takes the request, at the edge
+    # that serves it and after its acknowledge.
+    windows = [(0x800 + 2 * model_word(5, 1, 2), 4), (0x800 + 2 * model_word(12, 3, 7), 11),
+               (0x800 + 2 * model_word(22, 0, 4), 17), (0x800 + 2 * model_word(31, 2, 1), 24)]
+    for base, length in windows:
+        value = rng.getrandbits(64)
+        trace.write(base, value & MASK32)
+        trace.hold_write(base + 1, value >> 32, length=length, hold=40)
+    for base, _ in windows:
+        trace.read(base)
+        trace.read(base + 1)
+    for base, length in windows:
+        trace.read(base)
+        trace.hold_read(base + 1, length=length, hold=40)
+    for (base, length), delay in zip(windows, (0, 5, 9, 10)):
+        trace.read(base)
+        trace.read_reset(base + 1, delay=delay, length=length)
     trace.write(TIME, start)
     for plan in plans:
         trace.configure(plan, start + 1)
@@ -797,11 +848,33 @@ def reset_core():
     trace.millisecond(SPACING)
     trace.fill(QUIET_AFTER)
     trace.status_reads([13, 25])
+
+    # Core resets of 1 to 3 cycles while samples flow: two in the middle of a
+    # millisecond with channel 13 tracking, one while the strobe is in the
+    # partitions' pipelines, and one after a restart has sent its first record
+    trace.core_reset(1, after_strobe=13_600)
+    trace.status_reads([13])
+    trace.core_reset(3, after_strobe=14_002)
+    trace.read(STATUS)
+    trace.millisecond(SPACING, request=True)
+    trace.core_reset(2, after_strobe=4)
+    trace.status_reads([2])
+    trace.write(TIME, start + 300)
+    trace.configure(plans[0], start + 301, segment_start=start - 100)
+    for _ in range(3):
+        trace.millisecond(SPACING)
+    trace.fill(QUIET_AFTER)
+    trace.status_reads([2])
+    trace.core_reset(2, after_strobe=13_500)
+    trace.status_reads([2])
+    trace.fill(QUIET_AFTER + 2_000)
     trace.finish()
 
     trace.expect(2 in trace.partial and 5 in trace.partial, "resets missed the processing")
     active = [r for r in trace.records() if trace.flags(r) & olt.FLAG_ACTIVE]
-    trace.expect(len(active) == 3, f"{len(active)} active records")
+    trace.expect(len(active) == 4, f"{len(active)} active records")
+    restart = trace.record(len(trace.groups) - 1, 2)
+    trace.expect(trace.flags(restart) & olt.FLAG_FIRST, "no first record after the short resets")
     return trace
 
 
