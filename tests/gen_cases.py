@@ -1090,6 +1090,17 @@ def segments():
     reseeded[0].code = length - 2 - 250.5
     for plan in reseeded:
         trace.configure(plan, start + 1, segment_start=boundary - 500)
+
+    # Start and load together on a running channel, and a stop with both.
+    # Two runs stopped before their first active record, one in its first
+    # correlated millisecond and one before it, with START_PHASE away from
+    # the model so that a prediction from history shows.
+    commanded = {8: tracking_plan(8, 1, None, start + 1, rng), 9: tracking_plan(9, 0, None, start + 1, rng)}
+    early = {27: tracking_plan(27, 0, 1, start + 1, rng), 28: tracking_plan(28, 1, 0, start + 1, rng)}
+    for plan in early.values():
+        plan.start_offset = 0x2345 << 16
+    for plan in list(commanded.values()) + list(early.values()):
+        trace.configure(plan, start + 1, segment_start=boundary - 500)
     trace.status_reads([1, 10, 7, 20, 21])
     trace.settle()
 
@@ -1099,6 +1110,7 @@ def segments():
     trace.write(channel_register(21, COMMAND), LOAD)
     trace.write(channel_register(21, COMMAND), START)
     trace.read(channel_register(21, STATE))
+    trace.write(channel_register(28, COMMAND), STOP)
     trace.millisecond(SPACING)
 
     # The load on the late channel must survive its aim underrun. The start on a
@@ -1112,6 +1124,13 @@ def segments():
     trace.write(channel_register(13, CODE_SEED), reseeded[0].seed ^ 0x5A5A5A4)
     trace.write(channel_register(15, CODE_SEED), olt.ca_seed(9))
     trace.write(channel_register(21, COMMAND), STOP)
+    trace.write(channel_register(27, COMMAND), STOP)
+    moved_count = 2 * 20_000 + 1
+    trace.write(channel_register(8, CODE_SEED), commanded[8].seed)
+    trace.write(channel_register(8, CODE_FRAC), 0x80000000)
+    trace.write(channel_register(8, CODE_COUNT), moved_count)
+    trace.write(channel_register(8, CODE_STATE), l2_state(commanded[8].seed, moved_count))
+    trace.write(channel_register(8, COMMAND), START | LOAD)
 
     # Release limit and stop on idle channels. The next processing must keep a
     # slot that starts 2^23 + 1002 ms before it and release one at 2^23 + 1001.
@@ -1142,7 +1161,10 @@ def segments():
     trace.write(channel_register(16, CODE_COUNT), olt.CA_LENGTH - 1)
     trace.write(channel_register(16, CODE_STATE), ca_state(olt.CA_LENGTH - 1))
     trace.write(channel_register(16, COMMAND), LOAD)
+    trace.write(channel_register(9, COMMAND), START | STOP | LOAD)
+    trace.read(channel_register(9, STATE))
     trace.millisecond(SPACING)
+    commanded_count = trace.tracker.channels[8].count
 
     trace.fill(QUIET_AFTER)
     trace.write(channel_register(31, COMMAND), LOAD)
@@ -1195,6 +1217,17 @@ def segments():
                  "channel 13 must wrap after its seed write")
     loaded = trace.tracker.channels[14].count
     trace.expect(window < loaded < window + 700, f"channel 14 count {loaded} after the load in the window")
+    trace.expect(commanded_count == moved_count, f"channel 8 count {commanded_count} after start and load")
+    trace.expect([bool(f & olt.FLAG_ACTIVE) for f in flags_of(9)] == [True] * 3 + [False] * 6,
+                 "channel 9 after start, stop and load")
+    for channel in early:
+        trace.expect([f & 3 for f in flags_of(channel)[:3]] ==
+                     [olt.FLAG_ACTIVE | olt.FLAG_FIRST, olt.FLAG_ACTIVE if channel == 27 else 0, 0],
+                     f"channel {channel} flags after an early stop")
+        start_phase = trace.tracker.controls[channel].registers[START_PHASE]
+        unwrapped = trace.record(2, channel)[3]
+        trace.expect(abs(olt.sext(unwrapped - start_phase, 32)) < 0x8000,
+                     f"channel {channel} first phase {unwrapped:#010x} from {start_phase:#010x}")
     return trace
 
 
