@@ -43,7 +43,8 @@ passes 2^20 in about 47,000 samples and the history entry saturates.
 The bench is selected with ``+test=<run>`` and takes the core clock period
 from ``+period_ns``. The register clock runs at 20.0 ns, asynchronous to the
 core clock. The runs are listed below with their length in core cycles.
-Together they take about 25 s of Verilator time on the full design.
+Together they run 1,277,746 cycles, about 31 s of Verilator time on the full
+design.
 
 =============== ======================================================================  =======
 Run             Content                                                                 Cycles
@@ -51,10 +52,13 @@ Run             Content                                                         
 ``workload``    32 channels (L1 C/A and L2C) tracking at one sample every four cycles,  321,519
                 two nominal milliseconds, an L1 C/A data-bit edge. Prints
                 ``records_per_ms``, ``samples_lost`` and ``cycles``
-``reset_core``  held request across a short core reset, core reset in mid-record,       101,177
+``reset_core``  held request across a short core reset, core reset in mid-record,       171,324
                 core reset during a read waiting for a slice, requests during a long
-                core reset, an access in the first cycle after each reset
-``reset_reg``   register reset cutting a model-memory write that waits for a busy       71,393
+                core reset, an access in the first cycle after each reset, half-1
+                model accesses held across core resets of 4 to 24 cycles and cut by
+                one, core resets of 1 to 3 cycles in mid-millisecond and at a strobe
+                with a restart after them (section 3.4)
+``reset_reg``   register reset cutting a model-memory write that waits for a busy       71,396
                 slice, cuts of a read and of a global write, reset at rest, an
                 access in the first cycle after each reset
 ``strobes``     1,250 empty sample slots in one millisecond, whose deficit term sets    293,541
@@ -65,7 +69,7 @@ Run             Content                                                         
                 frequency rate is near the 16-bit limit, seven channels started on
                 the coherent table at the missing strobe whose saturated history
                 entries are read back
-``segments``    on-time, late, missing, overlapping and twice-committed segments        188,224
+``segments``    on-time, late, missing, overlapping and twice-committed segments        193,068
                 across a boundary, a stop, the release of expired slots, command
                 precedence, L2C and L1 C/A code wraps, code loads at L-2 and L-1,
                 ``CODE_SEED`` rewritten without a load on a running L1 C/A channel
@@ -73,7 +77,8 @@ Run             Content                                                         
                 started 2^23 + 1002 ms (kept) and 2^23 + 1001 ms (released) before
                 the next processing, a stop that releases an idle channel's slot,
                 code writes raised in the slot of the strobe that commits a code
-                load (section 3.3)
+                load (section 3.3), ``COMMAND`` = 5 and 7 on running channels, and
+                stops before a run's first active record (section 3.5)
 ``history``     history wrap, an entry latched across the slice's write,                122,076
                 ``HIST_NEWEST``, a time-base jump
 ``memories``    walking-one and walking-zero addresses and data in all eight SRAMs      104,822
@@ -85,7 +90,29 @@ Run             Content                                                         
 =============== ======================================================================  =======
 
 Every run compares every record and every register read with the model, has
-a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``. It also fails on
+any of the design's own simulation checks, which are listed below.
+
+========================  ========================  ===========================================================
+Check                     Module                    Fails when
+========================  ========================  ===========================================================
+``sample_latency``        ``olt_corr``              the last slot of a sample has not updated its accumulators
+                                                    by edge 8, unless a core reset came in between
+``sample_spacing``        ``olt_corr``              two samples reach a partition less than four cycles apart
+``broadcast_depth``       ``olt_sample_broadcast``  a broadcast copy is not one stage behind the west port
+                                                    register
+SRAM inputs               ``olt_sram``              the macro's enable, write, address or write data change
+                                                    between ``clk`` edges
+record port               ``olt_record_out``        ``rec_valid`` or ``rec_data`` changes between ``clk`` edges
+register port             ``olt_reg_port``          ``reg_ack`` or ``reg_rdata`` changes between ``reg_clk``
+                                                    edges
+========================  ========================  ===========================================================
+
+The last three fail when a register that drives an SRAM pin or an output
+changes between clock edges, as a reset asserted at any phase of the clock
+would make it do, inside the hold window of the macro or of the receiver. A
+zero-delay simulation cannot show the stray write or the garbled beat that
+such a change would cause.
 
 3 Timing rules
 ==============
@@ -180,6 +207,69 @@ reaches the core a few cycles before the strobe may be taken by the slice on
 either side of it, with either outcome allowed. The ports do not show which,
 so no run places one there.
 
+3.4 Core resets and the register window
+---------------------------------------
+
+A core reset clears the core side of the register port but not the window's
+write buffer and read latch, so a half-1 access that the core serves again
+after the reset acts on the same word (interface document, sections 4.2 and
+4.4). A core reset of any width must also leave the sample path's checks
+quiet. Run ``reset_core`` holds the cases below. Each short reset is
+followed by register reads, the first of them raised in the first
+``reg_clk`` cycle after the reset.
+
+========================  ==================================================  ==========================================
+Case                      Stimulus                                            Expected
+========================  ==================================================  ==========================================
+held half-1 write         half 0 of a model word in each slice written, then  both halves read back as written
+                          the half-1 write held high while ``rst_n`` is low
+                          for 4, 11, 17 or 24 cycles and for 40 ``reg_clk``
+                          cycles after, so that the core serves it again
+held half-1 read          half 0 read, then the half-1 read held high across  ``reg_rdata`` holds bits [63:32] of the
+                          the same resets                                     word from the acknowledge to the release
+cut half-1 read           half 0 read, then ``rst_n`` low for 4 to 24 cycles  bits [63:32] of the word
+                          from 0, 5, 9 or 10 ``reg_clk`` cycles after the
+                          half-1 request rises
+reset in mid-millisecond  ``rst_n`` low for 1 cycle from 13,600 cycles after  no check fires, and ``TIME``, ``STATUS``
+                          a strobe and for 3 cycles from 14,002, with         and ``STATE`` read 0
+                          samples every four cycles and channel 13 tracking
+reset at a strobe         ``rst_n`` low for 2 cycles from 4 cycles after the  no check fires. Channel 2, configured
+                          strobe sample is driven, while it is in the         after the reset, starts at the next strobe
+                          partitions' pipelines                               and sends its first active record, with
+                                                                              the first flag, two strobes later
+reset after the restart   ``rst_n`` low for 2 cycles from 13,500 cycles       no check fires, and the registers read 0
+                          after the strobe of that record
+========================  ==================================================  ==========================================
+
+With the present latencies, the cut half-1 read at 0 and 5 cycles is reset
+before the core takes it, at 9 cycles in the edge at which the core serves
+it, so that it is served again, and at 10 cycles after its acknowledge has
+left the core. A ``rst_n`` of 1 or 2 cycles that clears a sample in the
+partitions' pipelines is the case that ``sample_latency`` must allow for.
+
+3.5 Channel commands and the first record
+-----------------------------------------
+
+Run ``segments`` starts channels 8, 9, 27 and 28 at its first strobe with
+the others, and sends them the commands below (plan, sections 3.8 and 3.11).
+The ``START_PHASE`` of channels 27 and 28 lies 0x2345 cycles from the
+model's phase, so that a first record predicted from history instead of
+``START_PHASE`` cannot pass.
+
+=======  ==================================================  ==============================================
+Channel  Stimulus                                            Expected
+=======  ==================================================  ==============================================
+8        ``CODE_SEED``, ``CODE_FRAC``, ``CODE_COUNT`` (slot  the code phase is loaded at the strobe after
+         40,001), ``CODE_STATE`` and ``COMMAND`` = 5 in its  the next processing, and the records from the
+         first correlated millisecond                        one after carry its lag sums
+9        ``COMMAND`` = 7 in its second correlated            stopped at the next processing, with inactive
+         millisecond                                         records from the strobe after its commit
+27       ``COMMAND`` = 2 in its first correlated             its next record is active, with the first flag
+         millisecond                                         and Up = ``START_PHASE``
+28       ``COMMAND`` = 2 between the processing that starts  its only active record has the first flag and
+         it and the next strobe                              Up = ``START_PHASE``
+=======  ==================================================  ==============================================
+
 4 Case files
 ============
 
@@ -216,12 +306,15 @@ Code  Name            Following words                    Action
 02    READ            expected                           four-phase read
 03    READ_EITHER     first, second                      read that may return either value
 04    READ_SAME       first, second                      read that must follow the last READ_EITHER's choice
-05    CORE_RESET      length                             ``rst_n`` low for length cycles; flag bit 12 waits for
-                                                         the middle of a record, bit 13 returns at once
+05    CORE_RESET      delay and length                   ``rst_n`` low for length cycles; flag bit 12 waits for
+                                                         the middle of a record, bit 13 returns at once, bit 14
+                                                         lowers ``rst_n`` delay cycles after the last strobe
 06    HOLD_WRITE      data, hold and length              write held high across a short core reset
 07    CUT_WRITE       data, length and delay             write cut by ``reg_rst_n`` after delay cycles
 08    CUT_READ        length and delay                   read cut by ``reg_rst_n`` after delay cycles
 09    REG_RESET       length                             ``reg_rst_n`` low for length cycles
+0A    HOLD_READ       expected, hold and length          read held high across a short core reset, whose data
+                                                         must hold until ``reg_req`` falls
 0B    READ_RESET      before, after, length and delay    read with a core reset while it waits
 0F    END_BATCH                                          ends the batch
 ====  ==============  =================================  ====================================================
@@ -243,9 +336,9 @@ figures of the present RTL, with the slices' own SRAM and read-data registers
 ==========  ===================  ===================  ======
 Level       Lines                Branches             Target
 ==========  ===================  ===================  ======
-olt_top     1,346 of 1,357       574 of 586           90%
-            (99.2%)              (98.0%)
-olt_corr    287 of 289 (99.3%)   117 of 118 (99.2%)   90%
+olt_top     1,361 of 1,372       580 of 590           90%
+            (99.2%)              (98.3%)
+olt_corr    292 of 294 (99.3%)   120 of 121 (99.2%)   90%
 ==========  ===================  ===================  ======
 
 The points that no run reaches are listed below with the reason.
@@ -262,13 +355,8 @@ Point                                        Reason
                                              taking a strobe's processing
 ``olt_slice_sequencer`` lines 838, 1292,     case defaults that no legal state or address
 1413                                         reaches
-``olt_slice_sequencer`` line 858             a ``COMMAND`` write with none of the start,
-                                             stop and load bits set
 ``olt_timebase`` line 39                     the cycle counter at its maximum, a gap of
                                              2^20 cycles without a strobe
-``olt_timebase`` line 104                    the first strobe after a reset with no ``TIME``
-                                             write pending, since every run writes ``TIME``
-                                             first
 ===========================================  ==============================================
 
 Coverage is part of ``make test`` from RTL freeze on.
@@ -343,6 +431,39 @@ Test            Bad input                                                     Re
 generator       the three code writes of ``segments`` made before the         ``channel 14 count 6954 after the load in the
                 commit strobe                                                 window``
 ==============  ============================================================  ====================================================
+
+The simulation checks of section 2 and the cases of sections 3.4 and 3.5
+were run on copies of the RTL with the bad inputs below, and the model's
+self-tests on a copy of the model. The results are listed below.
+
+================  ==============================================  ==============================================================
+Test              Bad input                                       Result
+================  ==============================================  ==============================================================
+half-1 accesses   the window's write buffer and read latch        ``reset_core``: ``read of model word 0aa half 0: got 00000000,
+                  cleared by the core reset                       expected a372db8f`` for every held word, and ``read of model
+                                                                  word 0aa half 1: got 00000000, expected 64be8049 or 64be8049``
+                                                                  for every cut half-1 read
+short resets      ``sample_latency`` without its allowance for a  ``reset_core``: ``Assertion failed in
+                  reset, and the core reset asserted as           olt_tb.dut.u_corr0.sample_latency`` 3 cycles after the 1-cycle
+                  ``rst_n`` falls                                 reset. With the resets before them made 4 cycles long, each
+                                                                  2-cycle reset fires it too, and the 3-cycle reset does not
+channel 8         ``COMMAND`` decoded as stop, else start, else   ``segments``: ``record channel 8 millisecond 50879, lag 0 I:
+                  load                                            got fffffb42, expected fffffb71`` and every later lag sum
+channels 27, 28   the first flag cleared in the processing that   ``segments``: ``record channel 27 millisecond 50877, flags and
+                  stops the channel, before its record            count: got 010a101d, expected 010e101d``, its unwrapped phase,
+                                                                  and the same for channel 28
+SRAM inputs       the core reset asserted as ``rst_n`` falls      ``reset_core``: ``olt_tb.dut.u_slice1.u_model_sram: SRAM
+                                                                  inputs changed at 586404, between clock edges``, at the first
+                                                                  core reset
+record port       as above, with the record port check alone      ``reset_core``: ``olt_tb.dut.u_record_out: record port changed
+                                                                  at 284097702, between clock edges``, at the core reset in
+                                                                  mid-record
+register port     the register reset asserted as ``reg_rst_n``    ``reset_reg``: ``olt_tb.dut.u_reg_port: register port changed
+                  falls                                           at 494541300, between reg_clk edges``
+model self-tests  the model's ``COMMAND`` chain, a first flag     ``test_command_bits``, ``test_first_flag_after_early_stop``
+                  cleared by a stop, and a window latch and       and ``test_window_across_core_reset`` fail, 17 of 20 pass
+                  buffer cleared by a core reset
+================  ==============================================  ==============================================================
 
 7 Flat timing
 =============
