@@ -51,8 +51,9 @@ flat-timing: $(FLAT_LIBS) flat-placed
 # ----------------------------------------------------------------------------
 
 # A missing partition SPEF, a partition SPEF that has lost most of its inner
-# nets, a skew target that no tree meets and a budget group that names no
-# pin must each fail, all but the skew as runs that cannot go on (exit 2)
+# nets, a skew target that no tree meets, a budget group that names no pin
+# and a reset margin that no path meets must each fail, all but the skew and
+# the reset margin as runs that cannot go on (exit 2)
 FLAT_BAD := $(FLAT_OUT)/bad
 flat_bad  = $(call flat_run,$(FLAT_BAD)/$(1),OLT_FLAT_CORNERS=slow OLT_FLAT_MODES=func $(2)) \
               > $(FLAT_BAD)/$(1).log 2>&1; test $$? -eq $(3)
@@ -70,6 +71,8 @@ flat-timing-bad: $(FLAT_LIBS) flat-placed
 	grep "FAIL  clock_skew_ns" $(FLAT_BAD)/skew/slow/summary.txt
 	$(call flat_bad,budget,OLT_BUDGETS=$(FLAT_CASES)/unknown_budget_group.tcl,2)
 	grep "FAIL  budgets" $(FLAT_BAD)/budget/slow/summary.txt
+	$(call flat_bad,reset,OLT_TARGETS=$(FLAT_CASES)/reset_margin.tcl,$(if $(FLAT_PLACED),3,1))
+	grep "FAIL  reset_setup_ns" $(FLAT_BAD)/reset/slow/summary.txt
 
 # ----------------------------------------------------------------------------
 # Clock arrival of the top's registers, by subtree (an analysis, run by hand)

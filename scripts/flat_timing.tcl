@@ -41,6 +41,7 @@ set target(tap_spread_ns)  0.100
 set target(insertion_ns)   4.6
 set target(skew_ns)        0.6
 set target(hold_share_pct) 8.0
+set target(reset_ns)       0.0
 
 if {[info exists ::env(OLT_TARGETS)] && $::env(OLT_TARGETS) ne ""} {
     source $::env(OLT_TARGETS)
@@ -606,6 +607,42 @@ foreach {side word} {max setup min hold} {
 
 foreach {side word} {max setup min hold} {
     paths worst_$word [worst_ends 5 -path_delay $side]
+}
+
+# ----------------------------------------------------------------------------
+# Reset assertion
+# ----------------------------------------------------------------------------
+
+# Each domain's reset is asserted from a clock edge, so a register's clear
+# reaches the SRAM pins and the block's outputs along a path that can be
+# timed. Sign-off times recovery and removal at the clear pins but no path
+# through a clear, so these paths are timed here with the clear arcs on.
+if {$mode eq "func"} {
+    set clear_pins [get_pins -quiet -hierarchical */RESET_B]
+    set reset_ends [get_ports -quiet {rec_* reg_ack reg_rdata*}]
+    foreach pin [get_pins -quiet u_slice*/u_*_sram/u_macro/A_*] {
+        if {[get_property $pin direction] eq "input" && [regexp {^A_(MEN|WEN|REN|ADDR|DIN)} [get_property $pin lib_pin_name]]} {
+            lappend reset_ends $pin
+        }
+    }
+    if {![llength $clear_pins]} { stop reset "no register clear pin (RESET_B) found" }
+    if {[llength $reset_ends] < 40} { stop reset "SRAM input pins or block outputs not found" }
+
+    set sta_preset_clear_arcs_enabled 1
+    foreach {side word} {max setup min hold} {
+        report_checks -through $clear_pins -to $reset_ends -path_delay $side -group_path_count 5 \
+            -format full_clock_expanded -digits 3 > $out/reset_$word.rpt
+        set ends [worst_ends 5 -through $clear_pins -to $reset_ends -path_delay $side]
+        if {![llength $ends]} { stop reset "no timed path through a clear pin reaches an SRAM pin or output" }
+        set worst [lindex $ends 0 0]
+        if {$side eq "max" && $corner ne "slow"} {
+            note reset_setup_ns $worst "not judged at this corner"
+        } else {
+            item reset_${word}_ns $worst ">= $target(reset_ns)" [expr {$worst >= $target(reset_ns)}]
+        }
+        paths reset_$word $ends
+    }
+    set sta_preset_clear_arcs_enabled 0
 }
 
 # ----------------------------------------------------------------------------
