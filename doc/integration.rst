@@ -496,24 +496,23 @@ it.
 
 The block has 20 full-scan chains, shifted at 25 MHz in mode ``shift``
 (``scan_en`` and ``test_mode`` at 1, ``rst_n`` and ``reg_rst_n`` held high).
-The chains are listed below, with their lengths in runs olt_top-c2g and
-olt_corr-c3.
+The chains are listed below, with their lengths in runs olt_top-c7 and
+olt_corr-c7.
 
 ========  ===========================  ========  ======================================
 Chains    Registers                    Clock     Length
 ========  ===========================  ========  ======================================
-0 to 2    the top's ``clk`` registers  clk       4,037 each
-3         the top's ``reg_clk``        reg_clk   89
+0 to 2    the top's ``clk`` registers  clk       4,038, 4,038 and 4,036
+3         the top's ``reg_clk``        reg_clk   90
           registers
 4 to 19   partition m's chains 0 to 3  clk       1,883, 1,883, 1,883 and 1,881 in each
           at 4m + 4 to 4m + 7                    partition
 ========  ===========================  ========  ======================================
 
-The longest chain takes 4,037 shift cycles. Every chain shifts at its full
-length in a simulation of the ECO databases of runs olt_top-c2g and
-olt_corr-c3 (``make own-checks``), which traces each chain in the database,
-holds its length to the scan stitcher's and shifts all 20 chains over 4,113
-cycles. The registers below have no reset, so their bits are unknown until
+The longest chain takes 4,038 shift cycles. The scan shift simulation
+(``make own-checks``) traces each chain in the ECO database, holds its
+length to the scan stitcher's and shifts all 20 chains at their full
+length. The registers below have no reset, so their bits are unknown until
 the tester's first load, and a tester must mask them on an unload that
 precedes it. Bits that capture an SRAM output are unknown until the SRAM
 has been written, and must be masked on capture as well.
@@ -522,9 +521,12 @@ has been written, and must be masked on capture as well.
 Chains   Registers                                                            Bits
 =======  ===================================================================  ======
 3        ``u_reg_port``: ``port_wdata``, ``port_addr``, ``port_write``        45
-0 to 2   ``u_reg_core``: ``core_rdata``, ``time_wdata``, 32 of the 64 bits     120
-         of ``rq_wdata``, ``request_addr``, ``rq_index``, ``request_slice``,
+3        ``u_register_reset``: the synchronizer's second and third stages     2
+0 to 2   ``u_reg_core``: ``core_rdata``, ``read_latch``, ``write_buffer``,     185
+         ``time_wdata``, 32 of the 64 bits of ``rq_wdata``,
+         ``request_addr``, ``rq_index``, ``rq_space``, ``request_slice``,
          ``rq_write``, ``request_write``
+0 to 2   ``u_core_reset``: the synchronizer's second and third stages         2
 0 to 2   ``u_timebase``: ``pending_value``                                    32
 0 to 2   ``u_broadcast``: ``west_data`` and the four copies of the samples    80
 0 to 2   ``u_slice0`` to ``u_slice3``, each slice's ``u_sequencer``:          292

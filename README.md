@@ -15,96 +15,59 @@ output.
 
 ## Status
 
-Figures come from the closing run at commit c050d31: `make -k -j3 signoff`
-from an empty build folder, runs olt_corr-c4 (partition) and olt_top-c3
-(top), with sign-off records in `runs/signoff.csv` and run records in
-`runs/`. The run took longer than one working session on the machine that
-ran it (partition 132 minutes, the top to its routed database 170 more,
-its ECO and GDS 136 minutes and its whole sign-off 161 minutes), so it was taken up again
-from the top's ECO with the same make at the same commit; every stage ran
-once.
+The RTL was changed after the last closing run (RTL r5, commits ada079c and
+d7acf4d). The window's write buffer and read latch keep their contents
+through a core reset, COMMAND's start and load-code bits act each in its
+own state, a stop keeps the first-record flag for the run's first active
+record, `sample_latency` allows for a core reset inside its window, and each
+domain's reset is caught by the first stage of its synchronizer and both
+asserted and released at clock edges, so that no SRAM pin or output changes
+between edges. Each mend has a bench test that fails on the previous RTL
+(`doc/verification.rst`, section 3), and flat timing now times the reset's
+assertion through the registers' clear pins. The specification, the
+interface document and the integration notes describe the RTL as it is now.
 
-The partition `olt_corr` passes sign-off: its whole run ends in SIGNOFF
-PASS with 28 checks passed (setup +0.056 ns, hold +0.080 ns), and its views
-read back within tolerance at all corners. Closing runs from an empty
-build at commits 2d466ba and bbdb5eb repeated it exactly (runs olt_corr-c5
-and olt_corr-c6), and sign-off's release run (`--release`) on run
-olt_corr-c6's databases ends in SIGNOFF PASS with 29 checks.
+A closing run of both levels from an empty build folder (`make -k -j3
+signoff`, 8 threads a stage) is under way at commit 2653f63 (runs
+olt_corr-c7 and olt_top-c7). Its partition stages ran at commit d7acf4d,
+whose partition layout digest is the same, and reproduced run olt_corr-c6
+exactly (ECO setup +0.056 ns, hold +0.080 ns). At the time of writing the
+partition's whole sign-off and the top's flow are running. The run takes
+about ten hours, so neither level has a sign-off verdict on RTL r5 yet.
 
-The top `olt_top` is not signed off. Its last whole sign-off of a closing
-run (olt_top-c3) ends in SIGNOFF FAIL with electrical failed (one SRAM
-output 1.3 aF over its 64 fF limit), and its flat timing missed the skew
-limit (0.789 ns slow). The later top runs were taken up from stages of
-earlier builds, so none of them is one make from an empty build:
-- Run olt_top-c5 routed the top clean in 67 minutes with antenna diodes at
-  global route and a third of TopMetal1 held in reserve over the SRAMs,
-  and put the H-tree's own pre-routed wires in after the full route; the
-  H-tree layer check then passes on all nine tree nets.
-- Its ECO stages (run olt_top-c5e) met sign-off's slack check, but its
-  sign-off failed routing (two Metal5 spacing markers beside the H-tree's
-  centre net, which that ECO could not yet read) and electrical (an SRAM
-  output at 64.43 fF), and flat timing read 0.969 ns of skew and 4.612 ns
-  of insertion at the partitions' registers. Three causes were found: the
-  full route led 72 nets, 15 of them inner clock nets, round the spine's
-  two SRAM rows; the step meant to route them again changed nothing,
-  since the incremental global route takes up only nets whose pins moved;
-  and the partition view's clock-tree paths, which the clock balance
-  reads, carry no derate, while flat timing derates the partition's tree.
-  OpenROAD's capacitance count also returned 0 on the SRAM output that
-  `report_check_types` showed over its limit.
-- With the fixes of commits 98e042c, e5284e9 and bbdb5eb (the nets' load
-  pin off and on again in two incremental routes, derated partition
-  paths, the ECO's own SRAM output check, marked nets routed again) the
-  same ECO stages on run olt_top-c5's base (trial olt_top-t8) gave setup
-  +0.113 ns and hold +0.068 ns; every sign-off check that it ran passed
-  (routing, lvs, slack and electrical among them; drc, gatesim, power and
-  ir were not run on it), and flat timing passed at both corners with a
-  skew of 0.541 ns slow and 0.304 ns fast and an insertion delay of 4.002
-  ns. These are trial figures, not the closing run's.
+Unless a row names another run, the figures below come from the last
+closing run of RTL r4, at commit bbdb5eb (runs olt_corr-c6 and olt_top-c6).
+There the partition passed sign-off (SIGNOFF PASS, 28 checks, and 29 with
+`--release`), and the top passed every sign-off check but drc, which was
+stopped before its last extra deck ended; its build was lost, so that run
+has no verdict at the top. Its flat timing, H-tree layer check and views'
+read-back passed.
 
-Open, each in `signoff/pending` with its cause:
-- `clock_tree`: the skew limit and the H-tree's layers, met in trial
-  olt_top-t8 and on run olt_top-c5e's final top, not yet in a closing run.
-- `flat_timing`: met in trial olt_top-t8, not yet in a closing run.
-- `views_check`: the views' read-back passed on run olt_top-c5e's
-  databases with the fixes of commit d808296, not yet in a closing run.
+Open, each in `signoff/pending` with its cause until a closing run of the
+current RTL passes it: `clock_tree`, `flat_timing` and `views_check`. The
+`v1.0` tag waits for a closing run that passes at both levels.
 
-A closing run from an empty build at commit bbdb5eb (`make -k -j3
-signoff`, 8 threads a stage) is under way and outlasts one session, so it
-takes up at the first stage without a stamp. Its partition passed
-sign-off (run olt_corr-c6). Its top (run olt_top-c6) has been routed clean
-and taken through the clock and timing ECOs: after one ECO round the
-ECO's own timing reads setup +0.056 ns and hold +0.080 ns with no
-capacitance, slew or SRAM output over its limit and no routing or antenna
-violation. In its whole sign-off run every check that had ended by the
-time of writing passed (slack, electrical, routing, gatesim and power
-among them), and the floorplan, H-tree layer, four-state and scan shift
-checks passed; lvs, drc, ir, mutants, the views, flat timing and the
-views' read-back were still to run. The `v1.0` tag waits for a closing run that
-passes.
-
-The table gives the closing run of commit c050d31 (olt_corr-c4, olt_top-c3);
-where a later trial is named beside it, that figure is the trial's.
+The targets and the runs that measured them are listed below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Records per millisecond | 32 | 32 | bench `workload` |
-| Samples lost | 0 | 0 | bench `workload` |
-| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top +0.124 ns after the ECO (-1.076 ns on 69 endpoints as routed) | sign-off of olt_corr-c4 and olt_top-c3 |
-| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.031 ns after the ECO (-0.028 ns as routed) | sign-off of olt_corr-c4 and olt_top-c3 |
-| Flat setup and hold across both levels | slack of 0 or more | setup +0.066 ns slow; hold -0.002 ns fast on smp_data[8] against the both-level mean (open); across partition edges setup +1.097 ns slow and hold +0.135 ns fast; trial olt_top-t8 setup +0.066 ns slow, hold +0.068 ns fast | flat timing of olt_corr-c4 and olt_top-c3; trial olt_top-t8 |
+| Records per millisecond | 32 | 32 | bench `workload`, RTL r5 |
+| Samples lost | 0 | 0 | bench `workload`, RTL r5 |
+| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top +0.057 ns | partition sign-off of olt_corr-c6; top sign-off of olt_top-c6 |
+| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.080 ns | sign-off of olt_corr-c6; ECO timing and flat timing of olt_top-c6 |
+| Flat setup and hold across both levels | slack of 0 or more | setup +0.056 ns slow, hold +0.080 ns fast; across partition pins +1.294 ns and +0.100 ns | flat timing of olt_top-c6 |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
-| Routing, antennas, DRC, LVS | clean | clean at both levels | sign-off of olt_corr-c4 and olt_top-c3 |
-| Tap spread | at most 100 ps | 20 ps slow, 12 ps fast | flat timing of olt_top-c3 |
-| Insertion delay | at most 4.6 ns | slow 4.31 ns (top registers) and 4.08 ns (partition registers); fast 1.92 and 1.76 ns; trial olt_top-t8 slow 4.00 and 3.93 ns | flat timing of olt_top-c3; trial olt_top-t8 |
-| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.789 ns slow (open) and 0.447 ns fast; trial olt_top-t8 (detours routed again, derated partition paths) 0.541 ns slow and 0.304 ns fast | flat timing of olt_top-c3; flat timing of trial olt_top-t8 |
-| Hold buffers | under 8% of cell area | top 4.11%, partition 2.15% | flat timing of olt_top-c3 |
-| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.21% (VSS) | sign-off of olt_corr-c4 and olt_top-c3 |
-| Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c4 |
+| Routing, antennas, DRC, LVS | clean | partition clean; top routing, antennas and LVS clean, DRC not ended | sign-off of olt_corr-c6 and olt_top-c6 |
+| Tap spread | at most 100 ps | 25 ps slow, 16 ps fast | flat timing of olt_top-c6 |
+| Insertion delay | at most 4.6 ns | slow 4.072 ns (top registers) and 4.062 ns (partition registers); fast 1.817 and 1.742 ns | flat timing of olt_top-c6 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.524 ns slow, 0.325 ns fast | flat timing of olt_top-c6 |
+| Hold buffers | under 8% of cell area | top 4.68%, partition 2.15% | flat timing of olt_top-c6 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.20% (VSS) | sign-off of olt_corr-c6 and olt_top-c6 |
+| Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c6 |
 | Top's own logic | about 60,000, at most 90,000 cells | 56,455 cells | sign-off `size` of olt_top-c3 |
-| Scan chains | 4 per partition, 4 at the top | 1,883, 1,883, 1,883 and 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top; all 20 shift their length on the ECO databases | `make own-checks` on olt_corr-c4 and olt_top-c3 |
-| Line and branch coverage | 90% | top 99.2% and 98.0%, partition 99.3% and 99.2% | `make coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 26 of 30 and 18 of 20 | `make bench` |
+| Scan chains | 4 per partition, 4 at the top | 1,883, 1,883, 1,883 and 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top; all 20 shift their length | `make own-checks` on olt_corr-c6 and olt_top-c6 |
+| Line and branch coverage | 90% | top 99.2% and 98.3%, partition 99.3% and 99.2% | `make coverage`, RTL r5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 26 of 30 and 18 of 20 | mutants check, RTL r5 |
 
 ## RTL freeze
 
@@ -147,7 +110,9 @@ samples away from the active edges.
 The project's own checks stand beside it: the floorplan check
 (`scripts/check_floorplan.py`), the scan shift through every chain
 (`make scan-shift`), the four-state run after reset (`make four-state`) and
-flat timing across both levels with the clock-tree figures
+flat timing across both levels with the clock-tree figures and the
+reset's assertion through the registers' clear pins, which sign-off does
+not time
 (`make -f flow/flat.mk flat-timing`), each with a target that shows it
 failing on a bad input.
 
@@ -171,14 +136,15 @@ clock balance and ECO, runs the whole sign-off of each level with
 views' read-back and the own checks, and fails at the end if any of them
 failed. Its prerequisites run the partition's sign-off beside the top's
 flow, and the top's sign-off beside the top's views and the own checks.
-Each stage leaves a stamp in `build/stamps`; run again, the make takes up
-at the first stage without one, and it redoes a level's stages when the
-content of the files that they read changes (a digest of them, not their
-dates): the top's ECO stages, sign-off and checks after any change, the
-top's flow up to its routed database only after a change to a file other
-than the ECO's scripts, and the partition's only after a change to a file
-that it reads as well (files named for the top, its tree, its ECO or flat
-timing are left out of the partition's digest). `make views` writes the hand-off views of both levels into
+Each stage leaves a stamp in `build/stamps`;
+run again, the make takes up at the first stage without one, and it redoes
+a stage when the content of the files that it reads changes (a digest of
+them, not their dates). The layout stages of both levels leave the bench,
+its cases and the model out of their digests, so a change to a test redoes
+only the sign-off runs and the checks. The top's flow up to its routed
+database also leaves out the ECO's scripts, and the partition's layout
+leaves out every file named for the top, its tree, its ECO or flat timing
+and the RTL files that the partition does not read. `make views` writes the hand-off views of both levels into
 `build/views` (GDS, abstract LEF, Liberty per corner, netlists, SPEF and
 SDC) from the ECO databases, and `make views-check` reads them back; the
 integration notes (`doc/integration.rst`) describe them. The closing run at commit c050d31 took about ten hours on 15 cores
