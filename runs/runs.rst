@@ -69,6 +69,8 @@ olt_top-c5e  olt_top   r4   ECO of c5 (21)       +0.128     0.00       +0.075   
 olt_top-t8   olt_top   r4   ECO of c5 (22)       +0.113     0.00       +0.068     --        0    --
 olt_corr-c6  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,994 (23)
 olt_top-c6   olt_top   r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    -- (24)
+olt_corr-c7  olt_corr  r5   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,994 (25)
+olt_top-c7   olt_top   r5   make signoff         --         --         --         --        --   -- (26)
 ===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -212,6 +214,27 @@ checks, flat timing and the views' read-back. drc was stopped before its
 last extra deck ended and the build folder was lost, so the run has no
 verdict at the top.
 
+(25) The partition's part of the closing run of RTL r5, started from an
+empty build folder at commit d7acf4d with ``make -k -j3 signoff`` (8
+threads a stage) and taken up after the partition's views at commit
+2653f63, whose partition layout digest is the same, so that its sign-off
+ran the bench of RTL r5. Its stages ran once (place and repair 4 minutes,
+route 43, ECO 35, views 3) and reproduced run olt_corr-c6 to the last
+figure: the partition's netlist does not change with RTL r5. Its whole
+sign-off (``--record``) ended in SIGNOFF PASS with 28 checks in 25 minutes;
+only the power figure moved (40.7035 to 40.7038 mW), with the bench's
+activity.
+
+(26) The top's part of the same closing run, from commit 2653f63. It is
+under way; its record is olt_top-c7.rst.
+
+RTL r5 is r4 with the changes of commits ada079c and d7acf4d: the
+register window's write buffer and read latch without reset, COMMAND's
+start and load-code bits each in its own state, the first-record flag kept
+through a stop, the sample latency check that allows for a reset in its
+window, and each domain's reset caught by its synchronizer's first stage
+and asserted and released at clock edges.
+
 RTL r4 is r3 with the changes after freeze of commits 6713522 and
 c9fcd4c (clock gates open during reset, the slices' SRAM and read
 registers). Runs olt_corr-c2 and olt_top-c1 were the closing runs of the
@@ -231,7 +254,8 @@ olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
 olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst,
 olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst,
 olt_top-t5.rst, olt_top-t6.rst, olt_top-t7.rst, olt_corr-c5.rst,
-olt_top-c4.rst, olt_top-c5.rst, olt_top-t8.rst and olt_top-c6.rst. The
+olt_top-c4.rst, olt_top-c5.rst, olt_top-t8.rst, olt_top-c6.rst and
+olt_top-c7.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),

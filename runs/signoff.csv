@@ -9,7 +9,7 @@ olt_corr,excepted_endpoints,0
 olt_corr,exceptions,5
 olt_corr,hold_slack_ns,0.079696
 olt_corr,period_ns,7.518
-olt_corr,power_mw,40.7035
+olt_corr,power_mw,40.7038
 olt_corr,setup_slack_ns,0.056061
 olt_corr,synth_cells,24975
 olt_corr,timed_endpoints,37914
