@@ -247,6 +247,14 @@ it, so that it is served again, and at 10 cycles after its acknowledge has
 left the core. A ``rst_n`` of 1 or 2 cycles that clears a sample in the
 partitions' pipelines is the case that ``sample_latency`` must allow for.
 
+The cases leave some gaps. A cut half-1 read is tried at four delays, and
+none of them resets the core between the core's acknowledge and the
+register side's capture of it. The held half-1 read passes on the RTL
+before the mend as well, because ``reg_rdata`` holds through the reset
+and the second service never reaches the port. Only the resets of 1 and 2
+cycles fire the earlier ``sample_latency`` when ``rst_n`` changes at the
+falling edge, and the reset at a strobe is tried at one offset only.
+
 3.5 Channel commands and the first record
 -----------------------------------------
 
@@ -269,6 +277,10 @@ Channel  Stimulus                                            Expected
 28       ``COMMAND`` = 2 between the processing that starts  its only active record has the first flag and
          it and the next strobe                              Up = ``START_PHASE``
 =======  ==================================================  ==============================================
+
+Channel 9's case passes on the RTL before the mend as well, since stop
+already won over start and load. No run stops a channel before its first
+active record and starts it again at once.
 
 4 Case files
 ============
@@ -551,6 +563,10 @@ Item                           Corner  Mode    Target      Figure
                                                            both levels, SRAM clock pins included
 ``hold_share_olt_top_pct``     both    func    < 8         area of the ``hold*`` cells over the level's
 ``hold_share_olt_corr_pct``                                standard-cell area, without SRAMs and fill
+``reset_setup_ns``             slow    func    >= 0        worst setup slack of the paths through a
+                                                           register's clear pin to an SRAM input or to
+                                                           ``rec_*``, ``reg_ack`` or ``reg_rdata``
+``reset_hold_ns``              both    func    >= 0        worst hold slack of the same paths
 =============================  ======  ======  ==========  ===================================================
 
 Clock gates pass the clock on and are not counted as sinks. The SRAM clock
@@ -559,6 +575,13 @@ spread without them and each SRAM pin's lead on the mean register arrival
 (``clock.rpt``). OpenSTA's ``report_clock_skew`` figure is printed beside
 the items but not judged, because it adds the derates and the uncertainty
 between launch and capture.
+
+The reset items time the clear arcs, which the STA leaves out by default
+and sign-off does not time. Each domain's reset is asserted from its
+synchronizer's last stage at a clock edge, so a register's clear must
+reach the SRAM pins and the outputs after the hold window of that edge and
+before the setup window of the next. The run stops with exit 2 if it finds
+no clear pin, fewer than 40 ends or no such path.
 
 7.4 Running
 -----------
@@ -597,7 +620,7 @@ routed top, and every line is marked ``ESTIMATE``.
 7.5 Failing cases
 -----------------
 
-``flat-timing-bad`` runs the slow corner in functional mode on four bad
+``flat-timing-bad`` runs the slow corner in functional mode on five bad
 inputs from ``tests/cases/flat_timing/`` and checks each result line.
 
 ==========================  ================================================  ================================
@@ -610,4 +633,6 @@ sparse partition SPEF       ``sparse_nets.awk`` keeps the partition SPEF's    ex
 impossible skew             ``impossible_skew.tcl`` sets a 1 ps skew target   exit 1, ``FAIL  clock_skew_ns``
 unknown budget group        ``unknown_budget_group.tcl`` adds a group of      exit 2, ``FAIL  budgets``
                             partition pins named ``nothing_*``
+reset margin                ``reset_margin.tcl`` asks 10 ns of slack of the   exit 1, ``FAIL  reset_setup_ns``
+                            reset's paths through the clear pins
 ==========================  ================================================  ================================

@@ -1,0 +1,57 @@
+..
+   ==========================================================================
+   olt_top-c7.rst : top in the closing run of RTL r5
+   ==========================================================================
+
+==============================================================
+olt_top-c7: the top's part of the closing run of RTL r5
+==============================================================
+
+The closing run was started from an empty build folder at commit d7acf4d
+with ``make -k -j3 signoff`` (8 threads a stage) and taken up after the
+partition's views at commit 2653f63, whose partition layout digest is the
+same. Its partition is run olt_corr-c7 (SIGNOFF PASS). The top's stages
+all ran at commit 2653f63. This record was written while the run went on.
+
+1 Placement, scan and tree
+==========================
+
+Synthesis, floorplan, placement and the placed repair took 8 minutes. The
+scan swap replaced 12,202 flip-flops and kept the five synchronizer first
+stages plain. The stitch made the top's chains 4,038, 4,038, 4,036 and 90
+flops long, one more in each domain than in run olt_top-c6: each reset
+synchronizer now has a third stage. With ideal clocks the placed top read
+setup +0.17 ns and hold -0.62 ns.
+
+The H-tree put the partitions' clk pins at 0.975 to 0.980 ns on its global
+route (run olt_top-c6: 1.19 to 1.22 ns), with the register window's centre
+at 3.104 ns (3.332 ns) and an SRAM lead of 0.100 ns. The tree stage's
+repair put in 1,579 hold buffers and ended at setup +0.11 ns and hold
++0.08 ns with no endpoint left (olt_top-c6 left one scan hop at -0.250
+ns). The reset's recovery paths, now timed from the synchronizer's last
+stage, read +0.34 ns at the slow corner and removal +0.14 ns.
+
+2 Global route
+==============
+
+The global route's setup repair went from -0.590 to -0.226 ns (179
+buffers, 398 resized cells), and its hold repair from -1.714 ns (1,580
+endpoints, on the history SRAMs' address pins) to -0.353 ns, where it
+stopped (RSZ-0064). The stage took 30 minutes. On the global-route
+estimate after the repair the top read::
+
+    setup, slow  u_slice2/u_history_sram/u_macro/A_ADDR[0]  -1.088 ns
+    hold, fast   u_slice0/u_history_sram/u_macro/A_ADDR[0]  -0.329 ns
+
+The slow path from ``u_reg_core/rq_space[0]`` to slice 2's history SRAM
+carries seven hold delay cells (5.29 ns of its 8.98 ns). The fast corner shows why
+they were put in: the SRAMs' hold time on ``A_ADDR`` is 1.509 ns at the
+fast corner, and the clock reached slice 0's history SRAM 0.44 ns after
+the launching register, 0.620 ns of it on the wire from
+``htree_sram_west`` (the H-tree's own route of that net at the tree stage
+put the four west SRAMs within 32 ps at the slow corner). The full global
+route took ``htree_sram_west_net`` and ``htree_sram_east_net`` on Metal2
+to Metal4 round the SRAM rows, as the full route did in runs olt_top-c5 and olt_top-c6.
+The clock ECO's detour step routes such nets again before the balance,
+but the hold cells that the global route's repair put in against the
+longer clock stay on the SRAMs' input paths.
