@@ -55,3 +55,13 @@ to Metal4 round the SRAM rows, as the full route did in runs olt_top-c5 and olt_
 The clock ECO's detour step routes such nets again before the balance,
 but the hold cells that the global route's repair put in against the
 longer clock stay on the SRAMs' input paths.
+
+3 Detailed route
+================
+
+Detailed routing took 36 minutes and ended with no violation (run
+olt_top-c6: 75 minutes). The H-tree's pre-routed wires went in after it
+in two rounds (444 and 356 s): one antenna violation after the first,
+none after the second, and all nine tree nets unchanged from their
+pre-route, at most 2.1 um of each off Metal5 and TopMetal1. The top
+reached its routed database 104 minutes after its flow began.
