@@ -154,7 +154,16 @@ if {[info exists ::env(OLT_ROUTING_MARKERS)]} {
         lappend marked_nets {*}$left
     }
     close $markers
-    set marked_nets [lsort -unique $marked_nets]
+
+    # Sign-off names a bus bit as rq_wdata[32], the database as rq_wdata\[32\]
+    set marked_nets [lmap name [lsort -unique $marked_nets] {
+        if {[$block findNet $name] eq "NULL"} {
+            set escaped [string map {[ \\[ ] \\]} $name]
+            if {[$block findNet $escaped] eq "NULL"} { error "top_eco: marked net $name not found" }
+            set name $escaped
+        }
+        set name
+    }]
 }
 puts "top_eco: [llength $marked_nets] nets with sign-off routing markers"
 puts "top_eco: input minimum-area patches $input_patches"
