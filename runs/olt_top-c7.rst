@@ -65,3 +65,48 @@ in two rounds (444 and 356 s): one antenna violation after the first,
 none after the second, and all nine tree nets unchanged from their
 pre-route, at most 2.1 um of each off Metal5 and TopMetal1. The top
 reached its routed database 104 minutes after its flow began.
+
+4 Clock ECO
+===========
+
+Sign-off's routing check on the routed base marked four Metal5 spacing
+pairs beside ``htree_centre_net``, with ``rq_wdata[32]`` and
+``rq_wdata[41]``, which the timing ECO routes again. The detour step found
+91 nets over twice their pins' half-perimeter (run olt_top-c6: 48) and
+routed them again: guides 215,662 um, then 91,793 um; wire 171,710 um,
+then 76,417 um; none left over twice its half-perimeter and no routing or
+antenna violation (1,622 s). The clock balance read sinks at 3.023 to
+3.644 ns (goal 3.194 to 3.644 ns) and put one stage in front of each
+partition; after it the sinks read 3.137 to 3.682 ns at the slow corner
+(550 s).
+
+On the extraction after the balance the top read setup -2.906 ns at the
+slow corner (TNS -137.1 ns), hold +0.088 ns slow and +0.000 ns fast, with
+8 capacitance and 23 slew violations. The worst setup paths end at the
+west slices' SRAM inputs::
+
+    u_slice0/u_model_sram/u_macro/A_ADDR[3]    -2.906 ns
+    u_slice0/u_history_sram/u_macro/A_WEN      -2.90 ns
+    u_slice1/u_history_sram/u_macro/A_MEN      -2.89 ns
+
+The path to ``A_ADDR[3]`` carries seven hold cells from the global
+route's repair (5.3 ns at the slow corner), while its fast hold now has
++1.631 ns of slack. At the global route ``htree_sram_west_net`` had been
+routed round the SRAM rows (0.576 pF, 0.620 ns of wire to slice 0's
+history SRAM at the fast corner), and the slow clock edge it gave the
+SRAMs raised their fast-corner hold time on ``A_ADDR`` to 1.509 ns. Routed
+again by the detour step (0.231 pF, 0.025 ns), the same pin's hold time is
+0.231 ns, so the hold cells that the repair put in against the detour are
+no longer needed and cost setup.
+
+The reset's recovery paths read -0.381 ns at the slow corner (slice 3's
+``u_model_sram/read_data`` clear pins). The reset net reaches them through
+a chain of eight single-strength buffers that the placement repair built
+(6.8 ns from the synchronizer's last stage), after a hold cell that
+guards the scan hop from that stage.
+
+The timing ECO stopped at its start: sign-off's markers name the net
+``rq_wdata[32]``, which the database holds as ``rq_wdata\[32\]``. With the
+lookup mended (commit 12c995d, which changes a script that the clock ECO
+also follows) the make was taken up again; it makes the clock ECO again
+and then the timing ECO.

@@ -28,12 +28,18 @@ assertion through the registers' clear pins. The specification, the
 interface document and the integration notes describe the RTL as it is now.
 
 A closing run of both levels from an empty build folder (`make -k -j3
-signoff`, 8 threads a stage) is under way at commit 2653f63 (runs
-olt_corr-c7 and olt_top-c7). Its partition stages ran at commit d7acf4d,
-whose partition layout digest is the same, and reproduced run olt_corr-c6
-exactly (ECO setup +0.056 ns, hold +0.080 ns). At the time of writing the
-partition's whole sign-off and the top's flow are running. The run takes
-about ten hours, so neither level has a sign-off verdict on RTL r5 yet.
+signoff`, 8 threads a stage; runs olt_corr-c7 and olt_top-c7) was started
+at commit d7acf4d and taken up at commits 2653f63 and 12c995d, whose
+partition layout digest is the same. Its partition stages reproduced run
+olt_corr-c6 exactly (ECO setup +0.056 ns, hold +0.080 ns), and the
+partition's whole sign-off with the bench of RTL r5 ended in SIGNOFF PASS
+(28 checks). Its top was routed clean in 104 minutes. After the clock ECO
+its extraction read setup -2.906 ns at the west slices' SRAM inputs,
+because the global route's hold repair had worked against an SRAM clock
+net that the full route led round the SRAM rows, and -0.381 ns on the
+reset's recovery paths (`runs/olt_top-c7.rst`). Its timing ECO stopped at
+a net name with brackets (mended in commit 12c995d) and runs again at the
+time of writing, so the top has no sign-off verdict on RTL r5 yet.
 
 Unless a row names another run, the figures below come from the last
 closing run of RTL r4, at commit bbdb5eb (runs olt_corr-c6 and olt_top-c6).
