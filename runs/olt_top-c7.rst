@@ -110,3 +110,39 @@ The timing ECO stopped at its start: sign-off's markers name the net
 lookup mended (commit 12c995d, which changes a script that the clock ECO
 also follows) the make was taken up again; it makes the clock ECO again
 and then the timing ECO.
+
+5 Timing ECO
+============
+
+The clock ECO made again at commit 12c995d gave the same figures to the
+last digit. The timing ECO then found the two marked nets and started its
+first round from setup -2.906 ns, hold +0.000 ns at the fast corner, 8
+capacitance and 23 slew violations and 4 SRAM outputs over 62.08 fF.
+Round 1 put 33 buffers on nets over their limits and isolated weak
+drivers on critical paths, the reset net's single-strength buffers among
+them (782 new or resized cells), and its repair estimate read setup
++0.101 ns and hold +0.080 ns with nothing over its limit. 1,468 nets were
+routed again (detailed route 562 s).
+
+=========================  ==============  ==============
+Figure                     before round 1  after round 1
+=========================  ==============  ==============
+setup, slow                -2.906 ns       -0.891 ns
+hold, slow                 +0.088 ns       +0.252 ns
+hold, fast                 +0.000 ns       +0.062 ns
+recovery, slow             -0.381 ns       +0.309 ns
+capacitance / slew         8 / 23          2 / 1
+SRAM outputs over 62 fF    4               0
+=========================  ==============  ==============
+
+The round was kept (slack sum from -2.906 to -0.891 ns). Its extraction
+read about 1 ns worse than its estimate on paths through the partitions'
+scan outputs and slice 2's register read-back::
+
+    scan_out[15] (output)                        -0.97 ns
+    u_slice2/u_sequencer/rs_rdata[22] (D)        -0.89 ns
+    u_slice2/u_segments/head[2] (D)              -0.80 ns
+
+Round 2 started from these figures, and its repair estimate read setup
++0.064 ns and hold +0.080 ns. The run was still in round 2 when this
+record was last written.

@@ -38,8 +38,13 @@ its extraction read setup -2.906 ns at the west slices' SRAM inputs,
 because the global route's hold repair had worked against an SRAM clock
 net that the full route led round the SRAM rows, and -0.381 ns on the
 reset's recovery paths (`runs/olt_top-c7.rst`). Its timing ECO stopped at
-a net name with brackets (mended in commit 12c995d) and runs again at the
-time of writing, so the top has no sign-off verdict on RTL r5 yet.
+a net name with brackets (mended in commit 12c995d) and was run again: its
+first round took setup to -0.891 ns and fast hold to +0.062 ns, with the
+recovery paths at +0.309 ns and no SRAM output over its limit, and its
+second round was running at the time of writing. The top's whole
+sign-off, flat timing with the new reset items, the views' read-back and
+the own checks follow the ECO, so the top has no sign-off verdict on RTL
+r5 yet.
 
 Unless a row names another run, the figures below come from the last
 closing run of RTL r4, at commit bbdb5eb (runs olt_corr-c6 and olt_top-c6).
