@@ -143,6 +143,18 @@ scan outputs and slice 2's register read-back::
     u_slice2/u_sequencer/rs_rdata[22] (D)        -0.89 ns
     u_slice2/u_segments/head[2] (D)              -0.80 ns
 
-Round 2 started from these figures, and its repair estimate read setup
-+0.064 ns and hold +0.080 ns. The run was still in round 2 when this
-record was last written.
+Round 2 (75 new or resized cells, 148 nets routed again) closed them on
+the extraction: setup +0.060 ns slow, hold +0.069 ns fast, no capacitance
+or slew violation and no routing or antenna violation. One SRAM output,
+slice 3's history SRAM ``A_DOUT[1]``, read 63.12 fF against the ECO's own
+limit of 62.08 fF (sign-off's is 64 fF), so a third round started. The
+run was in that round when this record was last written.
+
+=========================  ==============  ==============
+Figure                     after round 1   after round 2
+=========================  ==============  ==============
+setup, slow                -0.891 ns       +0.060 ns
+hold, fast                 +0.062 ns       +0.069 ns
+capacitance / slew         2 / 1           0 / 0
+SRAM outputs over 62 fF    0               1 (63.12 fF)
+=========================  ==============  ==============

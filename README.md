@@ -39,9 +39,11 @@ because the global route's hold repair had worked against an SRAM clock
 net that the full route led round the SRAM rows, and -0.381 ns on the
 reset's recovery paths (`runs/olt_top-c7.rst`). Its timing ECO stopped at
 a net name with brackets (mended in commit 12c995d) and was run again: its
-first round took setup to -0.891 ns and fast hold to +0.062 ns, with the
-recovery paths at +0.309 ns and no SRAM output over its limit, and its
-second round was running at the time of writing. The top's whole
+first round took setup to -0.891 ns and the recovery paths to +0.309 ns,
+and its second round to setup +0.060 ns and fast hold +0.069 ns with no
+capacitance or slew violation; one SRAM output stood at 63.12 fF against
+the ECO's own 62.08 fF limit (sign-off's is 64 fF), and a third round was
+running at the time of writing. The top's whole
 sign-off, flat timing with the new reset items, the views' read-back and
 the own checks follow the ECO, so the top has no sign-off verdict on RTL
 r5 yet.
