@@ -113,6 +113,13 @@ proc sram_outputs_over {} {
     return $over
 }
 
+# The result's SDC is written here, before the reset's assertion paths are
+# turned on: they count in the rounds' slack and are repaired with the rest
+# (top_reset_arcs.tcl)
+write_sdc -no_timestamp $::env(OLT_OUT_SDC)
+source $::env(OLT_ROOT)/flow/scripts/top_reset_arcs.tcl
+top_reset_arcs_on
+
 set block [ord::get_db_block]
 source $::env(OLT_ROOT)/flow/scripts/top_eco_patches.tcl
 set input_patches [patch_count]
@@ -699,7 +706,7 @@ if {$kept == 0} {
     file rename -force [file dirname $::env(OLT_OUT)]/eco_round_$kept.odb $::env(OLT_OUT)
 }
 file delete {*}[glob -nocomplain [file dirname $::env(OLT_OUT)]/eco_round_*.odb]
-write_sdc -no_timestamp $::env(OLT_OUT_SDC)
+top_reset_arcs_report "after the ECO"
 elapsed "written"
 
 lassign $clean($kept) violations antennas

@@ -30,4 +30,8 @@ report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
+
+source [file join [file dirname [info script]] top_reset_arcs.tcl]
+top_reset_arcs_on
+top_reset_arcs_report "global route"
 report_design_area

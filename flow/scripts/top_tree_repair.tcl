@@ -25,6 +25,12 @@ repair_design -verbose
 set ::clock_tree_built 1
 read_sdc $::env(OLT_SDC_SOURCE)
 set_propagated_clock [all_clocks]
+
+# The SDC is written here, and the reset's assertion paths are then turned
+# on for the repairs (top_reset_arcs.tcl)
+write_sdc -no_timestamp $::env(OLT_OUT_SDC)
+source [file join [file dirname [info script]] top_reset_arcs.tcl]
+top_reset_arcs_on
 estimate_parasitics -placement
 
 # Clock slew at the register pins
@@ -176,6 +182,6 @@ report_tns
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 report_design_area
+top_reset_arcs_report "after repair"
 
 write_db $::env(OLT_OUT)
-write_sdc -no_timestamp $::env(OLT_OUT_SDC)
