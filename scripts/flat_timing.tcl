@@ -625,6 +625,15 @@ if {$mode eq "func"} {
             lappend reset_ends $pin
         }
     }
+    # The register window's read latch and write buffer have no reset and
+    # keep their contents through a core reset (interface document,
+    # section 4.4), so what their D pins take at the next edge is kept
+    set kept {}
+    foreach cell [get_cells -quiet {u_reg_core/read_latch* u_reg_core/write_buffer*}] {
+        lappend kept {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+    if {[llength $kept] != 64} { stop reset "[llength $kept] read latch and write buffer D pins found, 64 expected" }
+    lappend reset_ends {*}$kept
     if {![llength $clear_pins]} { stop reset "no register clear pin (RESET_B) found" }
     if {[llength $reset_ends] < 40} { stop reset "SRAM input pins or block outputs not found" }
 

@@ -14,10 +14,13 @@
 # after the clock ECO, at slice 0's history SRAM A_WEN.
 #
 # top_reset_arcs_on turns the arcs on and leaves out every path through a
-# clear pin that does not end at an SRAM pin or a block output:
+# clear pin that does not end at an SRAM pin, a block output or the D pin
+# of the register window's read latch or write buffer:
 #  - paths to a register's or clock gate's inputs and to a partition's
 #    inputs: the domain's registers, partitions included, are in reset at
-#    the next edge, so what they would take is not kept;
+#    the next edge, so what they would take is not kept. The read latch and
+#    write buffer have no reset and keep their contents through a core
+#    reset (interface document, section 4.4), so their D pins stay timed;
 #  - paths from an input port: test_mode reaches the clear pins only
 #    through the synchronizers' bypass and is constant in each mode, and
 #    each reset port clears only its synchronizer's first stage.
@@ -30,6 +33,8 @@
 proc top_reset_arcs_on {} {
     set clear_pins [get_pins -quiet -hierarchical */RESET_B]
     if {![llength $clear_pins]} { error "top_reset_arcs: no register clear pin (RESET_B) found" }
+    set kept [dict create]
+    foreach pin [top_reset_kept_registers] { dict set kept [get_full_name $pin] 1 }
     set ends  {}
     set srams 0
     foreach pin [all_registers -data_pins] {
@@ -37,6 +42,7 @@ proc top_reset_arcs_on {} {
             incr srams
             continue
         }
+        if {[dict exists $kept [get_full_name $pin]]} continue
         lappend ends $pin
     }
     foreach cell [get_cells -quiet -hierarchical -filter "ref_name == olt_corr"] {
@@ -51,12 +57,24 @@ proc top_reset_arcs_on {} {
     set_false_path -from [all_inputs] -through $clear_pins
     set ::sta_preset_clear_arcs_enabled 1
     puts "top_reset_arcs: clear arcs on, [llength $clear_pins] clear pins; paths through them to\
-          [llength $ends] register, clock-gate and partition inputs left out, $srams SRAM data pins timed"
+          [llength $ends] register, clock-gate and partition inputs left out, $srams SRAM data pins and\
+          [dict size $kept] read latch and write buffer D pins timed"
+}
+
+# D pins of the read latch and write buffer, which keep their contents
+# through a core reset
+proc top_reset_kept_registers {} {
+    set pins {}
+    foreach cell [get_cells -quiet {u_reg_core/read_latch* u_reg_core/write_buffer*}] {
+        lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+    if {[llength $pins] != 64} { error "top_reset_arcs: [llength $pins] read latch and write buffer D pins found, 64 expected" }
+    return $pins
 }
 
 # Worst slack of the reset's assertion paths at each corner (report only)
 proc top_reset_arcs_report {label} {
-    set ends [get_ports -quiet {rec_* reg_ack reg_rdata*}]
+    set ends [concat [get_ports -quiet {rec_* reg_ack reg_rdata*}] [top_reset_kept_registers]]
     foreach pin [get_pins -quiet u_slice*/u_*_sram/u_macro/A_*] {
         if {[get_property $pin direction] eq "input" &&
             [regexp {^A_(MEN|WEN|REN|ADDR|DIN)} [get_property $pin lib_pin_name]]} {
