@@ -564,8 +564,9 @@ Item                           Corner  Mode    Target      Figure
 ``hold_share_olt_top_pct``     both    func    < 8         area of the ``hold*`` cells over the level's
 ``hold_share_olt_corr_pct``                                standard-cell area, without SRAMs and fill
 ``reset_setup_ns``             slow    func    >= 0        worst setup slack of the paths through a
-                                                           register's clear pin to an SRAM input or to
-                                                           ``rec_*``, ``reg_ack`` or ``reg_rdata``
+                                                           register's clear pin to an SRAM input, to
+                                                           ``rec_*``, ``reg_ack`` or ``reg_rdata``, or to
+                                                           the D pin of the read latch or write buffer
 ``reset_hold_ns``              both    func    >= 0        worst hold slack of the same paths
 =============================  ======  ======  ==========  ===================================================
 
@@ -580,8 +581,30 @@ The reset items time the clear arcs, which the STA leaves out by default
 and sign-off does not time. Each domain's reset is asserted from its
 synchronizer's last stage at a clock edge, so a register's clear must
 reach the SRAM pins and the outputs after the hold window of that edge and
-before the setup window of the next. The run stops with exit 2 if it finds
-no clear pin, fewer than 40 ends or no such path.
+before the setup window of the next. The register window's read latch and
+write buffer have no reset and keep their contents through a core reset
+(interface document, section 4.4), so their D pins are ends as well. The
+run stops with exit 2 if it finds no clear pin, fewer than 40 ends, other
+than 64 read latch and write buffer D pins, or no such path.
+
+Paths through a clear pin to any other register, clock gate or partition
+input are not judged: the domain's registers, partitions included, are in
+reset at the next edge, so what they would take is not kept. This leaves
+the top's other registers without a reset unjudged at the edge after a
+reset asserts: the slices' sequencer data registers, the register core's
+request payload and read data, the register port's payload, the sample
+broadcast's copies and the timebase's pending value, 863 flip-flops in the
+netlist of run olt_top-c7. Whether each of them is written again before
+it is read after a reset was not checked.
+
+The top's flow times the same paths in its tree repair, its global
+route's repair and the timing ECO's rounds (``top_reset_arcs.tcl``): with
+the clear arcs on, every path through a clear pin is left out by
+exceptions unless it ends at one of the ends above. Before this, the
+placement repair's fanout buffering had strung the reset net through up
+to ten single-strength buffers, which met recovery only: the clock ECO's
+database of run olt_top-c7 read ``reset_setup_ns`` -5.997 ns (flat timing
+on the flow's own extraction, an estimate).
 
 7.4 Running
 -----------

@@ -148,7 +148,7 @@ the extraction: setup +0.060 ns slow, hold +0.069 ns fast, no capacitance
 or slew violation and no routing or antenna violation. One SRAM output,
 slice 3's history SRAM ``A_DOUT[1]``, read 63.12 fF against the ECO's own
 limit of 62.08 fF (sign-off's is 64 fF), so a third round started. The
-run was in that round when this record was last written.
+run stopped in that round with the session.
 
 =========================  ==============  ==============
 Figure                     after round 1   after round 2
@@ -158,3 +158,55 @@ hold, fast                 +0.062 ns       +0.069 ns
 capacitance / slew         2 / 1           0 / 0
 SRAM outputs over 62 fF    0               1 (63.12 fF)
 =========================  ==============  ==============
+
+The make was taken up again at the same commit (12c995d); the timing ECO,
+which has no stamp for its rounds, ran again from its start and gave the
+same figures for rounds 1 and 2. Round 3 put a buffer 262 um out on
+slice 3's history SRAM ``A_DOUT[1]`` and a ``sg13g2_buf_8`` beside three
+single-strength fanout buffers on critical paths (11 new or resized cells,
+19 nets routed again) and was kept: setup +0.117 ns slow, hold +0.073 ns
+fast, no pin over its limit, no routing or antenna violation. The ECO took
+52 minutes (peak 10.7 GB).
+
+6 Reset assertion, estimated on the clock ECO's database
+========================================================
+
+While the ECO ran, flat timing was run on the clock ECO's database with
+the flow's own extraction of it standing in for sign-off's (the
+partitions from run olt_corr-c7's sign-off): an estimate, since the top's
+parasitics are not sign-off's. Every item passed but two:
+
+=====================  ==========  =====================================================
+Item                   Figure      Where
+=====================  ==========  =====================================================
+``setup_wns_ns``       -2.906 ns   the west SRAM inputs (section 4; the ECO mends them)
+``reset_setup_ns``     -5.997 ns   slice 0's history SRAM ``A_WEN``
+``reset_hold_ns``      +1.877 ns   ``reg_rdata[2]``
+``clock_skew_ns``      0.528 ns    (limit 0.6)
+=====================  ==========  =====================================================
+
+The worst reset path leaves the core synchronizer's last stage at 3.264 ns,
+passes its scan hop's hold cell (0.659 ns), the test bypass and a chain of
+six buffers, three of them single-strength (2.6 ns), reaches slice 0's
+sequencer ``state[3]`` clear pin at 7.075 ns, and from its output takes
+8.4 ns through the sequencer's decode, with seven hold cells from the
+global route's repair, to ``A_WEN`` at 15.963 ns against 9.966 ns. The
+flow had timed none of these paths: OpenSTA leaves the clear arcs out by
+default, and the recovery check that it did time met with the reset at
+its pins up to about 10 ns after the edge.
+
+The partitions' clear pins (30,120 of 42,327 in the flat netlist) reach no
+SRAM pin or top output: with only them as the paths' clear pins, flat
+timing found no path.
+
+The same paths on the top's tree database (placement parasitics, the
+flow's libraries) read -2.661 ns at slice 3's history SRAM ``A_DIN[2]``,
+through ten buffers of the reset net. A trial of the tree stage's repair
+with the clear arcs on, and every path through a clear pin left out that
+does not end at an SRAM pin or output, took them to +0.045 ns with 60
+resized cells and 7 buffers, leaving setup +0.05 ns and hold +0.08 ns.
+That is the flow change of commit b5d3b43 (with the register window's
+read latch and write buffer as ends too, commit 8f25238), which the next
+closing run, olt_top-c8, makes from its placement on. This run's own
+routed database is not changed for it: its flat timing is expected to
+fail ``reset_setup_ns``.

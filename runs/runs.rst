@@ -70,7 +70,8 @@ olt_top-t8   olt_top   r4   ECO of c5 (22)       +0.113     0.00       +0.068   
 olt_corr-c6  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,994 (23)
 olt_top-c6   olt_top   r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    -- (24)
 olt_corr-c7  olt_corr  r5   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,994 (25)
-olt_top-c7   olt_top   r5   make signoff         --         --         --         --        --   -- (26)
+olt_top-c7   olt_top   r5   make signoff, ECO    +0.117     0.00       +0.073     0         0    -- (26)
+olt_top-c8   olt_top   r5   make signoff         --         --         --         --        --   -- (27)
 ===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -225,8 +226,18 @@ sign-off (``--record``) ended in SIGNOFF PASS with 28 checks in 25 minutes;
 only the power figure moved (40.7035 to 40.7038 mW), with the bench's
 activity.
 
-(26) The top's part of the same closing run, from commit 2653f63. It is
-under way; its record is olt_top-c7.rst.
+(26) The top's part of the same closing run, from commit 2653f63, taken up
+at commits 12c995d (the timing ECO) and in the next session with the same
+make. Its figures are the timing ECO's own on its extraction after three
+rounds. Flat timing of its clock ECO's database on the flow's own
+extraction read the reset's assertion paths 6 ns short, which the flow had
+not timed; its record is olt_top-c7.rst.
+
+(27) The top again from placement at commit 8f25238, whose flow times the
+reset's assertion paths in its repairs (commits b5d3b43 and 8f25238), in
+a build folder that took the partition's stages and sign-off from run
+olt_corr-c7, since its partition digests are the same. It is under way;
+its record is olt_top-c8.rst.
 
 RTL r5 is r4 with the changes of commits ada079c and d7acf4d: the
 register window's write buffer and read latch without reset, COMMAND's
@@ -254,8 +265,8 @@ olt_top-r1.rst, olt_top-r2.rst, olt_top-e1.rst to olt_top-e3.rst,
 olt_corr-c1.rst, olt_corr-c2.rst, olt_top-c1.rst, olt_corr-c3.rst,
 olt_top-c2.rst, olt_corr-c4.rst, olt_top-c3.rst, olt_top-t3.rst, olt_top-t4.rst,
 olt_top-t5.rst, olt_top-t6.rst, olt_top-t7.rst, olt_corr-c5.rst,
-olt_top-c4.rst, olt_top-c5.rst, olt_top-t8.rst, olt_top-c6.rst and
-olt_top-c7.rst. The
+olt_top-c4.rst, olt_top-c5.rst, olt_top-t8.rst, olt_top-c6.rst,
+olt_top-c7.rst and olt_top-c8.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),

@@ -33,20 +33,23 @@ at commit d7acf4d and taken up at commits 2653f63 and 12c995d, whose
 partition layout digest is the same. Its partition stages reproduced run
 olt_corr-c6 exactly (ECO setup +0.056 ns, hold +0.080 ns), and the
 partition's whole sign-off with the bench of RTL r5 ended in SIGNOFF PASS
-(28 checks). Its top was routed clean in 104 minutes. After the clock ECO
-its extraction read setup -2.906 ns at the west slices' SRAM inputs,
-because the global route's hold repair had worked against an SRAM clock
-net that the full route led round the SRAM rows, and -0.381 ns on the
-reset's recovery paths (`runs/olt_top-c7.rst`). Its timing ECO stopped at
-a net name with brackets (mended in commit 12c995d) and was run again: its
-first round took setup to -0.891 ns and the recovery paths to +0.309 ns,
-and its second round to setup +0.060 ns and fast hold +0.069 ns with no
-capacitance or slew violation; one SRAM output stood at 63.12 fF against
-the ECO's own 62.08 fF limit (sign-off's is 64 fF), and a third round was
-running at the time of writing. The top's whole
-sign-off, flat timing with the new reset items, the views' read-back and
-the own checks follow the ECO, so the top has no sign-off verdict on RTL
-r5 yet.
+(28 checks). Its top was routed clean, and after its clock ECO and three
+rounds of timing ECO read setup +0.117 ns slow and hold +0.073 ns fast on
+the ECO's own extraction, with no pin over a limit and no routing or
+antenna violation (`runs/olt_top-c7.rst`).
+
+Flat timing of that top's clock ECO database, on the flow's own
+extraction, read the reset's assertion paths (`reset_setup_ns`) at
+-5.997 ns: the flow had never timed the paths through the registers'
+clear pins, and its fanout buffering of the reset net met recovery only.
+Commits b5d3b43 and 8f25238 time these paths in the top's tree repair,
+global-route repair and timing ECO (`flow/scripts/top_reset_arcs.tcl`);
+on the tree database of run olt_top-c7 that repair took them from -2.661
+to +0.045 ns. A second closing run of the top, olt_top-c8, runs from
+placement at commit 8f25238 (`runs/olt_top-c8.rst`); run olt_top-c7's
+sign-off continues beside it at 4 threads a stage, and its flat timing is
+expected to fail `reset_setup_ns`. So the top has no sign-off verdict on
+RTL r5 yet.
 
 Unless a row names another run, the figures below come from the last
 closing run of RTL r4, at commit bbdb5eb (runs olt_corr-c6 and olt_top-c6).
