@@ -465,6 +465,12 @@ core leaves reset is served once the core takes requests again (interface
 document, section 4.2), so the processor must not rely on a request being
 dropped by a core reset.
 
+At power-up, hold ``rst_n`` and ``reg_rst_n`` low while ``clk`` and
+``reg_clk`` start. Until each domain's reset is asserted, at the second edge
+of its clock, its registers hold what they powered up with, and
+``rec_valid``, ``rec_data``, ``reg_ack`` and ``reg_rdata`` are undefined:
+the recorder and the processor must ignore them until then.
+
 8 Register port
 ===============
 

@@ -114,6 +114,18 @@ would make it do, inside the hold window of the macro or of the receiver. A
 zero-delay simulation cannot show the stray write or the garbled beat that
 such a change would cause.
 
+The assertions are off from power-up until three edges of each clock have
+passed with both reset ports low (the bench's ``power_up`` block), and on
+again at a falling ``clk`` edge, while the resets still disable them. Each
+domain's reset asserts at the second edge of its clock, so until then every
+register holds what it powered up with. In sign-off's gate-level runs of
+the top, which start every flip-flop at a random or all-ones value, the
+partitions' ``sample_spacing`` otherwise failed at the second ``clk`` edge
+on 12 of 14 runs (run olt_top-c7): the top's broadcast registers, not yet
+reset, drove the partitions' sample input at random while their reset was
+still high from power-up. The procedural checks of the bench and of the
+SRAM, record and register port wrappers stay on from the start.
+
 3 Timing rules
 ==============
 

@@ -117,6 +117,23 @@ module olt_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Power-up: each domain's reset asserts at the second edge of its clock
+  // after its port falls (integration notes, section 7), so until then every
+  // register holds what it powered up with, and a gate-level run with random
+  // start values drives the partitions' sample input at random. The design's
+  // assertions are off until three edges of each clock have passed with both
+  // ports low, and on again at a falling clk edge, while the resets still
+  // disable them.
+  initial begin : power_up
+    $assertoff;
+    fork
+      repeat (3) @(posedge clk);
+      repeat (3) @(posedge reg_clk);
+    join
+    @(negedge clk);
+    $asserton;
+  end
+
   // ==========================================================================
   // Case data
   // ==========================================================================
