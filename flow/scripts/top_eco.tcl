@@ -31,6 +31,11 @@ proc report_corners {stage} {
     foreach item $over {
         puts [format "top_eco: %s   %s %.2f fF" $stage {*}$item]
     }
+    set near [outputs_near_limit]
+    puts "top_eco: $stage cell outputs over [format %.0f [expr {$::near_limit * 100}]]% of their capacitance limit: [llength $near]"
+    foreach item $near {
+        puts [format "top_eco: %s   %s %.2f fF of %.0f fF" $stage {*}$item]
+    }
 }
 
 proc timing_met {} {
@@ -39,7 +44,7 @@ proc timing_met {} {
         if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} { return 0 }
     }
     expr {[sta::max_capacitance_violation_count] == 0 && [sta::max_slew_violation_count] == 0 &&
-          ![llength [sram_outputs_over]]}
+          ![llength [sram_outputs_over]] && ![llength [outputs_near_limit]]}
 }
 
 # Worst negative setup and hold slack summed over both corners (ns), and the
@@ -53,7 +58,7 @@ proc figures {} {
         }
     }
     list $slack [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] +
-                       [llength [sram_outputs_over]]}]
+                       [llength [sram_outputs_over]] + [llength [outputs_near_limit]]}]
 }
 
 # Slack decides first, because the repair aims at it. A round gains when its
@@ -119,6 +124,56 @@ proc sram_outputs_over {} {
 write_sdc -no_timestamp $::env(OLT_OUT_SDC)
 source $::env(OLT_ROOT)/flow/scripts/top_reset_arcs.tcl
 top_reset_arcs_on
+
+# Every cell output is held to 97% of its Liberty capacitance limit in the
+# same way. Run olt_top-c7's ECO read no pin over its limit on its last
+# extraction, and sign-off read slice 1's model SRAM read_data[48] register
+# output at 300.3 fF against 300. The limits are read from the standard
+# cells' slow Liberty (the first of OLT_SLOW_LIBS); a net is looked at when
+# its slow capacitance (pins and wire, the extraction's 1.12 scale
+# included) is over 97% of the smallest limit, 0.3 pF.
+set near_limit 0.97
+set capacitance_limits [dict create]
+proc read_capacitance_limits {file} {
+    set channel [open $file]
+    set cell ""
+    set pin  ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set cell $name
+            set pin  ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            dict set ::capacitance_limits $cell/$pin [expr {$value * 1e-12}]
+        }
+    }
+    close $channel
+    if {[dict size $::capacitance_limits] < 50} {
+        error "top_eco: [dict size $::capacitance_limits] capacitance limits read from $file"
+    }
+}
+read_capacitance_limits [lindex $::env(OLT_SLOW_LIBS) 0]
+puts "top_eco: [dict size $capacitance_limits] cell output capacitance limits read"
+
+proc outputs_near_limit {} {
+    set scene [sta::find_scene slow]
+    set floor [expr {$::near_limit * 0.3e-12}]
+    set over {}
+    foreach net [get_nets *] {
+        set load [sta::Net_capacitance $net $scene max]
+        if {$load <= $floor} continue
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set key "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
+            if {![dict exists $::capacitance_limits $key]} continue
+            set limit [dict get $::capacitance_limits $key]
+            if {$load > $::near_limit * $limit} {
+                lappend over [list [get_full_name $pin] [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+            }
+        }
+    }
+    return $over
+}
 
 set block [ord::get_db_block]
 source $::env(OLT_ROOT)/flow/scripts/top_eco_patches.tcl
@@ -277,8 +332,10 @@ proc split_long_nets {round} {
         if {[get_property $pin direction] ne "input"} continue
         if {[get_property $pin slew_max] > 0.9 * 0.5952} { lappend names [get_full_name $pin] }
     }
-    # SRAM outputs over the ECO's own limit (sram_outputs_over)
+    # SRAM outputs over the ECO's own limit (sram_outputs_over), and cell
+    # outputs over 97% of theirs (outputs_near_limit)
     foreach item [sram_outputs_over] { lappend names [lindex $item 0] }
+    foreach item [outputs_near_limit] { lappend names [lindex $item 0] }
     set nets [dict create]
     foreach name [lsort -unique $names] {
         set pin [get_pins -quiet $name]
