@@ -210,3 +210,43 @@ read latch and write buffer as ends too, commit 8f25238), which the next
 closing run, olt_top-c8, makes from its placement on. This run's own
 routed database is not changed for it: its flat timing is expected to
 fail ``reset_setup_ns``.
+
+7 Sign-off, views and checks
+============================
+
+After the ECO the make was taken up with 4 threads a stage (views,
+pictures, the top's sign-off with ``-j 4`` and the project's checks), so
+that run olt_top-c8 could run beside it with 8.
+
+The top's sign-off (``--record``) found three kinds of failure:
+
+- ``gatesim``, 0 of 14: every gate-level run that starts its flip-flops at
+  random or all-ones values (seeds 1 and 3, and all-ones, on both
+  netlists) stopped at the second ``clk`` edge on the partitions'
+  ``sample_spacing`` assertion. Each domain's reset now asserts at the
+  second edge of its clock, so at power-up the top's broadcast registers,
+  not yet reset, drove the partitions' sample input at random while the
+  partitions' reset was still high. The bench now turns the design's
+  assertions off until both resets have asserted (commit ba6733e); with it,
+  21 runs on this run's routed netlist (the seven tests at seed 1 and
+  all-ones, and all seven at seed 3) pass.
+- ``electrical``, 17 of 19: slice 1's model SRAM ``read_data[48]`` register
+  output at 300.3 fF against its 300 fF limit, at the slow corner in both
+  modes. The ECO's last round had counted no capacitance violation; on its
+  extraction this output reads 300.34 fF, and two fanout buffers read
+  304.3 of 300 and 617.5 of 600 fF, none of which OpenSTA's violation
+  count listed. The ECO now checks every cell output against 97% of its
+  limit itself (commit 5be6138).
+- The check items that passed are listed in ``runs/signoff.csv`` once the
+  run ends.
+
+Flat timing on sign-off's extraction passed every item at both corners and
+in both modes but ``reset_setup_ns``, -4.952 ns at slice 3's history SRAM
+``A_ADDR[3]`` (the same reset net of ten buffers, then 6.6 ns of the
+sequencer's decode with five hold cells): setup +0.066 ns slow, hold +0.077
+ns fast, across partition pins +0.220 and +0.113 ns, clock skew 0.530 ns
+slow and 0.320 ns fast, insertion 3.639 ns (top) and 3.662 ns (partition)
+slow, tap spread 0.006 ns, hold cells 4.80% of the top's cell area,
+``reset_hold_ns`` +1.883 ns slow and +0.658 ns fast. The views' read-back,
+the floorplan check, the H-tree layer check, the four-state run and the
+scan shift through all 20 chains passed.
