@@ -237,8 +237,15 @@ The top's sign-off (``--record``) found three kinds of failure:
   304.3 of 300 and 617.5 of 600 fF, none of which OpenSTA's violation
   count listed. The ECO now checks every cell output against 97% of its
   limit itself (commit 5be6138).
-- The check items that passed are listed in ``runs/signoff.csv`` once the
-  run ends.
+
+Every other check passed: 28 in all, drc among them for the first time on
+the top (all three decks, 6,289 s from the run's start; density is not
+checked by it), lvs, routing, antenna, ir (0.20%), power (236.2 mW),
+slack (setup +0.117 ns, hold +0.077 ns), equiv, rtl, mutants and the rest.
+The verdict was SIGNOFF FAIL (failed: gatesim, electrical); the whole run
+took 1 hour 45 minutes at ``-j 4`` beside run olt_top-c8's stages. Its
+figures went to the run folder's ``runs/signoff.csv`` but are not carried
+into the repository's, which keeps the last recorded top.
 
 Flat timing on sign-off's extraction passed every item at both corners and
 in both modes but ``reset_setup_ns``, -4.952 ns at slice 3's history SRAM

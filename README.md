@@ -38,17 +38,31 @@ rounds of timing ECO read setup +0.117 ns slow and hold +0.073 ns fast on
 the ECO's own extraction, with no pin over a limit and no routing or
 antenna violation (`runs/olt_top-c7.rst`).
 
-Flat timing of that top's clock ECO database, on the flow's own
-extraction, read the reset's assertion paths (`reset_setup_ns`) at
--5.997 ns: the flow had never timed the paths through the registers'
+That top's sign-off failed three ways (`runs/olt_top-c7.rst`, section 7).
+Flat timing read the reset's assertion paths (`reset_setup_ns`) at
+-4.952 ns: the flow had never timed the paths through the registers'
 clear pins, and its fanout buffering of the reset net met recovery only.
-Commits b5d3b43 and 8f25238 time these paths in the top's tree repair,
-global-route repair and timing ECO (`flow/scripts/top_reset_arcs.tcl`);
-on the tree database of run olt_top-c7 that repair took them from -2.661
-to +0.045 ns. A second closing run of the top, olt_top-c8, runs from
-placement at commit 8f25238 (`runs/olt_top-c8.rst`); run olt_top-c7's
-sign-off continues beside it at 4 threads a stage, and its flat timing is
-expected to fail `reset_setup_ns`. So the top has no sign-off verdict on
+The gate-level runs that start their flip-flops at random values stopped
+at power-up on the partitions' `sample_spacing` assertion, since each
+reset now asserts at the second edge of its clock. And one register output
+read 300.3 fF against 300 at the slow corner, which the ECO's own count had
+not listed. Everything else passed: the other 28 sign-off checks, drc
+among them for the first time on the top, and the views' read-back,
+floorplan, H-tree layer, four-state and scan shift checks. Commits b5d3b43 and 8f25238 time the reset's assertion in the
+top's tree repair, global-route repair and timing ECO
+(`flow/scripts/top_reset_arcs.tcl`), commit ba6733e turns the design's
+assertions off until both resets have asserted at power-up, and commit
+5be6138 holds every cell output in the ECO to 97% of its capacitance
+limit.
+
+A second closing run of the top, olt_top-c8, runs from placement with
+these changes (`make -k -j3 signoff`, 8 threads a stage, taken up at
+commit 6dc544f after its detailed route; `runs/olt_top-c8.rst`), in a
+build folder that took the partition's stages from run olt_corr-c7, whose
+digests are the same; the partition's sign-off runs again with the new
+bench. Its tree repair brought the reset's assertion paths to +0.077 ns,
+and its global route read setup -0.15 ns and hold -0.07 ns where run
+olt_top-c7 read -1.09 and -0.33 ns. So the top has no sign-off verdict on
 RTL r5 yet.
 
 Unless a row names another run, the figures below come from the last
