@@ -22,3 +22,55 @@ olt_corr-c7's build (copied, with their stamps and the partition's
 digests), since the partition's layout and sign-off digests are the same:
 the make made no partition stage again. The top's stages all run from
 synthesis. This record is written while the run goes on.
+
+1 Placement and tree
+====================
+
+The placed and repaired database is bit for bit that of run olt_top-c7
+(the change starts at the tree stage). The tree stage's repair, now with the reset's
+assertion paths (12,207 clear pins; paths to 49,606 register, clock-gate
+and partition inputs left out; 2,224 SRAM data pins and 64 read latch and
+write buffer D pins timed), started from setup -3.19 ns (those paths; run
+olt_top-c7 started from -0.34 ns without them) and ended at setup +0.08 ns
+and hold +0.08 ns with 1,579 hold buffers, as in c7. The reset's paths
+ended at +0.077 ns at the slow corner (slice 2's history SRAM
+``A_ADDR[4]``), their hold at +1.485 ns slow and +0.605 ns fast.
+
+2 Global route
+==============
+
+The global route's setup repair put in 180 buffers and resized 305 cells,
+and its hold repair stopped at -0.844 ns on slice 2's history SRAM address
+pins (RSZ-0064, 43 hold buffers; run olt_top-c7 put in 24 from -1.714 ns).
+The repair took 14 minutes (c7: 23). Its own report of the reset's paths,
+after the H-tree's nets were routed again, read -0.141 ns; the stage's
+timing report on the written database read:
+
+=====================  ==============  ==============
+Figure                 olt_top-c7      olt_top-c8
+=====================  ==============  ==============
+setup, slow            -1.09 ns        -0.15 ns
+hold                   -0.33 ns        -0.07 ns
+setup TNS              -7.16 ns        -0.35 ns
+reset setup, slow      (not timed)     -1.778 ns
+=====================  ==============  ==============
+
+The reset path at -1.778 ns reaches slice 2's sequencer through seven
+single-strength buffers (2.7 ns) and then carries five hold cells to the
+history SRAM's ``A_ADDR[7]``. On that database a trial of the timing ECO's
+repair (sizes and pin swaps only, 211 cells resized) took it to +0.094 ns,
+with setup -0.001 ns and hold -0.03 ns.
+
+3 Route
+=======
+
+The detailed route took 46 minutes and ended with no violation; the
+H-tree's nine nets were put in unchanged. Sign-off's routing check of the
+routed top, which the timing ECO reads, marked 3 violations (run
+olt_top-c7: 4).
+
+The make was stopped after the route and taken up at commit 6dc544f, which
+adds the bench's power-up change and the ECO's capacitance check; the
+top's stages up to the route follow a digest that neither changes, so it
+took up at the clock ECO, and the partition's sign-off ran again with the
+new bench.
