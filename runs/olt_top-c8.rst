@@ -74,3 +74,43 @@ adds the bench's power-up change and the ECO's capacitance check; the
 top's stages up to the route follow a digest that neither changes, so it
 took up at the clock ECO, and the partition's sign-off ran again with the
 new bench.
+
+4 Clock ECO
+===========
+
+The detour step routed again 62 nets that ran over twice their pins'
+half-perimeter (guides 136,728 um, now 57,967 um). The clock balance
+found the sinks at 3.031 to 3.662 ns at the slow corner and put one stage
+in front of each partition's clk pin and of one top subtree; after it the
+sinks spread from 3.161 to 3.698 ns. Its extraction read setup -0.719 ns
+slow and hold -0.058 ns fast, without the reset's paths, with 10
+capacitance and 11 slew violations (run olt_top-c7: -2.906 and +0.000 ns).
+The stage took 9 minutes after the detour step's 11.
+
+5 Timing ECO
+============
+
+With the reset's paths timed, the ECO started from setup -2.209 ns slow,
+hold -0.058 ns fast, 10 capacitance and 11 slew violations, 5 SRAM outputs
+over 62.08 fF and 10 cell outputs over 97% of their limit (3 of them register
+or buffer outputs that OpenSTA's count did not list). Round 1 put 33
+buffers on nets over their limits and 164 beside weak drivers on critical
+paths, resized or added 1,178 cells in all and routed 2,204 nets again,
+with two rounds of antenna repair (34 nets, then 3); round 2 put in 3 and
+6 such buffers, changed 46 cells and routed 83 nets. Round 2 was kept:
+
+=========================  ==============  ==============  ==============
+Figure                     before round 1  after round 1   after round 2
+=========================  ==============  ==============  ==============
+setup, slow                -2.209 ns       -0.059 ns       +0.146 ns
+hold, slow                 +0.092 ns       +0.178 ns       +0.175 ns
+hold, fast                 -0.058 ns       +0.078 ns       +0.080 ns
+capacitance / slew         10 / 11         0 / 1           0 / 0
+SRAM outputs over 62 fF    5               1               0
+outputs over 97% of limit  10              0               0
+=========================  ==============  ==============  ==============
+
+On round 2's extraction the reset's assertion paths read setup +0.152 ns
+at the slow corner (slice 2's history SRAM ``A_ADDR[7]``) and +2.371 ns
+fast, hold +2.114 ns slow and +0.800 ns fast. No routing or antenna
+violation was left. The ECO took 62 minutes (peak 11.5 GB).
