@@ -616,7 +616,9 @@ exceptions unless it ends at one of the ends above. Before this, the
 placement repair's fanout buffering had strung the reset net through up
 to ten single-strength buffers, which met recovery only: the clock ECO's
 database of run olt_top-c7 read ``reset_setup_ns`` -5.997 ns (flat timing
-on the flow's own extraction, an estimate).
+on the flow's own extraction, an estimate), and its routed top -4.952 ns on
+sign-off's. Run olt_top-c8, laid out with the paths timed, read +0.152 ns
+(setup, slow) and +0.650 ns (hold, fast).
 
 7.4 Running
 -----------
