@@ -21,7 +21,7 @@ Its build folder took the partition's stages and sign-off from run
 olt_corr-c7's build (copied, with their stamps and the partition's
 digests), since the partition's layout and sign-off digests are the same:
 the make made no partition stage again. The top's stages all run from
-synthesis. This record is written while the run goes on.
+synthesis.
 
 1 Placement and tree
 ====================
@@ -114,3 +114,40 @@ On round 2's extraction the reset's assertion paths read setup +0.152 ns
 at the slow corner (slice 2's history SRAM ``A_ADDR[7]``) and +2.371 ns
 fast, hold +2.114 ns slow and +0.800 ns fast. No routing or antenna
 violation was left. The ECO took 62 minutes (peak 11.5 GB).
+
+6 Sign-off, flat timing, views and checks
+=========================================
+
+The top's whole sign-off (``--record``, ``-j 8``) ended in SIGNOFF PASS
+with 30 checks, among them gatesim (14 of 14, every start value on both
+netlists), electrical (19 of 19), drc (all three decks, 6774 s from the
+run's start), lvs, routing, antenna, ir (0.20%), power (236.1 mW) and
+slack (setup +0.146 ns, hold +0.080 ns). Its figures are in
+``runs/signoff.csv``. The partition's sign-off, made again with the new
+bench (run olt_corr-c8), ended in SIGNOFF PASS with 28 checks.
+
+Flat timing on sign-off's extraction passed every item at both corners and
+in both modes:
+
+=============================  ==============  ==============
+Item                           slow            fast
+=============================  ==============  ==============
+``setup_wns_ns``               +0.066 ns       (not judged)
+``hold_wns_ns``                +0.175 ns       +0.080 ns
+``boundary_setup_ns``          +1.570 ns       (not judged)
+``boundary_hold_ns``           +0.377 ns       +0.124 ns
+``reset_setup_ns``             +0.152 ns       (not judged)
+``reset_hold_ns``              +1.852 ns       +0.650 ns
+``tap_spread_ns``              0.026 ns        0.017 ns
+``insertion_olt_top_ns``       3.641 ns        1.630 ns
+``insertion_olt_corr_ns``      3.668 ns        1.578 ns
+``clock_skew_ns``              0.523 ns        0.311 ns
+``hold_share_olt_top_pct``     4.35            4.35
+``hold_share_olt_corr_pct``    2.15            2.15
+=============================  ==============  ==============
+
+The views' read-back passed at every corner (the top's views within
+0.027 ns of its own timing and 0.088 ns of flat timing), as did the
+floorplan check, the H-tree layer check (all nine nets on Metal5 and
+TopMetal1 within their allowance), the four-state run and the scan shift
+through all 20 chains (4,038, 4,038, 4,036 and 90 flip-flops at the top).

@@ -71,7 +71,8 @@ olt_corr-c6  olt_corr  r4   make signoff, ECO    +0.056     0.00       +0.080   
 olt_top-c6   olt_top   r4   make signoff, ECO    +0.056     0.00       +0.080     0         0    -- (24)
 olt_corr-c7  olt_corr  r5   make signoff, ECO    +0.056     0.00       +0.080     0         0    795,994 (25)
 olt_top-c7   olt_top   r5   make signoff, ECO    +0.117     0.00       +0.073     0         0    -- (26)
-olt_top-c8   olt_top   r5   make signoff         --         --         --         --        --   -- (27)
+olt_top-c8   olt_top   r5   make signoff, ECO    +0.146     0.00       +0.080     0         0    1,528,864 (27)
+olt_corr-c8  olt_corr  r5   sign-off of c7       +0.056     0.00       +0.080     0         0    795,994 (28)
 ===========  ========  ===  ===================  =========  =========  =========  ========  ===  ===============
 
 (1) Run olt_top-p5 stopped in ORFS's incremental route after repair at
@@ -236,8 +237,17 @@ not timed; its record is olt_top-c7.rst.
 (27) The top again from placement at commit 8f25238, whose flow times the
 reset's assertion paths in its repairs (commits b5d3b43 and 8f25238), in
 a build folder that took the partition's stages and sign-off from run
-olt_corr-c7, since its partition digests are the same. It is under way;
-its record is olt_top-c8.rst.
+olt_corr-c7, since its partition digests are the same. It was taken up
+after its detailed route at commit 6dc544f (the bench's power-up change
+and the ECO's capacitance check, which change no digest of the stages up
+to the route). Its figures are the timing ECO's own on its extraction
+after two rounds. Its whole sign-off ended in SIGNOFF PASS (30 checks), and
+flat timing, the views' read-back and the project's checks passed; its
+record is olt_top-c8.rst.
+
+(28) Run olt_corr-c7's layout, its whole sign-off made again at commit
+6dc544f with that commit's bench, beside run olt_top-c8: SIGNOFF PASS, 28
+checks, with the same figures.
 
 RTL r5 is r4 with the changes of commits ada079c and d7acf4d: the
 register window's write buffer and read latch without reset, COMMAND's
@@ -270,5 +280,5 @@ olt_top-c7.rst and olt_top-c8.rst. The
 pictures olt_corr-place.png and olt_top-place.png show runs olt_corr-p5 and
 olt_top-p4, the top as a heat map of cell density. olt_corr-route.png shows
 the signal routing of run olt_corr-c2 (the same layout as run olt_corr-c3),
-olt_top-route.png that of run olt_top-c3 and olt_top-r1-route.png that of run
+olt_top-route.png that of run olt_top-c8 and olt_top-r1-route.png that of run
 olt_top-r1, with the partitions as blocks.

@@ -17,16 +17,16 @@ olt_corr,wire_length_um,2.03741e+06
 olt_top,bench_cycles,321519
 olt_top,bench_records_per_ms,32
 olt_top,bench_samples_lost,0
-olt_top,cell_area_um2,1.51855e+06
+olt_top,cell_area_um2,1.52886e+06
 olt_top,core_area_um2,8.42597e+06
 olt_top,die_area_um2,8.57179e+06
-olt_top,excepted_endpoints,332
+olt_top,excepted_endpoints,328
 olt_top,exceptions,16
-olt_top,hold_slack_ns,0.030961
+olt_top,hold_slack_ns,0.079569
 olt_top,max_delays_ns,7.5
 olt_top,period_ns,7.518
-olt_top,power_mw,236.54
-olt_top,setup_slack_ns,0.124206
-olt_top,synth_cells,61121
-olt_top,timed_endpoints,62250
-olt_top,wire_length_um,6.62256e+06
+olt_top,power_mw,236.146
+olt_top,setup_slack_ns,0.146123
+olt_top,synth_cells,61183
+olt_top,timed_endpoints,62192
+olt_top,wire_length_um,6.61968e+06

@@ -15,67 +15,41 @@ output.
 
 ## Status
 
-The RTL was changed after the last closing run (RTL r5, commits ada079c and
-d7acf4d). The window's write buffer and read latch keep their contents
+The RTL is r5 (commits ada079c and d7acf4d), in which the window's write buffer and read latch keep their contents
 through a core reset, COMMAND's start and load-code bits act each in its
 own state, a stop keeps the first-record flag for the run's first active
 record, `sample_latency` allows for a core reset inside its window, and each
 domain's reset is caught by the first stage of its synchronizer and both
 asserted and released at clock edges, so that no SRAM pin or output changes
 between edges. Each mend has a bench test that fails on the previous RTL
-(`doc/verification.rst`, section 3), and flat timing now times the reset's
+(`doc/verification.rst`, section 3), and flat timing times the reset's
 assertion through the registers' clear pins. The specification, the
 interface document and the integration notes describe the RTL as it is now.
 
-A closing run of both levels from an empty build folder (`make -k -j3
-signoff`, 8 threads a stage; runs olt_corr-c7 and olt_top-c7) was started
-at commit d7acf4d and taken up at commits 2653f63 and 12c995d, whose
-partition layout digest is the same. Its partition stages reproduced run
-olt_corr-c6 exactly (ECO setup +0.056 ns, hold +0.080 ns), and the
-partition's whole sign-off with the bench of RTL r5 ended in SIGNOFF PASS
-(28 checks). Its top was routed clean, and after its clock ECO and three
-rounds of timing ECO read setup +0.117 ns slow and hold +0.073 ns fast on
-the ECO's own extraction, with no pin over a limit and no routing or
-antenna violation (`runs/olt_top-c7.rst`).
+The closing run of RTL r5 is runs olt_corr-c7, olt_corr-c8 and
+olt_top-c8 (`make -k -j3 signoff`, 8 threads a stage). The partition's
+layout is run olt_corr-c7's, from an empty build folder at commit d7acf4d;
+its whole sign-off ran again at commit 6dc544f with the bench of that
+commit (run olt_corr-c8) and ended in SIGNOFF PASS (28 checks). The top was
+laid out again from placement with the flow of commit 6dc544f (run
+olt_top-c8, `runs/olt_top-c8.rst`): its repairs now time the reset's
+assertion through the registers' clear pins (`flow/scripts/top_reset_arcs.tcl`),
+and its ECO holds every cell output to 97% of its capacitance limit. It
+was routed clean, and after its clock ECO and two rounds of timing ECO its
+whole sign-off ended in SIGNOFF PASS (30 checks). Flat timing across both
+levels, the reset's assertion included (setup +0.152 ns), the views'
+read-back, and the floorplan, H-tree layer, four-state and scan shift
+checks passed. The figures below come from these runs.
 
-That top's sign-off failed three ways (`runs/olt_top-c7.rst`, section 7).
-Flat timing read the reset's assertion paths (`reset_setup_ns`) at
--4.952 ns: the flow had never timed the paths through the registers'
-clear pins, and its fanout buffering of the reset net met recovery only.
-The gate-level runs that start their flip-flops at random values stopped
-at power-up on the partitions' `sample_spacing` assertion, since each
-reset now asserts at the second edge of its clock. And one register output
-read 300.3 fF against 300 at the slow corner, which the ECO's own count had
-not listed. Everything else passed: the other 28 sign-off checks, drc
-among them for the first time on the top, and the views' read-back,
-floorplan, H-tree layer, four-state and scan shift checks. Commits b5d3b43 and 8f25238 time the reset's assertion in the
-top's tree repair, global-route repair and timing ECO
-(`flow/scripts/top_reset_arcs.tcl`), commit ba6733e turns the design's
-assertions off until both resets have asserted at power-up, and commit
-5be6138 holds every cell output in the ECO to 97% of its capacitance
-limit.
+The first closing run of the top on RTL r5, olt_top-c7 (commit 12c995d),
+passed 28 sign-off checks, drc among them, but failed gatesim (the
+design's assertions at power-up, before the resets had asserted),
+electrical (one register output at 300.3 fF against 300) and flat
+timing's `reset_setup_ns` (-4.952 ns); each cause is mended as above
+(`runs/olt_top-c7.rst`).
 
-A second closing run of the top, olt_top-c8, runs from placement with
-these changes (`make -k -j3 signoff`, 8 threads a stage, taken up at
-commit 6dc544f after its detailed route; `runs/olt_top-c8.rst`), in a
-build folder that took the partition's stages from run olt_corr-c7, whose
-digests are the same; the partition's sign-off runs again with the new
-bench. Its tree repair brought the reset's assertion paths to +0.077 ns,
-and its global route read setup -0.15 ns and hold -0.07 ns where run
-olt_top-c7 read -1.09 and -0.33 ns. So the top has no sign-off verdict on
-RTL r5 yet.
-
-Unless a row names another run, the figures below come from the last
-closing run of RTL r4, at commit bbdb5eb (runs olt_corr-c6 and olt_top-c6).
-There the partition passed sign-off (SIGNOFF PASS, 28 checks, and 29 with
-`--release`), and the top passed every sign-off check but drc, which was
-stopped before its last extra deck ended; its build was lost, so that run
-has no verdict at the top. Its flat timing, H-tree layer check and views'
-read-back passed.
-
-Open, each in `signoff/pending` with its cause until a closing run of the
-current RTL passes it: `clock_tree`, `flat_timing` and `views_check`. The
-`v1.0` tag waits for a closing run that passes at both levels.
+Nothing is open in `signoff/pending`. The `--release` runs of both levels
+and the `v1.0` tag have not been made.
 
 The targets and the runs that measured them are listed below.
 
@@ -83,20 +57,20 @@ The targets and the runs that measured them are listed below.
 |---|---|---|---|
 | Records per millisecond | 32 | 32 | bench `workload`, RTL r5 |
 | Samples lost | 0 | 0 | bench `workload`, RTL r5 |
-| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top +0.057 ns | partition sign-off of olt_corr-c6; top sign-off of olt_top-c6 |
-| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.080 ns | sign-off of olt_corr-c6; ECO timing and flat timing of olt_top-c6 |
-| Flat setup and hold across both levels | slack of 0 or more | setup +0.056 ns slow, hold +0.080 ns fast; across partition pins +1.294 ns and +0.100 ns | flat timing of olt_top-c6 |
+| Setup at 7.518 ns, slow corner, 5% OCV, 225 ps | slack of 0 or more | partition +0.056 ns; top +0.146 ns | sign-off of olt_corr-c8 and olt_top-c8 |
+| Hold, 50 ps | slack of 0 or more | partition +0.080 ns; top +0.080 ns | sign-off of olt_corr-c8 and olt_top-c8 |
+| Flat setup and hold across both levels | slack of 0 or more | setup +0.066 ns slow, hold +0.080 ns fast; across partition pins +1.570 ns and +0.124 ns; reset assertion +0.152 ns (setup, slow) and +0.650 ns (hold, fast) | flat timing of olt_top-c8 |
 | Outline | 2:1, partitions at about 58% | 4,140.48 x 2,070.24 um, partitions 57.7% placed | floorplan check |
-| Routing, antennas, DRC, LVS | clean | partition clean; top routing, antennas and LVS clean, DRC not ended | sign-off of olt_corr-c6 and olt_top-c6 |
-| Tap spread | at most 100 ps | 25 ps slow, 16 ps fast | flat timing of olt_top-c6 |
-| Insertion delay | at most 4.6 ns | slow 4.072 ns (top registers) and 4.062 ns (partition registers); fast 1.817 and 1.742 ns | flat timing of olt_top-c6 |
-| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.524 ns slow, 0.325 ns fast | flat timing of olt_top-c6 |
-| Hold buffers | under 8% of cell area | top 4.68%, partition 2.15% | flat timing of olt_top-c6 |
-| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.18% (VDD) and 0.20% (VSS) | sign-off of olt_corr-c6 and olt_top-c6 |
-| Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c6 |
-| Top's own logic | about 60,000, at most 90,000 cells | 56,455 cells | sign-off `size` of olt_top-c3 |
-| Scan chains | 4 per partition, 4 at the top | 1,883, 1,883, 1,883 and 1,881 in each partition; 4,037, 4,037, 4,037 and 89 at the top; all 20 shift their length | `make own-checks` on olt_corr-c6 and olt_top-c6 |
-| Line and branch coverage | 90% | top 99.2% and 98.3%, partition 99.3% and 99.2% | `make coverage`, RTL r5 |
+| Routing, antennas, DRC, LVS | clean | clean at both levels | sign-off of olt_corr-c8 and olt_top-c8 |
+| Tap spread | at most 100 ps | 26 ps slow, 17 ps fast | flat timing of olt_top-c8 |
+| Insertion delay | at most 4.6 ns | slow 3.641 ns (top registers) and 3.668 ns (partition registers); fast 1.630 and 1.578 ns | flat timing of olt_top-c8 |
+| Skew over the `clk` domain, both levels | at most 0.6 ns | 0.523 ns slow, 0.311 ns fast | flat timing of olt_top-c8 |
+| Hold buffers | under 8% of cell area | top 4.35%, partition 2.15% | flat timing of olt_top-c8 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.05%; top 0.20% | sign-off of olt_corr-c8 and olt_top-c8 |
+| Partition size | about 24,800 cells | 24,975 cells | sign-off `size` of olt_corr-c8 |
+| Top's own logic | about 60,000, at most 90,000 cells | 56,522 cells | sign-off `size` of olt_top-c8 |
+| Scan chains | 4 per partition, 4 at the top | 1,883, 1,883, 1,883 and 1,881 in each partition; 4,038, 4,038, 4,036 and 90 at the top; all 20 shift their length | `make own-checks` on olt_corr-c7 and olt_top-c8 |
+| Line and branch coverage | 90% | top 99.2% and 98.3%, partition 99.3% and 99.2% | sign-off `coverage` of olt_corr-c8 and olt_top-c8 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 26 of 30 and 18 of 20 | mutants check, RTL r5 |
 
 ## RTL freeze
